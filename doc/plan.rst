@@ -1,0 +1,577 @@
+Pirin-PEQ design plan
+=====================
+
+Pirin-PEQ is the adaptive polarization equalizer of one 4 GBaud digital
+subcarrier. It runs on one 1.0 GHz core clock and, in every cycle, takes
+eight T/2-spaced dual-polarization samples and returns four equalized
+dual-polarization symbols. Four identical lane partitions (``peq_lane``,
+instances ``u_lane0`` to ``u_lane3``) do the per-symbol work. The top level
+(``peq_top``) forms the lanes' input windows, closes the joint polarization
+and phase tracking loop, integrates the FIR taps, sequences the pilots and
+decodes the configuration link.
+
+Lane ``l`` equalizes symbol ``4n+l`` of cycle ``n``. Every lane holds a 2x2
+butterfly FIR, the unitary stage with its slicer, its share of the tracker
+(error projections) and of the tap adaptation (sign-error gradients), and two
+64x64 register files that delay its input window until the symbol's error
+returns. This document is the specification: the ports and registers are
+tabulated in the interface notes (``doc/interface.rst``), and the review
+findings are in ``doc/design_review.rst``.
+
+We write ``round_k(x) = (x + 2^(k-1)) >> k`` with an arithmetic shift (round
+half up), ``x >>> k`` for a plain arithmetic shift (floor), and ``sat_b(x)``
+for clamping to the b-bit two's complement range. All arithmetic is on
+integers and exact unless one of these is written.
+
+Sizing parameter
+----------------
+
+``TAPS`` is the number of complex taps per FIR branch, 2 to 4, set at 3 in
+this release. The input-to-output latency, the loop delay and every port
+budget are the same for every ``TAPS``. Only the window width, the number of
+tap words (``4*TAPS``) and the cell count change.
+
+Data path
+---------
+
+Samples and windows
+~~~~~~~~~~~~~~~~~~~
+
+A sample is a 6-bit signed I and Q pair per polarization. ``smp_data``
+carries eight samples, sample 0 the earliest. The continuous sample stream
+is ``x[8n+k]``, where ``n`` counts valid input cycles (cycles with
+``smp_valid`` high) since the core reset.
+
+The window of lane ``l`` in cycle ``n`` is the ``TAPS`` samples
+
+    ``x[8n + 2l - C + j]``, ``j = 0 .. TAPS-1``, ``C = floor(TAPS/2)``.
+
+A negative index reads the previous valid cycle's samples, held in the
+input stage's history register, which is zero after reset. Lane 0 is the
+only lane that reaches back (up to two samples at ``TAPS`` = 4). With the
+initial taps, the output of lane ``l`` is the sample ``x[8n+2l]``, so the
+transmitter's symbols are expected on the even T/2 positions.
+
+FIR
+~~~
+
+Taps are complex, 10-bit I and Q, with unity at 256. Branch ``b`` is
+numbered 0 = XX, 1 = XY, 2 = YX, 3 = YY, where XY feeds output X from input
+Y. Tap word ``w = b*TAPS + j`` holds tap ``j`` of branch ``b``.
+
+The FIR output per polarization ``p`` is exact:
+
+    ``v_p = sum over q in {X, Y} and j of h[(2p+q)*TAPS + j] * x_q[j]``
+
+with complex products. Its result is rotated by the fixed matrix
+``[[1, 1], [-1, 1]]`` and rounded to 12 bits:
+
+    ``w_X = sat12(round_4(v_X + v_Y))``, ``w_Y = sat12(round_4(v_Y - v_X))``
+
+per component. The fixed rotation is the inverse of the tracker's centre
+rotation (see the angle form below), so that the tracker's centre is the
+identity and the initial taps pass the input straight through.
+
+Unitary stage
+~~~~~~~~~~~~~
+
+The matrix ``M = [[m11, m12], [m21, m22]]`` comes from the tracker. Its
+entries are complex, 10-bit I and Q. The stage output is
+
+    ``s_X = sat14(round_7(m11*w_X + m12*w_Y))``
+    ``s_Y = sat14(round_7(m21*w_X + m22*w_Y))``
+
+per component. ``s`` has four fraction bits below the output's LSB. The
+output symbol is ``y = sat8(round_4(s))`` per component. With the initial
+taps and the centre matrix, an input component ``a`` gives ``y = 4a``.
+
+Slicer, pilots and error
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision ``d`` is taken per component of ``s``:
+
+=========  =====================================================
+format     decision (in units of ``s``)
+=========  =====================================================
+DP-QPSK    ``1024`` for ``s >= 0``, else ``-1024``
+DP-16QAM   ``-1536`` below ``-1024``; ``-512`` from ``-1024`` to
+           ``-1``; ``512`` from 0 to 1023; ``1536`` from 1024
+=========  =====================================================
+
+At the output, the DP-QPSK points are at +-64 and the DP-16QAM points at
++-32 and +-96.
+
+Symbol ``i`` counts valid symbols since the core reset (``i = 4n + l``).
+When pilots are enabled, symbol ``i`` is a pilot if ``i mod 32`` equals
+``PILOT_PHASE``, and its pilot is word ``(i div 32) mod 256`` of the pilot
+table. The pilot lane is therefore ``PILOT_PHASE mod 4``, once in every
+eight valid cycles. For a pilot, ``d`` is replaced by 16 times the pilot's
+components.
+
+The error is ``e = s - d``, and its output-scaled form
+``f = sat8(round_4(e))`` per component is what the projections and the tap
+gradients use.
+
+Output stage
+~~~~~~~~~~~~
+
+``sym_data`` carries the four lanes' symbols. It holds the last valid
+symbols while ``sym_valid`` is low, and is zero after reset.
+
+Tracker
+-------
+
+Angle form
+~~~~~~~~~~
+
+The tracker follows the symbol-by-symbol joint polarization and phase
+tracking of Czegledi, Agrell and Karlsson (section 3), with four angles:
+carrier phase ``phi`` and three SOP angles ``theta``, ``psi`` and ``chi``.
+We use a ZYZ Euler form of the Jones matrix:
+
+    ``U = diag(e^{j(phi+psi)}, e^{j(phi-psi)}) * R(theta) * diag(e^{j chi}, e^{-j chi})``
+
+with ``R(theta) = [[cos theta, -sin theta], [sin theta, cos theta]]``. It is
+singular at ``theta = 0`` and ``theta = pi/2``, where ``psi`` and ``chi``
+turn about the same axis. The regular range is ``0 < theta < pi/2``, and its
+centre is ``theta_c = pi/4``, ``psi_c = chi_c = 0``. The data path applies
+``U * R(pi/4)^T``: the FIR's fixed rotation supplies ``sqrt(2) * R(pi/4)^T``
+and the matrix tables supply the ``1/sqrt(2)``. At the centre the product is
+the identity.
+
+Angles are 24-bit unsigned fractions of a turn (``2^24`` is ``2 pi``).
+``pi/4`` is ``2^21`` and ``pi/2`` is ``2^22``. After reset the angles are at
+the centre with ``phi = 0``.
+
+Cost and gradient
+~~~~~~~~~~~~~~~~~
+
+The cost per symbol is half the squared error norm, ``J = |e|^2 / 2``. The
+paper's equation (4) descends on the error norm ``|e|`` instead. Its
+gradient is ours divided by ``|e|``, so it weighs every error equally,
+while ours weighs an error by its size (0.05 and 0.5 in one direction weigh
+1 to 10). We use the squared form because normalizing needs a reciprocal
+square root and two more cycles, which the loop budget does not have. The
+step sizes below are derived for this cost.
+
+For a left perturbation ``U -> exp(-j eps G) U`` with a Hermitian generator
+``G``, ``dJ/d eps = Im(e^H G s)``. Each lane forms the four generator
+projections from ``f`` and its output symbol ``y`` (X and Y components,
+``r`` and ``i`` for I and Q):
+
+    ``p0 = (fXr*yXi - fXi*yXr) + (fYr*yYi - fYi*yYr)``    (identity)
+    ``p1 = (fXr*yYi - fXi*yYr) + (fYr*yXi - fYi*yXr)``    (sigma 1)
+    ``p2 = (fYr*yXr + fYi*yXi) - (fXr*yYr + fXi*yYi)``    (sigma 2)
+    ``p3 = (fXr*yXi - fXi*yXr) - (fYr*yYi - fYi*yYr)``    (sigma 3)
+
+and sends ``q_m = sat12(p_m >>> 4)``, or zero for an invalid symbol. The top
+sums the four lanes, ``P_m = sum of q_m`` (14 bits).
+
+Differentiating ``U`` gives the Jacobian of the angle form:
+
+    ``dJ/dphi = -P0``
+    ``dJ/dpsi = -P3``
+    ``dJ/dtheta = sin(2 psi) P1 + cos(2 psi) P2``
+    ``dJ/dchi = -(cos(2 theta) P3 + sin(2 theta) cos(2 psi) P1 - sin(2 theta) sin(2 psi) P2)``
+
+Update
+~~~~~~
+
+The tracker makes one update per cycle, from the projections of the four
+symbols of one valid cycle. With ``a(x)`` the table address ``x[23:14]``:
+
+    ``S2p = SIN[a(2 psi)]``, ``C2p = COS[a(2 psi)]``, ``S2t = SIN[a(2 theta)]``, ``C2t = COS[a(2 theta)]``
+    ``K1 = round_9(S2t * C2p)``, ``K2 = round_9(S2t * S2p)``
+
+    ``Jphi = P0 * 2^9``, ``Jpsi = P3 * 2^9``
+    ``Jtheta = S2p*P1 + C2p*P2``
+    ``Jchi = C2t*P3 + K1*P1 - K2*P2``
+
+    ``phi   <- phi   + round_k0(Jphi)``
+    ``theta <- theta - round_k1(Jtheta) - L(theta)``
+    ``psi   <- psi   + round_k2(Jpsi)   - L(psi)``
+    ``chi   <- chi   + round_k3(Jchi)   - L(chi)``
+
+where ``k0`` to ``k3`` are ``STEP_PHASE``, ``STEP_THETA``, ``STEP_PSI`` and
+``STEP_CHI`` (``round_0`` is the identity), and all sums are modulo
+``2^24``. Every cycle has an update slot, named by the edge at which its
+group was taken by the sample register. The coefficients ``S2p`` to ``K2``
+of the update of the group taken at edge ``t`` come from the angles after
+the update of the group taken at edge ``t-5``, because they are formed in a
+side pipeline off the loop. The angles move by a few LSB per update, so the lag is
+immaterial to the gradient.
+
+The leak ``L(a) = D(a) >>> LEAK_SHIFT`` pulls each SOP angle toward the
+centre, where ``D(a)`` is ``a - a_c`` as a signed 24-bit number. A
+``LEAK_SHIFT`` of 0 turns the leak off. The carrier phase wraps and has no
+leak.
+
+When a cycle is invalid, or ``CONTROL.track`` is 0, the update is skipped
+and the angles hold (no gradient, no leak). Ambiguity steps, below, are
+applied last in the same update.
+
+Why the leak
+~~~~~~~~~~~~
+
+Once the tracker has cancelled a static rotation, the error is noise, and
+nothing moves the rotation into the FIR, since splitting it between the FIR
+and the matrix does not change the output. Later drift could then carry the
+angles to a singular point. The leak pulls the SOP angles back toward the
+centre with time constant ``2^LEAK_SHIFT`` updates. As they move, the
+residual rotation reaches the error, the tap gradients move it into the
+FIR, and the angles settle near the centre.
+
+Step sizes
+~~~~~~~~~~
+
+For a phase error ``delta`` (rad), ``p0`` is about ``|y|^2 delta``, where
+``|y|^2`` is 16384 for DP-QPSK at +-64 (20480 on average for DP-16QAM). One
+update moves ``phi`` by ``g * delta`` with loop gain
+
+    ``g = 4 * 16384 / 16 * 2^9 * 2^-k0 * 2 pi / 2^24 = 0.785 * 2^-k0``.
+
+The loop integrates with a delay of 14 updates, a first-order loop that is
+stable for ``g < 2 sin(pi / 58) = 0.108``. We therefore require
+``k0 >= 4`` (``g = 0.049``, ``g * 14 = 0.69``). The reset value 6 gives
+``g = 0.0123``, a time constant of 81 updates and a margin of 8.8 in gain.
+The SOP angles have the same gain formula with ``k1`` to ``k3`` (the
+generators have unit norm), and their reset value 10 gives a time constant
+of about 1300 updates. A frequency offset ``f_o`` (rad per cycle) leaves a
+steady phase error ``f_o / g`` in this first-order loop. The FIR sees it as
+a constant gradient and slowly turns its taps with it, so a frequency
+offset is expected to be removed upstream of this block.
+
+Matrix
+~~~~~~
+
+The tables are
+
+    ``SIN[a] = round(511 sin(2 pi a / 1024))``, ``COS[a] = round(511 cos(2 pi a / 1024))``
+    ``SINQ[a] = round(362 sin(2 pi a / 1024))``, ``COSQ[a] = round(362 cos(2 pi a / 1024))``
+
+for ``a`` in 0 to 1023, rounded half away from zero (no entry is a tie).
+With ``b1 = phi+psi+chi``, ``b2 = phi+psi-chi``, ``b3 = phi-psi+chi`` and
+``b4 = phi-psi-chi`` (modulo ``2^24``), ``ct = COSQ[a(theta)]`` and
+``st = SINQ[a(theta)]``:
+
+    ``m11 = ( round_9(ct*COS[a(b1)]),  round_9(ct*SIN[a(b1)]))``
+    ``m12 = (-round_9(st*COS[a(b2)]), -round_9(st*SIN[a(b2)]))``
+    ``m21 = ( round_9(st*COS[a(b3)]),  round_9(st*SIN[a(b3)]))``
+    ``m22 = ( round_9(ct*COS[a(b4)]),  round_9(ct*SIN[a(b4)]))``
+
+The symbols of the group taken at edge ``t`` (see the schedule) use the
+matrix built from the angles after the update of the group taken at edge
+``t-13``. After reset every matrix in
+flight is the centre matrix, ``256 * [[1, -1], [1, 1]]``.
+
+Phase ambiguity
+~~~~~~~~~~~~~~~
+
+Decision-directed tracking can lock a quarter turn off, a half turn off, or
+with the polarizations swapped: per 32 symbols, 31 decisions pull toward
+the false lock and one pilot away from it. The pilot lane therefore compares
+its slicer decision ``D`` (in output units, before pilot substitution) with
+the pilot ``Q`` on every pilot symbol. With ``rot(z, k) = j^k z``:
+
+- direct report: ``kX`` with ``rot(Q_X, kX) = D_X`` and ``kY`` with
+  ``rot(Q_Y, kY) = D_Y``, valid when both exist;
+- swap report: ``kX'`` with ``rot(Q_Y, kX') = D_X`` and ``kY'`` with
+  ``rot(Q_X, kY') = D_Y``, valid when both exist.
+
+For a nonzero pilot each ``k`` is unique. The top keeps the last report of
+each kind and two run counters. On each report, with ``AMB_COUNT`` nonzero:
+
+1. A valid direct report of ``(0, 0)`` clears both counters.
+2. Otherwise each counter counts consecutive equal valid reports of its
+   kind (1 on a report that differs from the last one, 0 on an invalid
+   report).
+3. When the direct counter reaches ``AMB_COUNT``, the update subtracts
+   ``(kX + kY) * 2^21`` from ``phi`` and ``(kX - kY) * 2^21`` from ``psi``.
+   Otherwise, when the swap counter reaches it, the update applies the same
+   correction with ``kX'`` and ``kY'`` and then swaps the polarizations:
+   ``phi += 2^22``, ``psi = -psi``, ``theta = 2^22 - theta``,
+   ``chi -= 2^22``. Either step clears both counters and adds one to its
+   count in ``AMB_STEPS``.
+
+The counted reports of a correct lock are always ``(0, 0)``, so a swap is
+never stepped from a correct lock. Under a quarter-turn slip the direct
+report repeats. Under a swap the direct reports vary and the swap report
+repeats. Two pilots are in flight during the loop delay and still show the
+old ambiguity, so ``AMB_COUNT`` must be 3 or more (8 after reset).
+Substitution alone cannot leave a false lock, since 31 decisions outweigh
+one pilot. With random DP-QPSK pilots, the chance that a correct lock sees
+the same non-identity swap report eight times in a row is zero by rule 1.
+
+Tap adaptation
+--------------
+
+Gradients
+~~~~~~~~~
+
+The error is taken back through the conjugate transpose of the matrix used
+for the symbol and through the fixed rotation:
+
+    ``b_X = conj(m11)*f_X + conj(m21)*f_Y``, ``b_Y = conj(m12)*f_X + conj(m22)*f_Y``
+    ``g_X = b_X - b_Y``, ``g_Y = b_X + b_Y``
+
+Only the signs are used (sign-error LMS): ``sgn(z)`` is +1 for ``z >= 0``
+and -1 otherwise, and ``sigma_p = (sgn(Re g_p), sgn(Im g_p))``. For a valid
+symbol, each tap word ``w = (2p+q)*TAPS + j`` gets the term
+``t = sigma_p * conj(x_q[j])``:
+
+    ``t_r = sigma_r*x_r + sigma_i*x_i``, ``t_i = sigma_i*x_r - sigma_r*x_i``
+
+with ``x_q[j]`` from the symbol's own window. Each lane adds the terms into
+one 14-bit accumulator per word.
+
+Tap engine
+~~~~~~~~~~
+
+The tap engine keeps one 23+23-bit integrator per tap word in the 32x46
+register file (I in bits 22:0, Q in bits 45:23). After a core reset it
+writes the initial taps (``256 * 2^13`` at the centre taps of XX and YY,
+zero elsewhere) to all 32 words, one per cycle, and broadcasts them. The
+lanes' tap registers reset to the same values. Then it visits the words
+``0 .. 4*TAPS-1`` in turn, one per cycle, for ever. At a visit of word
+``w`` it collects and clears the four lanes' accumulators, sums them
+(``S``), and when ``CONTROL.adapt`` is 1 updates
+
+    ``I_w <- sat23(I_w - ((S * 16) >>> TAP_SHIFT))``
+
+per component. It then broadcasts ``h_w = sat10(round_13(I_w))`` to every
+lane. A configuration tap load takes the place of one visit's update (see
+collisions).
+
+The read-modify-write of a word takes two cycles from the register file
+read to its write, and the same word is read again ``4*TAPS`` cycles
+later, at least 8. No read can meet a write still in flight, so no
+forwarding is needed. At ``TAPS`` = 2 the margin is six cycles.
+
+Schedule
+--------
+
+All timing below is in rising edges of ``clk``. A group is the eight
+samples taken in one cycle, valid or not. Each step below is given for the
+group that the sample register takes at edge ``t``.
+
+===========  ======  ==========================================================
+edge         level   step
+===========  ======  ==========================================================
+t            top     sample register, history (valid cycles only)
+t+1          lane    window register
+t+2 .. t+3   lane    FIR products (two stages)
+t+4 .. t+6   lane    FIR adder tree and fixed rotation, ``w`` registered (u0)
+t+7          lane    unitary products (u1)
+t+8          lane    unitary sums, ``s`` (u2)
+t+9          lane    slicer, pilot, error ``e``, ``f``, ``y`` (u3)
+t+10         lane    symbol output register
+t+11         top     symbol register, ``sym_*`` valid after this edge
+===========  ======  ==========================================================
+
+The input is presented in cycle ``t-1`` and the output is valid after edge
+``t+11``, so the input-to-output latency is 12 cycles, with cycle 1 the
+register that samples ``smp_valid``.
+
+Tracker loop (``u`` counts from the unitary input register at ``t+6``):
+
+====  ======  =========  ===============================================
+u     level   edge       step
+====  ======  =========  ===============================================
+1-2   lane    t+7, t+8   unitary products and sums (shared)
+3     lane    t+9        decision or pilot, error
+4-5   lane    t+10, 11   projection products, sums and output register
+6     top     t+12       input register (crossing)
+7     top     t+13       four-lane sum
+8     top     t+14       Jacobian products
+9     top     t+15       Jacobian sums and step shift
+10    top     t+16       angle integrators, leak and ambiguity step
+11    top     t+17       table address and sine and cosine tables
+12    top     t+18       matrix entries, output register
+13    lane    t+19       matrix register (crossing)
+14    lane    t+20       first unitary product with the new matrix
+====  ======  =========  ===============================================
+
+The new matrix is first used by the group taken at ``t+13`` (its u1 is at
+edge ``t+20``), so the loop is 14 cycles of the 15 allowed. The spare cycle is
+held back for placed timing. The Jacobian coefficients are looked up at
+``t+17`` and multiplied at ``t+18`` from the angles registered at ``t+16``,
+and the Jacobian products of the group taken at ``t+5`` read them at
+``t+19``.
+
+Tap gradient path:
+
+===========  ======  =================================================
+edge         level   step
+===========  ======  =================================================
+t+2          lane    window written to the 64x64 register files
+t+10         lane    back-rotation products (the group's own matrix, delayed)
+t+11         lane    back-rotation sums ``b``
+t+12         lane    signs of ``g``; register file read address taken
+t+13         lane    term added to its word's accumulator
+===========  ======  =================================================
+
+The window therefore spends ten cycles in the register files, which are
+written in valid cycles at address ``t mod 64`` and read every cycle at
+``(t - 10) mod 64``.
+
+Tap engine, for the visit of word ``w`` that collects at edge ``K``:
+
+=====  ======  ======================================================
+edge   level   step
+=====  ======  ======================================================
+K-2    top     collect index register
+K-1    lane    collect index input register
+K      lane    accumulator read into the output register and cleared
+K+1    top     accumulator input registers
+K+2    top     four-lane sum; integrator read address taken
+K+3    top     integrator update registered
+K+4    top     integrator written; broadcast register
+K+5    lane    broadcast input register
+K+6    lane    tap register ``h_w`` loaded
+=====  ======  ======================================================
+
+A term added at edge ``K`` goes into the cleared accumulator and is
+collected at the next visit. The new tap is used by the groups whose
+sample register edge is ``K+5`` or later. After reset, the initial writes
+take the 32 edges from the first active edge ``R`` on, and word 0 is first
+collected at ``K = R + 34``, word ``w`` of round ``r`` at
+``K = R + 34 + r*4*TAPS + w``.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pin. Each is
+synchronized in its own domain by two flip-flops and used synchronously,
+because the kit's scan flip-flops have no asynchronous reset.
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The synchronized reset passes through two more register stages before it
+reaches any functional register, in the top and in the lanes alike (the
+top's second stage is the lane's ``rst_n`` input register). Every core
+register therefore leaves reset on one edge ``R``, the fifth rising edge
+after ``rst_n`` rises. The sample presented in the cycle before ``R`` is
+the first one taken, and the one before it is dropped.
+
+A core reset alone clears the data path, the tracker (angles to the
+centre), the tap engine (which then rewrites the initial taps), the pilot
+sequencer (symbol count to zero), every setting register, and the
+configuration decoder and both link FIFOs. ``sym_valid`` is low from the
+first edge of reset until the first valid group has passed. The pilot
+table keeps its contents, and pilots are disabled.
+
+Link reset (``cfg_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link reset alone clears both link FIFOs (both ends) and the packet
+decoder, including any packet in progress and the link error counts. The
+data path, the tracker, the taps and the settings carry on. A response that
+was being sent is lost.
+
+Either reset is also synchronized into the other domain, so each clears
+both ends of both FIFOs. ``cfg_in_ready`` and ``cfg_out_valid`` are low
+while either domain is in reset, and rise only once both are out of reset.
+This avoids the failing cases of a core reset that zeroes the read pointer
+while the link side still sees room, and of a link reset that makes the
+write pointer jump and replays stale words as commands.
+
+Configuration
+-------------
+
+Configuration packets are 32-bit words with valid and ready on ``cfg_clk``.
+Bit 31 marks a header. A write header is followed by its data words; a read
+header has none and is answered on ``cfg_out`` by a response packet, a
+copy of the header followed by the requested words. Both link FIFOs are
+eight words deep, with Gray-coded pointers and flip-flop storage. The
+packet decoder runs on ``clk`` and takes one word per cycle.
+
+The decoder is outside a packet after either reset and after a packet's
+last data word. Outside a packet it drops data words until the next header.
+A header that is malformed is dropped together with its data words. A
+header that arrives inside a packet ends that packet, and the data words
+already taken stay applied. Words beyond a packet's count are dropped as
+outside a packet. Each dropped header and each dropped data word is counted
+in ``LINK_ERRORS``. The format, the register map and the collisions between
+configuration and the data path are in the interface notes.
+
+Floorplan
+---------
+
+The die is about twice as wide, west to east, as it is tall. The lanes sit
+in the four quadrants. The north lanes (``u_lane0`` west, ``u_lane2``
+east) are placed R0 and the south lanes (``u_lane1``, ``u_lane3``) MX, so
+that every lane's pin edge faces a horizontal band through the middle of
+the die, and data in every lane flows west to east. The lanes of the west
+half take the even symbols of each window pair on the west side of the
+band.
+
+- The band holds the input stage at its west end, the output stage at its
+  east end, and the tracker and the tap engine with the 32x46 register file
+  at its centre, equidistant from the four lanes' ``trk_*`` and ``tap_*``
+  pins.
+- A 12 um column separates the west and east lanes. Its north arm holds the
+  pilot RAM, turned so that its pins face the band, and the link FIFOs' link
+  ends near the north edge. Its south arm carries the clock, reset and scan
+  ports to the band.
+- Lane pins: ``win_*`` at the west end of the pin edge, ``sym_*`` at the
+  east end, ``trk_*`` and ``tap_*`` in the middle, ``clk`` at the middle.
+- Each lane's two 64x64 register files sit flush with the lane's outer edge
+  in its west half, pins toward the logic.
+- Routing: lanes M1 to M6, top M1 to M7, M8 and M9 for supply only. The
+  window and symbol buses run east-west on M6, the tracker and tap buses on
+  M4. M7 runs north-south.
+
+The lane outline, the band height and the die follow from the first
+synthesis and placement; the figures and their derivation are kept in the
+sizing section below and in ``runs/``.
+
+Sizing
+~~~~~~
+
+- Lane: about 28,000 placed cells at ``TAPS`` = 3, plus two 64x64 register
+  files (8.36 x 28.0 um each). At about 0.14 um2 a cell and 54% routed
+  utilization this is about 8,100 um2, about 136 x 60 um. The frozen lane is
+  held at about 53%, because the kit-update ECO adds area in the same
+  outline; one point is about 82 um2, about 250 three-input swaps.
+- Band: the top's logic at about 50% utilization, and at least the 32x46
+  register file (6.08 x 16.8 um) and its halo. About 400 nets cross the band
+  east-west near the tracker. At 70% track use on M4 and M6 (pitch 80 nm
+  on M4, 80 nm on M6 in the kit's one-pitch tracks) the band needs at least
+  ``400 / (2 * 0.7 * 12.5)`` = 23 um.
+- Die: about 288 x 144 um, aspect 2.0.
+
+Clocking
+--------
+
+``clk`` enters at the south edge and runs up the column's south arm to the
+band centre. From there the tree is balanced to the four lane clock pins
+(the middle of each pin edge) and the top's register groups, allowing for
+each lane's own insertion delay from its abstract. The register files' and
+the pilot RAM's clock pins hang on the register tree, not on a separate
+macro tree. ``cfg_clk`` enters at the north edge and serves only the link
+ends of the FIFOs and its reset synchronizer.
+
+Register banks that load rarely (tap registers, settings, the symbol and
+window registers in invalid cycles) are clock-gated. Each gate is the kit's
+ICG cell behind the ``peq_clock_gate`` wrapper, with its test enable on
+``scan_en``. The wrapper holds the gate open while its domain is in reset,
+so gated banks see their synchronous reset.
+
+Test
+~~~~
+
+Full scan replaces every flip-flop with the kit's scan flip-flop. Chains are
+stitched by location, one clock domain per chain. Each lane has four
+chains. The top has 17 chains: chains 0 to 15 run through a segment of top
+registers and then one lane chain each, and chain 16 holds the ``cfg_clk``
+registers. In the ``shift`` mode both clocks run at 100 MHz and
+``scan_en`` is 1.
+
+Vt use
+~~~~~~
+
+LVT is the base flavour. SLVT is used where timing needs it, at most 35% of
+the cells at each level and in total. The frozen design uses the kit's cells
+as installed, apart from those the flow cannot use, each listed in the flow
+settings with its reason.
