@@ -150,7 +150,8 @@ of a word never written returns what the RAM holds.
 A pilot is written as two words, X half then Y half. The X half is held
 in a staging register, and the 32-bit RAM word (X in bits 15:0, Y in bits
 31:16) is written when the Y half arrives. A Y half written alone is paired
-with the last X half written.
+with the last X half written. The staging register is cleared by the core
+reset and kept by a link reset.
 
 Where requests meet
 -------------------
@@ -166,7 +167,9 @@ one cycle (single-port RAM)            follows in the next cycle. Pilot reads
                                        word returns the old value.
 pilot table read and pilot read        The same: the pilot read goes first.
 tap load and the tap engine's          The load waits for the engine's next visit
-read-modify-write                      of its word and replaces that visit's
+read-modify-write                      of its word (the first visit whose
+                                       integrator read, at edge K+2, comes after
+                                       the request) and replaces that visit's
                                        update: the integrator takes the loaded
                                        tap times ``2^13``, the gradients
                                        collected in that visit are discarded, and
@@ -177,6 +180,12 @@ tap read and the tap engine            The read waits for the engine's next visi
                                        by that visit.
 tap access during the initial writes   It waits until the round robin starts, at
 after reset                            most ``34 + 4*TAPS`` cycles.
+tap load and a link reset              A load that the tap engine has taken is
+                                       completed; one that it has not taken is
+                                       dropped with the packet. The tap word is
+                                       therefore either written or not.
+pilot, tap or settings write and a     The decoder drops the packet in progress.
+link reset                             Words already applied stay applied.
 settings writes and the data path      A setting takes effect on one cycle, with
                                        no order against the data path: the cycle
                                        is free. Software changes ``CONTROL.format``

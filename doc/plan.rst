@@ -284,7 +284,9 @@ each kind and two run counters. On each report, with ``AMB_COUNT`` nonzero:
 1. A valid direct report of ``(0, 0)`` clears both counters.
 2. Otherwise each counter counts consecutive equal valid reports of its
    kind (1 on a report that differs from the last one, 0 on an invalid
-   report).
+   report). A pilot whose two reports are both invalid is not counted:
+   both counters and the last reports hold, because the lane's report
+   port shows such a pilot as no pilot.
 3. When the direct counter reaches ``AMB_COUNT``, the update subtracts
    ``(kX + kY) * 2^21`` from ``phi`` and ``(kX - kY) * 2^21`` from ``psi``.
    Otherwise, when the swap counter reaches it, the update applies the same
@@ -315,7 +317,8 @@ for the symbol and through the fixed rotation:
     ``g_X = b_X - b_Y``, ``g_Y = b_X + b_Y``
 
 Only the signs are used (sign-error LMS): ``sgn(z)`` is +1 for ``z >= 0``
-and -1 otherwise, and ``sigma_p = (sgn(Re g_p), sgn(Im g_p))``. For a valid
+and -1 otherwise (so an exact zero error still moves the taps by one
+input's worth, which noise-free test patterns show as a slow tap drift), and ``sigma_p = (sgn(Re g_p), sgn(Im g_p))``. For a valid
 symbol, each tap word ``w = (2p+q)*TAPS + j`` gets the term
 ``t = sigma_p * conj(x_q[j])``:
 
@@ -457,8 +460,10 @@ the first one taken, and the one before it is dropped.
 A core reset alone clears the data path, the tracker (angles to the
 centre), the tap engine (which then rewrites the initial taps), the pilot
 sequencer (symbol count to zero), every setting register, and the
-configuration decoder and both link FIFOs. ``sym_valid`` is low from the
-first edge of reset until the first valid group has passed. The pilot
+configuration decoder and both link FIFOs. The registers enter reset on the
+fifth rising edge after ``rst_n`` falls, so groups taken on the four edges
+before that are lost in flight. ``sym_valid`` is low from then until the
+first valid group after reset has passed. The pilot
 table keeps its contents, and pilots are disabled.
 
 Link reset (``cfg_rst_n``)
@@ -540,6 +545,13 @@ Sizing
   on M4, 80 nm on M6 in the kit's one-pitch tracks) the band needs at least
   ``400 / (2 * 0.7 * 12.5)`` = 23 um.
 - Die: about 288 x 144 um, aspect 2.0.
+- Lane port budgets: every lane port has a register right behind it, so
+  each crossing is one 1.0 ns register-to-register cycle in the top. The
+  lane keeps 300 ps of it, and its SDC sets 700 ps of input and output delay
+  against the mean clock arrival at its registers. The top's 700 ps cover
+  its register's clock-to-output (about 60 ps at SS), the buffered wire to
+  the farthest lane pin (about 150 um, under 200 ps), the 30 ps setup
+  uncertainty and the skew between the top's tree and the lane's.
 
 Clocking
 --------

@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who took part in
+neither the plan nor the design and who read only the requirements and the
+plan. Each finding below has a failing case, and the plan and this
+specification carry its fix. Findings DR-13 onward were raised while the
+specification, the model and the first synthesis were written, and were
+handled the same way.
+
+Bench runs are those of ``tb/peq_tb.sv`` (``+test=NAME``). The state of
+each covering test or run is kept in the README's results table and in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-01
+     - high
+     - DP-QPSK locks a quarter turn off: per 32 symbols, 31 decision terms
+       pull toward the false lock and one pilot term away, so the loop
+       rests near 88 degrees. A half turn or a polarization swap is never
+       left.
+     - Pilot report from the pilot lane (quarter turn per polarization,
+       swap), run counters in the top, and an angle step after
+       ``AMB_COUNT`` equal reports. Step counts readable in ``AMB_STEPS``.
+     - bench run ``slips`` (quarter turn, half turn, swap)
+   * - DR-02
+     - high
+     - A fixed rotation is cancelled by the tracker, after which the error
+       is noise and nothing moves it into the FIR. Later drift carries the
+       angles to a singular point.
+     - SOP angles leak toward the centre of the regular range; the phase
+       wraps without a leak.
+     - bench run ``rotation``
+   * - DR-03
+     - high
+     - A core reset zeroes the FIFO read pointer while the link side still
+       sees room; a link reset makes the write pointer jump and replays
+       stale words; a reset in mid-packet leaves the decoder in a frame.
+     - Either reset clears both ends of both FIFOs and the decoder.
+       ``cfg_in_ready`` and ``cfg_out_valid`` stay low until both domains
+       are out of reset. Bit 31 marks headers; words outside a packet are
+       dropped.
+     - bench runs ``core_reset``, ``link_reset``, ``config``
+   * - DR-04
+     - medium
+     - The top leaves reset two edges before the lanes, so a sample in the
+       first cycle after reset is taken by the top and dropped by a lane.
+       Banks behind a clock gate whose enable is in reset never see their
+       reset.
+     - Equal reset stages in the top and the lanes. The clock-gate
+       wrapper holds the gate open during reset.
+     - bench run ``core_reset``; four-state reset simulation (not yet run)
+   * - DR-05
+     - medium
+     - The tap engine reads unwritten 32x46 words after reset and
+       broadcasts them, so every tap becomes unknown.
+     - The engine writes the initial taps to all 32 words before the round
+       robin starts; lane registers reset to the same values. Pilot
+       substitution is off until enabled.
+     - four-state reset simulation and gate-level runs (not yet run)
+   * - DR-06
+     - medium
+     - The lane's projection is the gradient of half the squared error,
+       not of the norm in equation (4) of the tracking paper, so the
+       paper's step sizes do not apply.
+     - The specification defines the cost, states the difference and
+       derives the step sizes for it and for the loop delay.
+     - bench run ``tracking``
+   * - DR-07
+     - high
+     - A Jacobian stage with 12x10 products, a two- or three-term sum and
+       a shift needs about 1.0 to 1.1 ns at SS.
+     - Two cycles for the Jacobian, table address and read in one cycle,
+       the loop at 14 of 15 cycles with register-to-register crossings.
+     - placed timing at SS by stage, ``runs/``
+   * - DR-08
+     - medium
+     - 18 of the 30 banned xp33 gate types exist in no other drive and 6
+       only in wider ones, so swapping and resizing leave banned cells.
+     - A fixed decomposition table in the ECO, run before timing repair;
+       the count of each type recorded at freeze.
+     - ECO banned-cell check (not yet run)
+   * - DR-09
+     - medium
+     - A lane sized to exactly 54% has no room for the ECO's swaps and
+       repair buffers.
+     - Utilization held to 54 +- 2 points, the frozen lane at about 53%.
+     - utilization check at freeze and after the ECO (not yet run)
+   * - DR-10
+     - medium
+     - About 400 east-west nets cross the band near the tracker, more than
+       a 24 um band's M6 tracks, and M7 runs north-south.
+     - Window and symbol buses on M6, tracker and tap buses on M4; band
+       height from its track count at about 70% use.
+     - top global route with no overflow (not yet run)
+   * - DR-11
+     - medium
+     - A top fed at one point per bump reads about 2.7% of drop, over a
+       2% share.
+     - 0.5% to the lane and 2.5% to the top; each bump fed over its pad's
+       footprint.
+     - sign-off IR at each level and the sum of both (not yet run)
+   * - DR-12
+     - low
+     - TAPS chosen from the synthesized count misses the placed size by
+       about half a TAPS step.
+     - TAPS chosen from the first placed lane.
+     - ``runs/`` record of the counts and the choice
+   * - DR-13
+     - high
+     - The ZYZ Euler form's regular range is centred on a 45 degree mixing
+       matrix. With identity initial taps and the angles at the centre,
+       every output would be mixed, and a clean channel would drive theta
+       to the singular point at 0.
+     - The FIR output passes through the fixed rotation
+       ``[[1, 1], [-1, 1]]`` and the tables carry ``1/sqrt(2)``, so the
+       centre is the identity.
+     - bench run ``workload`` (bit-exact, 4x gain at the centre)
+   * - DR-14
+     - high
+     - In DP-QPSK every decision is a quarter-turn rotation of every
+       pilot, so a detector that only asks for a rotation always reports
+       one and never sees a polarization swap.
+     - Two reports (direct and swapped) with their own run counters; a
+       direct report of no rotation clears both.
+     - bench run ``slips`` (swap case)
+   * - DR-15
+     - medium
+     - After a step, two pilots are in flight during the 14-cycle loop and
+       still show the old ambiguity. A run length below 3 steps twice.
+     - ``AMB_COUNT`` must be 3 or more (8 after reset), stated in the
+       specification.
+     - bench run ``slips`` (one step per slip in ``AMB_STEPS``)
+   * - DR-16
+     - low
+     - A frequency offset leaves a steady phase error in the first-order
+       phase loop, which the FIR integrates as a common tap rotation.
+     - None in this block: the offset is removed upstream, as the
+       specification states.
+     - not covered; listed as a limitation
+   * - DR-17
+     - medium
+     - The pilot RAM's read data is unknown in every cycle except the one
+       after a read, so a sequencer that samples it later passes X to the
+       lanes.
+     - The sequencer captures the read data only in the cycle after its
+       read.
+     - bench runs ``slips`` and ``collisions``; gate-level runs (not yet
+       run)
+   * - DR-18
+     - low
+     - Decision-directed acquisition of DP-16QAM from a large rotation is
+       not assured.
+     - None: the DP-16QAM case is expected to start near lock (after
+       DP-QPSK acquisition or training); stated here.
+     - bench run ``fullscale`` starts DP-16QAM near lock

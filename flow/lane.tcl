@@ -1,0 +1,58 @@
+set design peq_lane
+set parameters {}
+set macros {fakeregfile_64x64}
+
+# SYNTHESIS
+# Modules above this cost are mapped on their own; smaller ones are flattened
+# into their parent.
+set keep_min_cost 2000
+set keep_modules {}
+set synth_flavours {LVT}
+set clock_period_ps 1000
+
+# FLOORPLAN
+# The outline is a multiple of 0.432 um wide (sites and M5 tracks) and of
+# 2.16 um tall (rows and M4 tracks), so that every lane copy lies on the top's
+# grid. The core stops one row short of the north and south edges, where the
+# rails' vias would stand outside the die.
+set die_area {0 0 188.352 82.080}
+set core_area {0 0.270 188.352 81.810}
+set routing_layers {M2 M6}
+set macro_halo 1.0
+
+# Register files: back to back in the west half, flush with the outer (north)
+# edge. The west one is turned R0 and the east one MY, so that both pin edges
+# face logic.
+set macro_pair_x 0.25
+set macro_orientations {R0 MY}
+
+# PINS
+# Every pin lies on the south edge, which faces the top's band, in the order of
+# the data flow. Each group takes a span of the edge (fractions of its length).
+# Layers: vertical for the south and north edges, horizontal for the others.
+set pin_layers {M5 M4}
+set pin_groups {
+  {win_*}                                 bottom 0.02 0.30
+  {tap_*}                                 bottom 0.33 0.46
+  {rst_n scan_en scan_in* scan_out*}      bottom 0.47 0.495
+  {clk}                                   bottom 0.50 0.50
+  {trk_*}                                 bottom 0.52 0.72
+  {plt_* ctl_*}                           bottom 0.74 0.82
+  {sym_*}                                 bottom 0.85 0.98
+}
+
+# POWER
+set power_pin_layer M6
+set strap_pitch 5.4
+
+# SCAN
+set scan_domains {clk {0 1 2 3}}
+set synchronizer_modules {peq_sync peq_reset_sync}
+
+# PLACEMENT
+set place_density 0.62
+
+# Placed utilization (cells, taps and macros over the core); the tree, hold
+# buffers and timing repair add a few points before the routed 53%.
+set utilization_window {44 52}
+set partitions {}

@@ -1,0 +1,20 @@
+source flow/common.tcl
+load_stage $build/4_global.odb
+
+# REPAIR
+# Slew, capacitance and fanout first, with the scan nets now stitched
+estimate_parasitics -placement
+repair_design
+
+# Setup repair before the tree, so that placement shows what is left. The
+# margin covers what legalization takes back (20 ps on the first lane).
+repair_timing -setup -setup_margin 20 -repair_tns 100
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 5_place
+write_db $build/5_place.odb

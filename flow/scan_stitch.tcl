@@ -1,0 +1,223 @@
+# Scan chains are stitched by location, one clock domain per chain. Chain c
+# starts at scan_in[c]; it ends at the partition input that scan_in[c] fed in
+# the netlist (the top's segments then run on through a lane's own chain), or
+# else at scan_out[c]. A synchronizer's second stage always follows its own
+# first stage, so that the first stage drives nothing else.
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+
+# The flop that drives a data pin through buffers and inverters, if any
+proc driving_flop {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [output_iterm $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $inst
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[input_iterm $inst] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc parent_path {inst} {
+  set name [$inst getName]
+  set cut [string last / $name]
+  if {$cut < 0} { return "" }
+  return [string map {/ .} [string range $name 0 [expr {$cut - 1}]]]
+}
+
+# SCAN FLOPS AND SYNCHRONIZERS
+set synchronizers {}
+set channel [open $build/synchronizers.txt]
+foreach line [split [read $channel] \n] {
+  if {$line ne ""} { lappend synchronizers $line }
+}
+close $channel
+
+set flops_by_port {}
+set first_stage {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port $inst]
+  if {$port eq ""} {
+    error "scan stitch: no clock port found for [$inst getName]"
+  }
+  if {[parent_path $inst] in $synchronizers} {
+    set source [driving_flop [$inst findITerm D]]
+    if {$source ne "" && [parent_path $source] eq [parent_path $inst]} {
+      dict set first_stage $source $inst
+      continue
+    }
+  }
+  dict lappend flops_by_port $port $inst
+}
+
+# A unit is one flop, or a synchronizer's first stage with its second stage.
+proc units_of {flops} {
+  global first_stage
+  set units {}
+  foreach flop $flops {
+    if {[dict exists $first_stage $flop]} {
+      lappend units [list [centre $flop] [list $flop [dict get $first_stage $flop]]]
+    } else {
+      lappend units [list [centre $flop] [list $flop]]
+    }
+  }
+  return $units
+}
+
+# Split units into count groups of near-equal size by recursive bisection
+# across the longer side of their bounding box.
+proc bisect {units count} {
+  if {$count == 1} { return [list $units] }
+  set xs {}
+  set ys {}
+  foreach unit $units {
+    lappend xs [lindex $unit 0 0]
+    lappend ys [lindex $unit 0 1]
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -index [list 0 $axis] $units]
+  set low [expr {$count / 2}]
+  set cut [expr {int(round([llength $units] * double($low) / $count))}]
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+    [bisect [lrange $sorted $cut end] [expr {$count - $low}]]]
+}
+
+# Order a group as a U: out along one half of its short side and back along
+# the other, starting at the end nearer to the chain's head.
+proc order_group {units head} {
+  set xs {}
+  set ys {}
+  foreach unit $units {
+    lappend xs [lindex $unit 0 0]
+    lappend ys [lindex $unit 0 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set long [expr {$width >= $height ? 0 : 1}]
+  set short [expr {1 - $long}]
+  set middle [expr {([tcl::mathfunc::max {*}[expr {$short ? $ys : $xs}]] + \
+    [tcl::mathfunc::min {*}[expr {$short ? $ys : $xs}]]) / 2.0}]
+  set out {}
+  set back {}
+  foreach unit $units {
+    if {[lindex $unit 0 $short] <= $middle} { lappend out $unit } else { lappend back $unit }
+  }
+  set low [expr {$long ? [tcl::mathfunc::min {*}$ys] : [tcl::mathfunc::min {*}$xs]}]
+  set high [expr {$long ? [tcl::mathfunc::max {*}$ys] : [tcl::mathfunc::max {*}$xs]}]
+  set from_low [expr {abs([lindex $head $long] - $low) <= abs([lindex $head $long] - $high)}]
+  set direction [expr {$from_low ? "-increasing" : "-decreasing"}]
+  set reverse [expr {$from_low ? "-decreasing" : "-increasing"}]
+  set out [lsort -integer $direction -index [list 0 $long] $out]
+  set back [lsort -integer $reverse -index [list 0 $long] $back]
+  set flops {}
+  foreach unit [concat $out $back] {
+    lappend flops {*}[lindex $unit 1]
+  }
+  return $flops
+}
+
+proc pin_centre {kind object} {
+  if {$kind eq "port"} {
+    set box [[lindex [$object getBPins] 0] getBBox]
+  } else {
+    set box [$object getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# STITCH
+set report [open $build/scan_chains.txt w]
+foreach {port chains} $scan_domains {
+  if {![dict exists $flops_by_port $port]} {
+    error "scan stitch: no scan flops on $port"
+  }
+  set groups [bisect [units_of [dict get $flops_by_port $port]] [llength $chains]]
+
+  # Each chain takes the free group nearest to its tail.
+  set tails {}
+  foreach chain $chains {
+    set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set tail [list port [$block findBTerm "scan_out\[$chain\]"]]
+    foreach iterm [$head_net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set tail [list pin $iterm] }
+    }
+    dict set tails $chain $tail
+  }
+  set free {}
+  for {set index 0} {$index < [llength $groups]} {incr index} { lappend free $index }
+  foreach chain $chains {
+    lassign [dict get $tails $chain] kind tail
+    lassign [pin_centre $kind $tail] tail_x tail_y
+    set best ""
+    foreach index $free {
+      set group [lindex $groups $index]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach unit $group {
+        set sum_x [expr {$sum_x + [lindex $unit 0 0]}]
+        set sum_y [expr {$sum_y + [lindex $unit 0 1]}]
+      }
+      set distance [expr {abs($sum_x / [llength $group] - $tail_x) + abs($sum_y / [llength $group] - $tail_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set free [lsearch -all -inline -not -exact $free $best]
+
+    set head [$block findBTerm "scan_in\[$chain\]"]
+    set flops [order_group [lindex $groups $best] [pin_centre port $head]]
+    set net [$head getNet]
+    if {$kind eq "pin"} {
+      $tail disconnect
+    }
+    foreach flop $flops {
+      [$flop findITerm SI] connect $net
+      set output [$flop findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$flop getName]"]
+        $output connect $net
+      }
+    }
+
+    # The tail's old net held a tie cell, now without a load.
+    if {$kind eq "port"} {
+      set old [$tail getNet]
+      $tail connect $net
+      if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        foreach iterm [$old getITerms] {
+          set inst [$iterm getInst]
+          if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+          }
+        }
+        if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+      }
+      set tail_name [$tail getName]
+    } else {
+      $tail connect $net
+      set tail_name "[[$tail getInst] getName]/[[$tail getMTerm] getName]"
+    }
+    puts $report "chain $chain $port [llength $flops] scan_in\[$chain\] $tail_name"
+    foreach flop $flops {
+      puts $report "  [$flop getName]"
+    }
+    puts "scan chain $chain ($port): [llength $flops] flops to $tail_name"
+  }
+}
+close $report

@@ -1,0 +1,70 @@
+set design peq_top
+set parameters {}
+set macros {fakeregfile_32x46 fakeram7_256x32}
+set partitions {peq_lane}
+
+# SYNTHESIS
+set keep_min_cost 2000
+set keep_modules {}
+set synth_flavours {LVT}
+set clock_period_ps 1000
+
+# FLOORPLAN
+# The die is two lanes wide plus the column, and two lanes tall plus the band.
+# The band holds the tracker, tap engine and the 32x46 register file with its
+# halo; at 24.3 um it also carries about 400 east-west nets on M4 and M6 at
+# 70% track use. The column is the specification's 12 um channel.
+set column_width 12.000
+set band_height 24.300
+set routing_layers {M2 M7}
+set macro_halo 1.0
+
+# North lanes R0 and south lanes MX, so that every lane's pin edge faces the
+# band and its data still flows west to east.
+set lane_places {
+  u_lane0 {west north R0}
+  u_lane1 {west south MX}
+  u_lane2 {east north R0}
+  u_lane3 {east south MX}
+}
+set tap_ram_orientation R0
+
+# The pilot RAM stands at the south end of the column's north arm, near the
+# pilot sequencer in the band. Its pins face west, toward the wider gap.
+set pilot_ram_orientation R0
+set pilot_ram_gap 0.5
+
+# PINS
+# Spans are fractions of the edge, written in terms of the outline so that
+# they follow the lane size: samples enter the band's west end and symbols
+# leave its east end, the link sits in the column's north end, and clock,
+# reset and test in its south end.
+set pin_layers {M5 M6}
+set pin_groups {
+  {smp_*}                         left   {($lane_height + 1.27) / $die_height}  {($lane_height + $band_height - 0.73) / $die_height}
+  {sym_*}                         right  {($lane_height + 1.27) / $die_height}  {($lane_height + $band_height - 0.73) / $die_height}
+  {cfg_in_* cfg_rst_n}            top    {($lane_width + 1) / $die_width}    {0.5 - 0.3 / $die_width}
+  {cfg_clk}                       top    0.5                                 0.5
+  {cfg_out_*}                     top    {0.5 + 0.3 / $die_width}            {($lane_width + $column_width - 1) / $die_width}
+  {rst_n scan_en scan_in*}        bottom {($lane_width + 1) / $die_width}    {0.5 - 0.3 / $die_width}
+  {clk}                           bottom 0.5                                 0.5
+  {scan_out*}                     bottom {0.5 + 0.3 / $die_width}            {($lane_width + $column_width - 1) / $die_width}
+}
+
+# POWER
+# M7 straps at the lane's M6 pitch, so that every SRAM has straps of both
+# supplies across it
+set strap_pitch 5.4
+set mesh_pitch 30.0
+
+# SCAN
+# Chains 0 to 15 run through top registers on clk and then one lane chain each;
+# chain 16 holds the cfg_clk registers.
+set scan_domains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} cfg_clk {16}}
+set synchronizer_modules {peq_sync peq_reset_sync}
+
+# PLACEMENT
+set place_density 0.55
+
+# Placed utilization of the area that the lanes and macros leave free
+set utilization_window {30 60}

@@ -1,0 +1,92 @@
+// Tracker angle integrators with the leak and the ambiguity steps.
+module peq_tracker_angles (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        update,
+  input  logic [23:0] increment_phase,
+  input  logic [23:0] increment_theta,
+  input  logic [23:0] increment_psi,
+  input  logic [23:0] increment_chi,
+  input  logic        round_up_phase,
+  input  logic        round_up_theta,
+  input  logic        round_up_psi,
+  input  logic        round_up_chi,
+  input  logic        step_swap,
+  input  logic [2:0]  phase_offset,
+  input  logic [2:0]  psi_offset,
+  input  logic [4:0]  leak_shift,
+  output logic [23:0] angle_phase,
+  output logic [23:0] angle_theta,
+  output logic [23:0] angle_psi,
+  output logic [23:0] angle_chi
+);
+
+  localparam logic [23:0] THETA_CENTRE = 24'h200000;  // pi/4
+  localparam logic [23:0] THETA_MIRROR = 24'h400001;  // pi/2 and the carry of one negation
+  localparam logic [23:0] CHI_SWAP = 24'hC00000;  // -pi/2
+
+  function automatic logic [23:0] leak(input logic [23:0] distance, input logic [4:0] shift);
+    if (shift == 5'd0) begin
+      return '0;
+    end
+    return 24'(signed'(distance) >>> shift);
+  endfunction
+
+  // LEAK
+
+  logic [23:0] theta_leak;
+  logic [23:0] psi_leak;
+  logic [23:0] chi_leak;
+
+  assign theta_leak = leak(angle_theta - THETA_CENTRE, leak_shift);
+  assign psi_leak = leak(angle_psi, leak_shift);
+  assign chi_leak = leak(angle_chi, leak_shift);
+
+  // INTEGRATORS
+
+  // The swap sets theta to pi/2 - theta and psi to -psi after the update. Both
+  // negations are folded into the adder operands (-x = ~x + 1), so that each
+  // update stays one carry chain. The round-up bit is negated with its step.
+  logic [23:0] mirror;
+  logic [23:0] theta_carry;
+  logic [23:0] psi_carry;
+  logic [23:0] phase_next;
+  logic [23:0] theta_next;
+  logic [23:0] psi_next;
+  logic [23:0] chi_next;
+
+  assign mirror = {24{step_swap}};
+  assign theta_carry = 24'(round_up_theta ^ step_swap);
+  assign psi_carry = 24'(round_up_psi ^ step_swap);
+
+  assign phase_next = angle_phase + increment_phase + 24'(round_up_phase) + {phase_offset, 21'd0};
+
+  assign theta_next = (angle_theta ^ mirror)
+                    + (increment_theta ^ mirror)
+                    + (theta_leak ^ ~mirror)
+                    + theta_carry
+                    + (step_swap ? THETA_MIRROR : 24'd1);
+
+  assign psi_next = (angle_psi ^ mirror)
+                  + (increment_psi ^ mirror)
+                  + (psi_leak ^ ~mirror)
+                  + psi_carry
+                  + {psi_offset, 21'd1};
+
+  assign chi_next = angle_chi + increment_chi + 24'(round_up_chi) - chi_leak + (step_swap ? CHI_SWAP : 24'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      angle_phase <= '0;
+      angle_theta <= THETA_CENTRE;
+      angle_psi <= '0;
+      angle_chi <= '0;
+    end else if (update) begin
+      angle_phase <= phase_next;
+      angle_theta <= theta_next;
+      angle_psi <= psi_next;
+      angle_chi <= chi_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,101 @@
+// Tracker Jacobian products, sums and rounded step shifts.
+module peq_tracker_jacobian (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               update_request,     // valid group with tracking on
+  input  logic signed [13:0] projection_sum [4],
+  input  logic signed [9:0]  sin_2psi,
+  input  logic signed [9:0]  cos_2psi,
+  input  logic signed [9:0]  cos_2theta,
+  input  logic signed [9:0]  coefficient_k1,
+  input  logic signed [9:0]  coefficient_k2,
+  input  logic [4:0]         step_phase,
+  input  logic [4:0]         step_theta,
+  input  logic [4:0]         step_psi,
+  input  logic [4:0]         step_chi,
+  output logic               update,
+  output logic [23:0]        increment_phase,
+  output logic [23:0]        increment_theta,
+  output logic [23:0]        increment_psi,
+  output logic [23:0]        increment_chi,
+  output logic               round_up_phase,     // add one to the increment
+  output logic               round_up_theta,
+  output logic               round_up_psi,
+  output logic               round_up_chi
+);
+
+  // Doubling the value makes round_k(J) equal to (2J >>> k + 1) >>> 1 for every
+  // shift from 0 to 31, and -round_k(J) the same on the inverted bits. The last
+  // +1 and >>> 1 leave as a round-up bit, which the angle adders take as a carry.
+  function automatic logic [24:0] step_round(input logic signed [24:0] jacobian,
+                                             input logic [4:0] shift,
+                                             input logic negate);
+    logic signed [25:0] doubled;
+    doubled = {jacobian, 1'b0} ^ {26{negate}};
+    return 25'(doubled >>> shift);
+  endfunction
+
+  // PRODUCTS
+
+  logic               product_update;
+  logic signed [13:0] phase_projection;
+  logic signed [13:0] psi_projection;
+  logic signed [22:0] theta_term1;
+  logic signed [22:0] theta_term2;
+  logic signed [22:0] chi_term1;
+  logic signed [22:0] chi_term2;
+  logic signed [22:0] chi_term3;
+
+  // Sums are at most 8192 and coefficients 511, so 23 bits hold every product.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      product_update <= 1'b0;
+      phase_projection <= '0;
+      psi_projection <= '0;
+      theta_term1 <= '0;
+      theta_term2 <= '0;
+      chi_term1 <= '0;
+      chi_term2 <= '0;
+      chi_term3 <= '0;
+    end else begin
+      product_update <= update_request;
+      phase_projection <= projection_sum[0];
+      psi_projection <= projection_sum[3];
+      theta_term1 <= 23'(sin_2psi) * 23'(projection_sum[1]);
+      theta_term2 <= 23'(cos_2psi) * 23'(projection_sum[2]);
+      chi_term1 <= 23'(cos_2theta) * 23'(projection_sum[3]);
+      chi_term2 <= 23'(coefficient_k1) * 23'(projection_sum[1]);
+      chi_term3 <= 23'(coefficient_k2) * 23'(projection_sum[2]);
+    end
+  end
+
+  // SUMS AND STEP SHIFT
+
+  logic signed [24:0] jacobian_phase;
+  logic signed [24:0] jacobian_theta;
+  logic signed [24:0] jacobian_psi;
+  logic signed [24:0] jacobian_chi;
+
+  assign jacobian_phase = 25'(phase_projection) <<< 9;
+  assign jacobian_theta = 25'(theta_term1) + 25'(theta_term2);
+  assign jacobian_psi = 25'(psi_projection) <<< 9;
+  assign jacobian_chi = 25'(chi_term1) + 25'(chi_term2) - 25'(chi_term3);
+
+  // theta update subtracts its step, so it is negated here
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      update <= 1'b0;
+      {increment_phase, round_up_phase} <= '0;
+      {increment_theta, round_up_theta} <= '0;
+      {increment_psi, round_up_psi} <= '0;
+      {increment_chi, round_up_chi} <= '0;
+    end else begin
+      update <= product_update;
+      {increment_phase, round_up_phase} <= step_round(jacobian_phase, step_phase, 1'b0);
+      {increment_theta, round_up_theta} <= step_round(jacobian_theta, step_theta, 1'b1);
+      {increment_psi, round_up_psi} <= step_round(jacobian_psi, step_psi, 1'b0);
+      {increment_chi, round_up_chi} <= step_round(jacobian_chi, step_chi, 1'b0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,25 @@
+include = "signoff/peq_lane.limits.toml"
+design = "designs/peq_lane.json"
+
+[files]
+synth = "build/lane/1_synth.v"
+odb = "build/lane/6_final.odb"
+gds = "build/lane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/peq_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/peq_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chains stitched by the flow after placement"

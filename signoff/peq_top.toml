@@ -1,0 +1,40 @@
+include = "signoff/peq_top.limits.toml"
+design = "designs/peq_top.json"
+patience = 4
+
+[files]
+synth = "build/top/1_synth.v"
+odb = "build/top/6_final.odb"
+gds = "build/top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/peq_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/peq_top.shift.sdc"]
+
+[[macro]]
+name = "peq_lane"
+lef = "build/lane/peq_lane.lef"
+gds = "build/lane/6_final.gds"
+lib = { slow = "build/lane/peq_lane_slow.lib", fast = "build/lane/peq_lane_fast.lib", typical = "build/lane/peq_lane_typical.lib" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chains stitched by the flow after placement"
