@@ -80,6 +80,7 @@ each covering test or run is kept in the README's results table and in
        a shift needs about 1.0 to 1.1 ns at SS.
      - Two cycles for the Jacobian, table address and read in one cycle,
        the loop at 14 of 15 cycles with register-to-register crossings.
+       Placement then showed the table stage too long as well (DR-19).
      - placed timing at SS by stage, ``runs/``
    * - DR-08
      - medium
@@ -162,3 +163,20 @@ each covering test or run is kept in the README's results table and in
      - None: the DP-16QAM case is expected to start near lock (after
        DP-QPSK acquisition or training); stated here.
      - bench run ``fullscale`` starts DP-16QAM near lock
+   * - DR-19
+     - high
+     - At global placement of the top, the three-angle table address sum
+       and the 1024-entry sine and cosine table in one cycle measured about
+       1.8 ns at the slow corner.
+     - The address sums are registered before the tables, using the loop's
+       spare cycle. The loop is 15 cycles, the requirements' limit.
+     - bench run ``workload`` (``FIGURE tracker_loop_cycles`` 15); top
+       placement, ``runs/``
+   * - DR-20
+     - high
+     - ``cfg_out_data`` was read combinationally from storage written on
+       ``clk``, so the port's 1.1 ns output budget lay on a crossing that
+       is bounded at 1.0 ns: 497 ps short whatever the layout.
+     - Each link FIFO has a head register in its reading domain, so every
+       crossing path ends on a register and the ports leave registers.
+     - top placement and ``signoff run --early``, ``runs/``

@@ -219,7 +219,7 @@ port                     dir   width        description
                                             ``24j+12p+6c`` and up
 ``sym_valid``            out   1            symbol valid, after ``t+10``
 ``sym_data``             out   32           symbol, field ``2p+c``
-``trk_matrix``           in    80           matrix, taken at ``t+19``; entry
+``trk_matrix``           in    80           matrix, taken at ``t+20``; entry
                                             ``e`` (``m11, m12, m21, m22``) at
                                             bits ``20e``: I in 9:0, Q in 19:10
 ``trk_valid``            out   1            projections valid, after ``t+11``

@@ -261,7 +261,7 @@ With ``b1 = phi+psi+chi``, ``b2 = phi+psi-chi``, ``b3 = phi-psi+chi`` and
 
 The symbols of the group taken at edge ``t`` (see the schedule) use the
 matrix built from the angles after the update of the group taken at edge
-``t-13``. After reset every matrix in
+``t-14``. After reset every matrix in
 flight is the centre matrix, ``256 * [[1, -1], [1, 1]]``.
 
 Phase ambiguity
@@ -388,15 +388,18 @@ u     level   edge       step
 8     top     t+14       Jacobian products
 9     top     t+15       Jacobian sums and step shift
 10    top     t+16       angle integrators, leak and ambiguity step
-11    top     t+17       table address and sine and cosine tables
-12    top     t+18       matrix entries, output register
-13    lane    t+19       matrix register (crossing)
-14    lane    t+20       first unitary product with the new matrix
+11    top     t+17       table address sums
+12    top     t+18       sine and cosine tables
+13    top     t+19       matrix entries, output register
+14    lane    t+20       matrix register (crossing)
+15    lane    t+21       first unitary product with the new matrix
 ====  ======  =========  ===============================================
 
-The new matrix is first used by the group taken at ``t+13`` (its u1 is at
-edge ``t+20``), so the loop is 14 cycles of the 15 allowed. The spare cycle is
-held back for placed timing. The Jacobian coefficients are looked up at
+The new matrix is first used by the group taken at ``t+14`` (its u1 is at
+edge ``t+21``), so the loop is 15 cycles, the limit. The plan held one
+cycle back for placed timing, and the table stage took it: at global
+placement the three-angle address sum and the 1024-entry table measured
+about 1.8 ns at the slow corner in one cycle. The Jacobian coefficients are looked up at
 ``t+17`` and multiplied at ``t+18`` from the angles registered at ``t+16``,
 and the Jacobian products of the group taken at ``t+5`` read them at
 ``t+19``.
@@ -488,7 +491,9 @@ Configuration packets are 32-bit words with valid and ready on ``cfg_clk``.
 Bit 31 marks a header. A write header is followed by its data words; a read
 header has none and is answered on ``cfg_out`` by a response packet, a
 copy of the header followed by the requested words. Both link FIFOs are
-eight words deep, with Gray-coded pointers and flip-flop storage. The
+eight words deep, with Gray-coded pointers and flip-flop storage, and each
+has a head register on its read side, so that every path across the
+boundary ends on a register of the reading domain. The
 packet decoder runs on ``clk`` and takes one word per cycle.
 
 The decoder is outside a packet after either reset and after a packet's

@@ -369,7 +369,7 @@ package peq_model_pkg;
         end
       end
 
-      build_matrix(angle_history[(slot - 13) & 15], matrix);
+      build_matrix(angle_history[(slot - 14) & 15], matrix);
       for (int w = 0; w < words; w++) begin
         terms[w][0] = 0;
         terms[w][1] = 0;

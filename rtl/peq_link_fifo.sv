@@ -28,6 +28,8 @@ module peq_link_fifo (
   logic        push;
   logic        pop;
   logic [31:0] storage [DEPTH];
+  logic        head_valid;
+  logic [31:0] head_data;
 
   // WRITE SIDE
   assign full = write_gray == {~read_gray_synced[3:2], read_gray_synced[1:0]};
@@ -80,8 +82,7 @@ module peq_link_fifo (
 
   // READ SIDE
   assign empty = read_gray == write_gray_synced;
-  assign read_valid = ~read_reset & ~empty;
-  assign pop = read_valid & read_ready;
+  assign pop = ~read_reset & ~empty & (~head_valid | read_ready);
   assign read_pointer_next = read_pointer + 4'(pop);
 
   always_ff @(posedge read_clk) begin
@@ -94,8 +95,27 @@ module peq_link_fifo (
     end
   end
 
-  // The head word is read across the clock boundary. It has been stable for at
+  // HEAD REGISTER
+  // The head word is taken into a read-side register, so that the only paths
+  // across the boundary end on it. The storage word has been stable for at
   // least one read clock when its write pointer leaves the synchronizer.
-  assign read_data = storage[read_pointer[2:0]];
+  always_ff @(posedge read_clk) begin
+    if (read_reset) begin
+      head_valid <= 1'b0;
+    end else if (pop) begin
+      head_valid <= 1'b1;
+    end else if (read_ready) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (pop) begin
+      head_data <= storage[read_pointer[2:0]];
+    end
+  end
+
+  assign read_valid = head_valid & ~read_reset;
+  assign read_data = head_data;
 
 endmodule

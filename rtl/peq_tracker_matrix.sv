@@ -12,6 +12,7 @@ module peq_tracker_matrix (
   // Reset values are the centre's: theta = pi/4 and every phase sum 0.
   localparam logic signed [9:0] THETA_ENTRY = 10'sd256;
   localparam logic signed [9:0] TABLE_PEAK = 10'sd511;
+  localparam logic [9:0] THETA_ADDRESS = 10'd128;
   localparam logic [79:0] CENTRE_MATRIX = {10'd0, 10'd256, 10'd0, 10'd256, 10'd0, -10'sd256, 10'd0, 10'd256};
 
   function automatic logic [9:0] scale_round(input logic signed [9:0] left,
@@ -39,6 +40,25 @@ module peq_tracker_matrix (
   assign phase_sum[2] = angle_phase - angle_psi + angle_chi;
   assign phase_sum[3] = angle_phase - angle_psi - angle_chi;
 
+  // The address sums and the tables take a cycle each: together they are
+  // about 1.8 ns at the slow corner. This is the loop's spare cycle.
+  logic [9:0] table_address_theta;
+  logic [9:0] table_address_sum [4];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_address_theta <= THETA_ADDRESS;
+      for (int index = 0; index < 4; index++) begin
+        table_address_sum[index] <= '0;
+      end
+    end else begin
+      table_address_theta <= address_theta;
+      for (int index = 0; index < 4; index++) begin
+        table_address_sum[index] <= phase_sum[index][23:14];
+      end
+    end
+  end
+
   // TABLES
 
   logic signed [9:0] table_sin_theta;
@@ -49,14 +69,14 @@ module peq_tracker_matrix (
   peq_trig_table #(
     .HALF_POWER (1'b1)
   ) u_table_theta (
-    .address (address_theta),
+    .address (table_address_theta),
     .sine    (table_sin_theta),
     .cosine  (table_cos_theta)
   );
 
   for (genvar e = 0; e < 4; e++) begin : g_sum
     peq_trig_table u_table_sum (
-      .address (phase_sum[e][23:14]),
+      .address (table_address_sum[e]),
       .sine    (table_sin_sum[e]),
       .cosine  (table_cos_sum[e])
     );
@@ -71,13 +91,17 @@ module peq_tracker_matrix (
     if (reset) begin
       lookup_sin_theta <= THETA_ENTRY;
       lookup_cos_theta <= THETA_ENTRY;
-      lookup_sin_sum <= '{default: '0};
-      lookup_cos_sum <= '{default: TABLE_PEAK};
+      for (int index = 0; index < 4; index++) begin
+        lookup_sin_sum[index] <= '0;
+        lookup_cos_sum[index] <= TABLE_PEAK;
+      end
     end else begin
       lookup_sin_theta <= table_sin_theta;
       lookup_cos_theta <= table_cos_theta;
-      lookup_sin_sum <= table_sin_sum;
-      lookup_cos_sum <= table_cos_sum;
+      for (int index = 0; index < 4; index++) begin
+        lookup_sin_sum[index] <= table_sin_sum[index];
+        lookup_cos_sum[index] <= table_cos_sum[index];
+      end
     end
   end
 

@@ -49,11 +49,15 @@ module peq_tracker_sum (
   always_ff @(posedge clk) begin
     if (reset) begin
       group_valid <= 1'b0;
-      projection_sum <= '{default: '0};
+      for (int index = 0; index < 4; index++) begin
+        projection_sum[index] <= '0;
+      end
       report <= '0;
     end else begin
       group_valid <= input_valid;
-      projection_sum <= lane_sum;
+      for (int index = 0; index < 4; index++) begin
+        projection_sum[index] <= lane_sum[index];
+      end
       report <= report_or;
     end
   end
