@@ -37,8 +37,7 @@ module peq_config #(
   output logic [7:0]  pilot_index,
   output logic [31:0] pilot_write_data,
   input  logic        pilot_done,
-  input  logic [31:0] pilot_read_data,
-  input  logic        scan_en
+  input  logic [31:0] pilot_read_data
 );
 
   localparam logic [12:0] SETTINGS_LAST = 13'h008;
@@ -92,7 +91,6 @@ module peq_config #(
 
   logic [7:0]  header_errors;
   logic [7:0]  data_errors;
-  logic        settings_clk;
 
   // INPUT WORD
   assign slot_free = ~response_valid | response_ready;
@@ -285,15 +283,7 @@ module peq_config #(
   end
 
   // SETTINGS
-  peq_clock_gate u_settings_gate (
-    .clk       (clk),
-    .enable    (setting_write | staging_write),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .gated_clk (settings_clk)
-  );
-
-  always_ff @(posedge settings_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       control <= 4'hc;
       pilot_phase <= 5'd0;

@@ -1,0 +1,38 @@
+R03: first placement of the top
+===============================
+
+The top was synthesized with the lane as a black box (34,438 cells) and
+placed in a die of 345.546 x 176.040 um (aspect 1.96) with the lane's
+placed abstract at the four quadrants, a 12.0 um column and a 24.3 um band.
+
+Global placement on the RTL of commit 897a560 read WNS -886.9 ps and
+TNS -414 ns. After repair the placed top had 35,844 cells, WNS -252 ps and
+TNS -11.0 ns. Two paths could not be repaired by layout:
+
+- The tracker's table stage: the three-angle address sum and the 1024-entry
+  sine and cosine table in one cycle, about 1.83 ns at SS before repair
+  (``u_tracker/u_matrix/g_sum[1].u_table_sum``), -99 ps after it.
+- ``cfg_out_data`` was read combinationally from FIFO storage written on
+  ``clk``. The path is a crossing, bounded at 1.0 ns, and the port's 1.1 ns
+  output budget lay on it: -497 ps before repair, whatever the layout.
+
+The RTL was changed (DR-19, DR-20): the table addresses are registered in
+the loop's spare cycle, so the loop is 15 cycles, and each link FIFO has a
+head register in its reading domain. The bench then passed every run with
+``tracker_loop_cycles`` 15.
+
+The settings bank of the decoder also lost its clock gate in this round:
+in signoff's coverage and mutant builds, the bench's ``link_reset`` run saw
+the gated staging register take the word after the one it was meant to
+take, a zero-delay ordering between the gated and the ungated clock.
+
+Placed again, the top held 35,848 cells, 3,421 um2 of cells and 0.6% SLVT,
+with WNS -15.2 ps and TNS -0.015 ns at SS. The one failing endpoint is in
+the tracker, a 24-bit carry chain behind a five-buffer fanout tree.
+
+=========  ======  ======  ======
+RTL        cells   WNS ps  TNS ns
+=========  ======  ======  ======
+897a560    35,844  -252    -11.0
+582c341+   35,848  -15.2   -0.015
+=========  ======  ======  ======

@@ -1,0 +1,89 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainty, on placed
+databases with ideal clocks unless a row says otherwise. Hold, overflow and
+DRC figures come only from routed runs, and no run has reached routing yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage
+     - cells
+     - cell area (um2)
+     - util. (%)
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - record
+   * - R01
+     - lane
+     - 897a560 with TAPS 3
+     - synthesis (4 mappings)
+     - 47,535 to 96,690
+     - 5,140 to 7,836
+     - --
+     - -86 to +128 (netlist)
+     - --
+     - --
+     - --
+     - --
+     - ``r01_lane_mapping.rst``
+   * - R02
+     - lane
+     - 897a560 with TAPS 3
+     - placement
+     - 74,384
+     - 6,731
+     - 47.2
+     - +1.3
+     - 0
+     - --
+     - --
+     - --
+     - ``r02_lane_taps.rst``
+   * - R03
+     - lane
+     - 897a560 (TAPS 2)
+     - placement
+     - 62,203
+     - 5,613
+     - 49.0
+     - +4.0
+     - 0
+     - --
+     - --
+     - --
+     - ``r02_lane_taps.rst``
+   * - R04
+     - top
+     - 897a560 (TAPS 2)
+     - placement
+     - 35,844
+     - --
+     - --
+     - -252
+     - -11.0
+     - --
+     - --
+     - --
+     - ``r03_top_first_placement.rst``
+   * - R05
+     - top
+     - 582c341 and the settings bank without its clock gate
+     - placement
+     - 35,848
+     - 3,421
+     - --
+     - -15.2
+     - -0.015
+     - --
+     - --
+     - --
+     - ``r03_top_first_placement.rst``
