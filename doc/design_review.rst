@@ -57,7 +57,8 @@ each covering test or run is kept in the README's results table and in
        reset.
      - Equal reset stages in the top and the lanes. The clock-gate
        wrapper holds the gate open during reset.
-     - bench run ``core_reset``; four-state reset simulation (not yet run)
+     - bench run ``core_reset``; four-state reset simulation
+       (``make check-reset``)
    * - DR-05
      - medium
      - The tap engine reads unwritten 32x46 words after reset and
@@ -65,7 +66,8 @@ each covering test or run is kept in the README's results table and in
      - The engine writes the initial taps to all 32 words before the round
        robin starts; lane registers reset to the same values. Pilot
        substitution is off until enabled.
-     - four-state reset simulation and gate-level runs (not yet run)
+     - four-state reset simulation (``make check-reset``); gate-level
+       runs (not yet run)
    * - DR-06
      - medium
      - The lane's projection is the gradient of half the squared error,

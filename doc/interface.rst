@@ -57,8 +57,10 @@ Transfers
 - The link ports follow the usual valid/ready rule on the rising edge of
   ``cfg_clk``: a word moves when valid and ready are both high. The sender
   keeps valid and the word stable until it moves. ``cfg_in_ready`` and
-  ``cfg_out_valid`` are low while either reset is active and until both
-  domains are out of reset.
+  ``cfg_out_valid`` fall within four ``cfg_clk`` edges of ``cfg_rst_n``
+  falling, because the pin goes through its synchronizer, and within five
+  ``clk`` edges and four ``cfg_clk`` edges of ``rst_n`` falling. They stay
+  low until both domains are out of reset.
 - After ``rst_n`` rises, the fifth rising edge of ``clk`` is the first that
   takes a sample group. After both resets have ended, ``cfg_in_ready`` rises
   within ten ``cfg_clk`` cycles.
@@ -186,6 +188,21 @@ tap load and a link reset              A load that the tap engine has taken is
                                        therefore either written or not.
 pilot, tap or settings write and a     The decoder drops the packet in progress.
 link reset                             Words already applied stay applied.
+link word and a link reset             ``cfg_rst_n`` reaches the link through its
+                                       synchronizer, so ``cfg_in_ready`` and
+                                       ``cfg_out_valid`` can still be high on
+                                       the first three rising edges of
+                                       ``cfg_clk`` after ``cfg_rst_n`` falls
+                                       (four if the synchronizer's first stage
+                                       resolves late). A word that moves on one
+                                       of these edges is taken like any other. The
+                                       decoder applies it if it reaches the
+                                       word before its own reset, and otherwise
+                                       drops it with the packet. A sender that
+                                       is reset with the link must drop
+                                       ``cfg_in_valid`` when ``cfg_rst_n``
+                                       falls, because a word left on the port
+                                       moves again as a new word.
 settings writes and the data path      A setting takes effect on one cycle, with
                                        no order against the data path: the cycle
                                        is free. Software changes ``CONTROL.format``

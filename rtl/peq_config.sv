@@ -37,7 +37,8 @@ module peq_config #(
   output logic [7:0]  pilot_index,
   output logic [31:0] pilot_write_data,
   input  logic        pilot_done,
-  input  logic [31:0] pilot_read_data
+  input  logic [31:0] pilot_read_data,
+  input  logic        scan_en
 );
 
   localparam logic [12:0] SETTINGS_LAST = 13'h008;
@@ -91,6 +92,7 @@ module peq_config #(
 
   logic [7:0]  header_errors;
   logic [7:0]  data_errors;
+  logic        settings_clk;
 
   // INPUT WORD
   assign slot_free = ~response_valid | response_ready;
@@ -283,7 +285,15 @@ module peq_config #(
   end
 
   // SETTINGS
-  always_ff @(posedge clk) begin
+  peq_clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (setting_write | staging_write),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (reset) begin
       control <= 4'hc;
       pilot_phase <= 5'd0;

@@ -354,7 +354,8 @@ module peq_top #(
     .pilot_index      (pilot_index),
     .pilot_write_data (pilot_write_data),
     .pilot_done       (pilot_done),
-    .pilot_read_data  (pilot_read_data)
+    .pilot_read_data  (pilot_read_data),
+    .scan_en          (scan_en)
   );
 
 endmodule

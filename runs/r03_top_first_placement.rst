@@ -21,10 +21,13 @@ the loop's spare cycle, so the loop is 15 cycles, and each link FIFO has a
 head register in its reading domain. The bench then passed every run with
 ``tracker_loop_cycles`` 15.
 
-The settings bank of the decoder also lost its clock gate in this round:
-in signoff's coverage and mutant builds, the bench's ``link_reset`` run saw
-the gated staging register take the word after the one it was meant to
-take, a zero-delay ordering between the gated and the ungated clock.
+The placement below was run with the decoder's settings bank on a plain
+load enable instead of its clock gate, an edit made while a failing bench
+run was misread as a simulation race between gated and ungated registers.
+The failure was the bench's own (its sender kept a moved word valid into
+a link reset), and the gate was restored afterwards. The bank holds 45
+flip-flops, so the figures below stand for the design with the gate to
+within noise, but they were not rerun.
 
 Placed again, the top held 35,848 cells, 3,421 um2 of cells and 0.6% SLVT,
 with WNS -15.2 ps and TNS -0.015 ns at SS. The one failing endpoint is in
@@ -34,5 +37,5 @@ the tracker, a 24-bit carry chain behind a five-buffer fanout tree.
 RTL        cells   WNS ps  TNS ns
 =========  ======  ======  ======
 897a560    35,844  -252    -11.0
-582c341+   35,848  -15.2   -0.015
+f01db4e    35,848  -15.2   -0.015
 =========  ======  ======  ======

@@ -76,7 +76,7 @@ DRC figures come only from routed runs, and no run has reached routing yet.
      - ``r03_top_first_placement.rst``
    * - R05
      - top
-     - 582c341 and the settings bank without its clock gate
+     - f01db4e (settings bank without its clock gate)
      - placement
      - 35,848
      - 3,421
