@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/lane.tcl",
     "sdc": [
-      "constraints/peq_lane.func.sdc",
-      "constraints/peq_lane.shift.sdc"
+      "constraints/peq_lane.func.sdc"
     ]
   },
   "goal": {

@@ -95,8 +95,7 @@
   "flow": {
     "config": "flow/top.tcl",
     "sdc": [
-      "constraints/peq_top.func.sdc",
-      "constraints/peq_top.shift.sdc"
+      "constraints/peq_top.func.sdc"
     ]
   },
   "goal": {

@@ -182,3 +182,15 @@ each covering test or run is kept in the README's results table and in
      - Each link FIFO has a head register in its reading domain, so every
        crossing path ends on a register and the ports leave registers.
      - top placement and ``signoff run --early``, ``runs/``
+   * - DR-21
+     - low
+     - In DP-QPSK the two halves of a pilot are always rotations of each
+       other. Under a polarization swap whose quarter turns sum to 0 mod 4,
+       a pilot with ``Q_Y = j^kY' Q_X`` gives a direct report of no
+       rotation, which clears both run counters (rule 1), so the swap is
+       stepped only after a run of other pilots. One such swap took 54
+       pilots with random pilots.
+     - None in the detector: rule 1 is what keeps a correct lock from ever
+       stepping a swap. A pilot table whose halves are not equal lowers
+       the chance; stated here for the table's author.
+     - bench run ``slips`` (pilots with unequal halves)

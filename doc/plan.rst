@@ -26,8 +26,9 @@ integers and exact unless one of these is written.
 Sizing parameter
 ----------------
 
-``TAPS`` is the number of complex taps per FIR branch, 2 to 4, set at 3 in
-this release. The input-to-output latency, the loop delay and every port
+``TAPS`` is the number of complex taps per FIR branch, 2 to 4. It is set in
+``rtl/peq_pkg.sv`` at 2, the value that brings the first placed lane nearest
+its planned size (see Sizing). The input-to-output latency, the loop delay and every port
 budget are the same for every ``TAPS``. Only the window width, the number of
 tap words (``4*TAPS``) and the cell count change.
 
@@ -230,13 +231,16 @@ update moves ``phi`` by ``g * delta`` with loop gain
 
     ``g = 4 * 16384 / 16 * 2^9 * 2^-k0 * 2 pi / 2^24 = 0.785 * 2^-k0``.
 
-The loop integrates with a delay of 14 updates, a first-order loop that is
-stable for ``g < 2 sin(pi / 58) = 0.108``. We therefore require
-``k0 >= 4`` (``g = 0.049``, ``g * 14 = 0.69``). The reset value 6 gives
-``g = 0.0123``, a time constant of 81 updates and a margin of 8.8 in gain.
+The loop integrates with a delay of 15 updates, a first-order loop that is
+stable for ``g < 2 sin(pi / 62) = 0.101``. We therefore require
+``k0 >= 4`` (``g = 0.049``, ``g * 15 = 0.74``). The reset value 6 gives
+``g = 0.0123``, a time constant of 81 updates and a margin of 8.2 in gain.
 The SOP angles have the same gain formula with ``k1`` to ``k3`` (the
 generators have unit norm), and their reset value 10 gives a time constant
-of about 1300 updates. A frequency offset ``f_o`` (rad per cycle) leaves a
+of about 1300 updates. The tracking requirement that the bench holds the
+design to is a phase ramp of 5e-4 rad per cycle and an SOP rotation of
+2e-5 rad per cycle, under which the steady phase lag is ``5e-4 / g`` = 2.3
+degrees at the reset step sizes. A frequency offset ``f_o`` (rad per cycle) leaves a
 steady phase error ``f_o / g`` in this first-order loop. The FIR sees it as
 a constant gradient and slowly turns its taps with it, so a frequency
 offset is expected to be removed upstream of this block.
@@ -539,17 +543,24 @@ sizing section below and in ``runs/``.
 Sizing
 ~~~~~~
 
-- Lane: about 28,000 placed cells at ``TAPS`` = 3, plus two 64x64 register
-  files (8.36 x 28.0 um each). At about 0.14 um2 a cell and 54% routed
-  utilization this is about 8,100 um2, about 136 x 60 um. The frozen lane is
-  held at about 53%, because the kit-update ECO adds area in the same
-  outline; one point is about 82 um2, about 250 three-input swaps.
-- Band: the top's logic at about 50% utilization, and at least the 32x46
-  register file (6.08 x 16.8 um) and its halo. About 400 nets cross the band
-  east-west near the tracker. At 70% track use on M4 and M6 (pitch 80 nm
-  on M4, 80 nm on M6 in the kit's one-pitch tracks) the band needs at least
-  ``400 / (2 * 0.7 * 12.5)`` = 23 um.
-- Die: about 288 x 144 um, aspect 2.0.
+- Lane: the plan's estimate was 28,000 placed cells at ``TAPS`` = 3. The
+  first placed lane held 74,384 cells at ``TAPS`` = 3, because its 92
+  multipliers are larger than estimated, and one ``TAPS`` step is worth
+  about 12,000 cells. ``TAPS`` = 2 is the nearest, and the planned size is
+  corrected to its measured 62,203 placed cells (5,613 um2 of cells, plus
+  two 64x64 register files of 8.36 x 28.0 um). The outline, 166.752 x
+  75.600 um, puts the placed lane at 49.0% utilization (cells, taps and
+  macros over the core), which the clock tree, hold buffers and repair are
+  expected to raise to about 53% when routed. The frozen lane is held at
+  about 53% because the kit-update ECO adds area in the same outline. One
+  point of utilization is about 126 um2, about 390 three-input swaps.
+- Band: 24.3 um, set by the top's logic (3,397 um2 of cells) and at least
+  the 32x46 register file (6.08 x 16.8 um) and its halo. About 400 nets
+  cross the band east-west near the tracker. The band has 506 M4 tracks
+  (48 nm pitch) and 380 M6 tracks (64 nm), 620 at 70% use, so the tracks
+  need no more height than the area does.
+- Die: two lanes and the 12.0 um column wide, two lanes and the band tall:
+  345.546 x 176.040 um, aspect 1.96.
 - Lane port budgets: every lane port has a register right behind it, so
   each crossing is one 1.0 ns register-to-register cycle in the top. The
   lane keeps 300 ps of it, and its SDC sets 700 ps of input and output delay

@@ -14,6 +14,24 @@ sdc = ["constraints/peq_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/peq_lane.shift.sdc"]
 
+# Port budgets of the partition, from its register-to-register crossings
+# (doc/plan.rst, Sizing): the top's side takes 700 ps of each 1000 ps cycle.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
