@@ -108,9 +108,12 @@ ci-flow: $(LANE)/4_global.odb
 	$(call run,$(OPENROAD) flow/ci_checks.tcl,lane,ci_checks)
 	@tail -12 $(LANE)/logs/ci_checks.log
 
+# Both levels run, and the target fails if either does.
 early: $(LANE)/5_place.odb $(TOP)/5_place.odb
-	$(SIGNOFF) run signoff/peq_lane.toml --early $(LANE)/5_place.odb
-	$(SIGNOFF) run signoff/peq_top.toml --early $(TOP)/5_place.odb
+	@status=0; \
+	$(SIGNOFF) run signoff/peq_lane.toml --early $(LANE)/5_place.odb || status=1; \
+	$(SIGNOFF) run signoff/peq_top.toml --early $(TOP)/5_place.odb || status=1; \
+	exit $$status
 
 check-floorplan: $(LANE)/5_place.odb $(TOP)/5_place.odb
 	$(call run,$(OPENROAD) flow/check_floorplan.tcl,lane,check_floorplan)
@@ -120,3 +123,67 @@ check-floorplan: $(LANE)/5_place.odb $(TOP)/5_place.odb
 
 clean-flow:
 	rm -rf $(LANE) $(TOP)
+
+# RESET CHECK
+# Four-state simulation from unknown registers through each reset.
+RESET_DIR := $(BUILD)/checks/reset
+RESET_MODELS := sim/fakeregfile_64x64.sv sim/fakeregfile_32x46.sv sim/fakeram7_256x32.sv sim/ICGx1_ASAP7_75t_L.sv
+RESET_SOURCES := rtl/peq_pkg.sv $(filter-out rtl/peq_pkg.sv,$(RTL)) $(RESET_MODELS) checks/reset/peq_reset_tb.sv
+
+.PHONY: check-reset
+check-reset:
+	@mkdir -p $(RESET_DIR)
+	@iverilog -g2012 -s peq_reset_tb -o $(RESET_DIR)/peq_reset_tb.vvp $(RESET_SOURCES) > $(RESET_DIR)/compile.log 2>&1 \
+	  || { cat $(RESET_DIR)/compile.log; exit 1; }
+	@cd $(RESET_DIR) && vvp -n peq_reset_tb.vvp > reset.log 2>&1; \
+	  status=$$?; \
+	  tail -12 reset.log; \
+	  test $$status -eq 0 && test "$$(tail -1 reset.log)" = "RESET PASS"
+
+# SCAN SHIFT CHECK
+# Shifts a pattern through every chain of a placed database, in its netlist
+# with the kit's cell models; the top's lanes run in the lane's netlist.
+# SCAN_FAULT=cut, short or cross first breaks chain 1 in a copy of the
+# database, and the check must then fail. The C++ is built unoptimized, which
+# saves minutes of compiling for seconds of simulation.
+SCAN_DIR := $(BUILD)/checks/scan
+SCAN_FAULT ?=
+SCAN_OPENROAD := openroad -exit -no_splash -threads 3
+SCAN_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+.PHONY: check-scan-lane check-scan-top
+
+$(SCAN_DIR)/cells.v: checks/scan/cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh $< $@
+
+# Netlist of a level: level, folder, settings
+define scan_netlist
+@mkdir -p $(2)
+@echo "scan netlist $(1)"
+@SCAN_DATABASE=$(BUILD)/$(1)/5_place.odb SCAN_CHAINS=$(BUILD)/$(1)/scan_chains.txt SCAN_WORK=$(2) $(3) \
+  $(SCAN_OPENROAD) checks/scan/netlist.tcl > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; exit 1; }
+@grep '^scan ' $(2)/netlist.log
+endef
+
+# Simulation: level, sources
+define scan_simulation
+@echo "scan simulation $(1)"
+@$(SCAN_VERILATOR) --top-module scan_tb -I$(SCAN_DIR)/$(1) -Mdir $(SCAN_DIR)/$(1)/obj $(2) checks/scan/scan_tb.sv \
+  > $(SCAN_DIR)/$(1)/verilate.log 2>&1 || { tail -20 $(SCAN_DIR)/$(1)/verilate.log; exit 1; }
+@$(SCAN_DIR)/$(1)/obj/Vscan_tb > $(SCAN_DIR)/$(1)/scan.log 2>&1; \
+  status=$$?; \
+  grep -v '^- ' $(SCAN_DIR)/$(1)/scan.log | tail -20; \
+  test $$status -eq 0 && test "$$(grep -v '^- ' $(SCAN_DIR)/$(1)/scan.log | tail -1)" = "SCAN PASS"
+endef
+
+check-scan-lane: $(LANE)/5_place.odb $(SCAN_DIR)/cells.v
+	$(call scan_netlist,lane,$(SCAN_DIR)/lane,SCAN_FAULT=$(SCAN_FAULT))
+	$(call scan_simulation,lane,$(SCAN_DIR)/cells.v $(SCAN_DIR)/lane/peq_lane_macros.v $(SCAN_DIR)/lane/peq_lane.v)
+
+check-scan-top: $(LANE)/5_place.odb $(TOP)/5_place.odb $(SCAN_DIR)/cells.v
+	$(call scan_netlist,lane,$(SCAN_DIR)/top/lane,)
+	$(call scan_netlist,top,$(SCAN_DIR)/top,SCAN_FAULT=$(SCAN_FAULT) SCAN_PARTITIONS=peq_lane SCAN_PARTITION_CHAINS=$(LANE)/scan_chains.txt)
+	$(call scan_simulation,top,+define+SCAN_TOP $(SCAN_DIR)/cells.v \
+	  $(SCAN_DIR)/top/lane/peq_lane_macros.v $(SCAN_DIR)/top/lane/peq_lane.v $(SCAN_DIR)/top/peq_top_macros.v $(SCAN_DIR)/top/peq_top.v)

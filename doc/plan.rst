@@ -525,8 +525,9 @@ band.
   at its centre, equidistant from the four lanes' ``trk_*`` and ``tap_*``
   pins.
 - A 12 um column separates the west and east lanes. Its north arm holds the
-  pilot RAM, turned so that its pins face the band, and the link FIFOs' link
-  ends near the north edge. Its south arm carries the clock, reset and scan
+  pilot RAM, upright (8.36 um of the column's 12 um) with its pins facing
+  west toward the wider gap, and the link FIFOs' link ends near the north
+  edge. Its south arm carries the clock, reset and scan
   ports to the band.
 - Lane pins: ``win_*`` at the west end of the pin edge, ``sym_*`` at the
   east end, ``trk_*`` and ``tap_*`` in the middle, ``clk`` at the middle.

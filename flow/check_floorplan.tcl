@@ -106,9 +106,19 @@ if {$wrong == 0} {
 }
 
 # PIN SIDES
-# Each port on its group's edge, within the group's span
+# Each port on its group's edge, within the group's span; the top's spans are
+# written in terms of the outline.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+if {$partitions ne ""} {
+  set lane_master [[ord::get_db] findMaster [lindex $partitions 0]]
+  set lane_width [um [$lane_master getWidth]]
+  set lane_height [um [$lane_master getHeight]]
+}
 set grouped {}
 foreach {patterns edge from to} $pin_groups {
+  set from [expr $from]
+  set to [expr $to]
   foreach pattern $patterns {
     foreach bterm [$block getBTerms] {
       set name [$bterm getName]
@@ -174,7 +184,39 @@ if {$above} {
 
 # SCAN CHAINS
 # Each chain runs from scan_in[c] through scan flops of one clock to its tail,
-# and every scan flop lies on exactly one chain.
+# and every scan flop lies on exactly one chain. Repair may have put buffers
+# between two links.
+proc next_links {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal]} continue
+      if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+        lappend found [list tail $iterm]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        lappend nets [[output_iterm_of $inst] getNet]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list tail $bterm] }
+    }
+  }
+  return $found
+}
+
+proc output_iterm_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+}
+
 set scan_flops 0
 foreach inst $cells {
   if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
@@ -186,19 +228,17 @@ foreach {port chains} $scan_domains {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set ended 0
-    while {$net ne "NULL"} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-          set next [$iterm getInst]
-        } elseif {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
-          set ended 1
-        }
+    while {1} {
+      set links [next_links $net]
+      if {[llength $links] != 1} {
+        lappend failures "scan chain $chain has [llength $links] links after $length flops"
+        break
       }
-      foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} { set ended 1 }
+      lassign [lindex $links 0] kind next
+      if {$kind eq "tail"} {
+        set ended 1
+        break
       }
-      if {$ended || $next eq ""} break
       if {[dict exists $visited $next]} {
         lappend failures "scan chain $chain meets [$next getName] twice"
         break
@@ -219,7 +259,7 @@ foreach {port chains} $scan_domains {
 if {$chained != $scan_flops} {
   lappend failures "[expr {$scan_flops - $chained}] of $scan_flops scan flops lie on no chain"
 } else {
-  lappend passed "$scan_flops scan flops on [expr {[llength [concat {*}[dict values $scan_domains]]]}] chains"
+  lappend passed "$scan_flops scan flops on [llength [concat {*}[dict values $scan_domains]]] chains"
 }
 
 foreach line $passed {

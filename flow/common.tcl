@@ -6,7 +6,7 @@ set_thread_count 6
 file mkdir $build/reports
 
 proc read_physical {} {
-  global tech_lef cell_lefs macros level
+  global tech_lef cell_lefs macros
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
@@ -36,6 +36,8 @@ proc read_timing {corner} {
   }
 }
 
+# The platform's wire estimate, except for clocks: it takes them at 51 ohm/um,
+# while the tree is routed on M5 at 19.
 proc read_constraints {} {
   global design
   read_sdc constraints/$design.func.sdc
@@ -73,6 +75,24 @@ proc report_stage {stage} {
   puts $channel "slvt_pct [format %.1f [expr {$cells ? 100.0 * $slvt / $cells : 0}]]"
   puts $channel "cell_area_um2 [format %.1f $area]"
   puts $channel "utilization_pct [format %.1f [utilization_pct]]"
+
+  # Worst setup slack at the flops of each first-level module
+  set worst {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set module [expr {[string first / $name] < 0 ? "top" : [lindex [split $name /] 0]}]
+    set pin [get_pins -quiet "[string map {\[ \\\[ \] \\\]} $name]/D"]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} continue
+    if {![dict exists $worst $module] || $slack < [dict get $worst $module]} {
+      dict set worst $module $slack
+    }
+  }
+  foreach module [lsort [dict keys $worst]] {
+    puts $channel [format "setup_wns_ps.%s %.1f" $module [dict get $worst $module]]
+  }
   close $channel
   puts [read [open $report]]
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \

@@ -24,7 +24,6 @@ if {$partitions ne ""} {
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set units [$block getDefUnits]
 set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($units)}]
@@ -160,13 +159,16 @@ switch $level {
 }
 
 # KEEP-OUTS
-# A hard blockage around every macro keeps cells off its pin edge.
+# A hard blockage around every macro, within the core, keeps cells off its
+# pin edge.
+set core [$block getCoreArea]
+set halo [expr {int($macro_halo * $units)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set halo [expr {int($macro_halo * $units)}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  odb::dbBlockage_create $block \
+    [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
+    [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
 }
 
 # TAPS

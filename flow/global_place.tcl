@@ -3,7 +3,8 @@ load_stage $build/3_pdn.odb
 
 # GLOBAL PLACEMENT
 # Pins and macros are fixed by the floorplan.
-global_placement -skip_io -density $place_density -timing_driven -routability_driven
+global_placement -skip_io -density $place_density -timing_driven -routability_driven \
+  {*}$place_options
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

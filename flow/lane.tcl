@@ -1,6 +1,7 @@
 set design peq_lane
 set parameters {}
 set macros {fakeregfile_64x64}
+set partitions {}
 
 # SYNTHESIS
 # Modules above this cost are mapped on their own; smaller ones are flattened
@@ -15,8 +16,8 @@ set clock_period_ps 1000
 # 2.16 um tall (rows and M4 tracks), so that every lane copy lies on the top's
 # grid. The core stops one row short of the north and south edges, where the
 # rails' vias would stand outside the die.
-set die_area {0 0 188.352 82.080}
-set core_area {0 0.270 188.352 81.810}
+set die_area {0 0 166.752 75.600}
+set core_area {0 0.270 166.752 75.330}
 set routing_layers {M2 M6}
 set macro_halo 1.0
 
@@ -51,8 +52,8 @@ set synchronizer_modules {peq_sync peq_reset_sync}
 
 # PLACEMENT
 set place_density 0.62
+set place_options {}
 
 # Placed utilization (cells, taps and macros over the core); the tree, hold
 # buffers and timing repair add a few points before the routed 53%.
 set utilization_window {44 52}
-set partitions {}

@@ -11,7 +11,7 @@ switch $level {
   lane {
     # Rails on M1 and M2, M5 and M6 straps; the M6 straps are the supply pins
     # that the top's M7 straps land on.
-    define_pdn_grid -name core -voltage_domains CORE -pins M6
+    define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3

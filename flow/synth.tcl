@@ -93,8 +93,9 @@ check -assert -mapped
 
 # The top reads each partition as a cell, without parameters.
 foreach module $partitions {
-  dict for {name value} $parameters {
-    setparam -unset $name t:$module
+  set cells [tee -q -s result.string dump t:$module]
+  foreach name [lsort -unique [regexp -all -inline {parameter \\\S+} $cells]] {
+    setparam -unset [string range $name 11 end] t:$module
   }
 }
 

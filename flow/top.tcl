@@ -38,7 +38,8 @@ set pilot_ram_gap 0.5
 # Spans are fractions of the edge, written in terms of the outline so that
 # they follow the lane size: samples enter the band's west end and symbols
 # leave its east end, the link sits in the column's north end, and clock,
-# reset and test in its south end.
+# reset and test in its south end. Each span keeps about 1 um clear of the
+# lanes (the band starts one row above the south lanes).
 set pin_layers {M5 M6}
 set pin_groups {
   {smp_*}                         left   {($lane_height + 1.27) / $die_height}  {($lane_height + $band_height - 0.73) / $die_height}
@@ -64,7 +65,10 @@ set scan_domains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} cfg_clk {16}}
 set synchronizer_modules {peq_sync peq_reset_sync}
 
 # PLACEMENT
-set place_density 0.55
+# At 0.55 the tracker spread along the whole band. The placer's own bin grid
+# (512 x 512, bins of 1.3 rows) diverged on this outline; 256 x 256 converges.
+set place_density 0.75
+set place_options {-bin_grid_count 256}
 
 # Placed utilization of the area that the lanes and macros leave free
 set utilization_window {30 60}

@@ -21,21 +21,26 @@ the loop's spare cycle, so the loop is 15 cycles, and each link FIFO has a
 head register in its reading domain. The bench then passed every run with
 ``tracker_loop_cycles`` 15.
 
-The placement below was run with the decoder's settings bank on a plain
-load enable instead of its clock gate, an edit made while a failing bench
-run was misread as a simulation race between gated and ungated registers.
-The failure was the bench's own (its sender kept a moved word valid into
-a link reset), and the gate was restored afterwards. The bank holds 45
-flip-flops, so the figures below stand for the design with the gate to
-within noise, but they were not rerun.
+The decoder's settings bank was briefly put on a plain load enable instead
+of its clock gate, while a failing bench run was misread as a simulation
+race between gated and ungated registers. The failure was the bench's own
+(its sender kept a moved word valid into a link reset), and the gate was
+restored in 0ffb257.
 
-Placed again, the top held 35,848 cells, 3,421 um2 of cells and 0.6% SLVT,
-with WNS -15.2 ps and TNS -0.015 ns at SS. The one failing endpoint is in
-the tracker, a 24-bit carry chain behind a five-buffer fanout tree.
+Placed again on the RTL of 0ffb257 (synthesized 35,087 cells), the top held
+35,677 cells, 3,397 um2 of cells and 0.4% SLVT, with WNS -14.0 ps and TNS
+-51.9 ps at SS. The failing endpoints are all in the tracker, the worst a
+24-bit carry chain behind a five-buffer fanout tree. Every other unit has
+slack: tap engine +25.7 ps, the top's edge registers +42.8 ps, and the
+crossings' synchronizer paths over 700 ps against their 1.0 ns bound.
 
-=========  ======  ======  ======
-RTL        cells   WNS ps  TNS ns
-=========  ======  ======  ======
-897a560    35,844  -252    -11.0
-f01db4e    35,848  -15.2   -0.015
-=========  ======  ======  ======
+=========  ======  ======  =======
+RTL        cells   WNS ps  TNS ps
+=========  ======  ======  =======
+897a560    35,844  -252    -11,000
+0ffb257    35,677  -14.0   -51.9
+=========  ======  ======  =======
+
+The top is placed with a target density of 0.75 and a 256 x 256 bin grid:
+at 0.55 the tracker spread along the whole band, and the placer's own
+512 x 512 grid diverged (GPL-0305) once the netlist changed.

@@ -76,13 +76,13 @@ DRC figures come only from routed runs, and no run has reached routing yet.
      - ``r03_top_first_placement.rst``
    * - R05
      - top
-     - f01db4e (settings bank without its clock gate)
+     - 0ffb257
      - placement
-     - 35,848
-     - 3,421
+     - 35,677
+     - 3,397
      - --
-     - -15.2
-     - -0.015
+     - -14.0
+     - -0.052
      - --
      - --
      - --

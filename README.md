@@ -29,14 +29,14 @@ estimates until the routed databases exist.
 | input-to-output latency | at most 12 cycles | 12 | bench `workload`, commit 0ffb257 |
 | tracker loop | at most 15 cycles | 15 | bench `workload`, commit 0ffb257 |
 | setup at SS, lane | 1.0 GHz, WNS >= 0 | +4.0 ps placed (estimate) | R03 |
-| setup at SS, top | 1.0 GHz, WNS >= 0 | -15.2 ps placed (estimate) | R05 |
+| setup at SS, top | 1.0 GHz, WNS >= 0 | -14.0 ps placed (estimate) | R05 |
 | hold at FF | no violation | not yet run | -- |
-| cells | about 130,000 placed in all; 28,000 per lane planned | lane 62,203, top 35,848 placed (284,660 in all) | R03, R05 |
+| cells | about 130,000 placed in all; 28,000 per lane planned | lane 62,203, top 35,677 placed (284,489 in all) | R03, R05 |
 | die aspect | 1.8 to 2.2 | 1.96 (345.546 x 176.040 um) | R05 |
 | partition utilization | 54 +- 2% routed | 49.0% placed | R03 |
 | channels between partitions | at most 12 um | 12.0 um column | R05 |
 | routing layers | lane M1-M6, top M1-M7, M8-M9 supply | set in the flow; not yet routed | -- |
-| SLVT share | at most 35% | lane 0.4%, top 0.6% placed | R03, R05 |
+| SLVT share | at most 35% | lane 0.4%, top 0.4% placed | R03, R05 |
 | static IR drop | 3% per rail (lane 0.5%, top 2.5%) | not yet run | -- |
 | sign-off | SIGNOFF PASS at both levels | not signed off: see below | -- |
 
