@@ -11,7 +11,7 @@ CORNERS := SS TT FF
 
 export RTL_FILES := $(RTL)
 export PARTITION_DIR := $(LANE)
-.PHONY: all synth-lane place-lane abstract-lane synth-top place-top images ci-flow early check-floorplan clean-flow FORCE
+.PHONY: all synth-lane place-lane cts-lane grt-lane route-lane abstract-lane synth-top place-top images ci-flow early check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place-lane place-top
@@ -21,6 +21,9 @@ place-lane: $(LANE)/5_place.odb
 abstract-lane: $(LANE)/peq_lane.lef
 synth-top: $(TOP)/1_synth.v
 place-top: $(TOP)/5_place.odb
+cts-lane: $(LANE)/6_cts.odb
+grt-lane: $(LANE)/7_grt.odb
+route-lane: $(LANE)/8_route.odb
 images: runs/peq_lane.png runs/peq_top.png
 
 # STAGE INPUTS
@@ -80,6 +83,26 @@ $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.hash
 	$$(call run,$(OPENROAD) flow/place.tcl,$(1),place)
 	@cat $(BUILD)/$(1)/reports/5_place.txt
 endef
+
+# CLOCK TREE, ROUTING
+# The lane goes on from its placement to a routed database.
+$(LANE)/6_cts.hash: $(LANE)/5_place.odb flow/cts.tcl flow/corners.tcl $(call SETTINGS,lane) FORCE
+	$(stamp)
+$(LANE)/6_cts.odb: $(LANE)/6_cts.hash
+	$(call run,$(OPENROAD) flow/cts.tcl,lane,cts)
+	@cat $(LANE)/reports/6_cts.txt
+
+$(LANE)/7_grt.hash: $(LANE)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(call SETTINGS,lane) FORCE
+	$(stamp)
+$(LANE)/7_grt.odb: $(LANE)/7_grt.hash
+	$(call run,$(OPENROAD) flow/global_route.tcl,lane,global_route)
+	@cat $(LANE)/reports/7_grt.txt
+
+$(LANE)/8_route.hash: $(LANE)/7_grt.odb flow/detail_route.tcl flow/corners.tcl $(call SETTINGS,lane) FORCE
+	$(stamp)
+$(LANE)/8_route.odb: $(LANE)/8_route.hash
+	$(call run,$(OPENROAD) flow/detail_route.tcl,lane,detail_route)
+	@cat $(LANE)/reports/8_route.txt
 
 # The top's floorplan reads the lane's views.
 $(eval $(call level_rules,lane,))
@@ -187,3 +210,33 @@ check-scan-top: $(LANE)/5_place.odb $(TOP)/5_place.odb $(SCAN_DIR)/cells.v
 	$(call scan_netlist,top,$(SCAN_DIR)/top,SCAN_FAULT=$(SCAN_FAULT) SCAN_PARTITIONS=peq_lane SCAN_PARTITION_CHAINS=$(LANE)/scan_chains.txt)
 	$(call scan_simulation,top,+define+SCAN_TOP $(SCAN_DIR)/cells.v \
 	  $(SCAN_DIR)/top/lane/peq_lane_macros.v $(SCAN_DIR)/top/lane/peq_lane.v $(SCAN_DIR)/top/peq_top_macros.v $(SCAN_DIR)/top/peq_top.v)
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one fails; the last line counts them.
+CI_STEPS := ci-function-lane ci-function-top ci-flow ci-early ci-floorplan check-reset
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function-lane:
+	$(SIGNOFF) run signoff/peq_lane.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_lane
+
+ci-function-top:
+	$(SIGNOFF) run signoff/peq_top.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_top
+
+# CI places only the lane, so the top is judged on its synthesized netlist.
+ci-early: $(LANE)/4_global.odb $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/peq_lane.toml --early $(LANE)/4_global.odb -j 6 --out $(BUILD)/signoff/ci_lane_early
+	$(SIGNOFF) run signoff/peq_top.toml --early $(TOP)/1_synth.v -j 6 --out $(BUILD)/signoff/ci_top_early
+
+ci-floorplan: $(LANE)/4_global.odb
+	$(call run,env STAGE=4_global $(OPENROAD) flow/check_floorplan.tcl,lane,check_floorplan)
+	@tail -20 $(LANE)/logs/check_floorplan.log
