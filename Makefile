@@ -233,10 +233,11 @@ ci-function-top:
 	$(SIGNOFF) run signoff/peq_top.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_top
 
 # CI places only the lane, so the top is judged on its synthesized netlist.
-ci-early: $(LANE)/4_global.odb $(TOP)/1_synth.v
-	$(SIGNOFF) run signoff/peq_lane.toml --early $(LANE)/4_global.odb -j 6 --out $(BUILD)/signoff/ci_lane_early
+ci-early: $(LANE)/5_place.odb $(TOP)/1_synth.v
+	$(SIGNOFF) run signoff/peq_lane.toml --early $(LANE)/5_place.odb -j 6 --out $(BUILD)/signoff/ci_lane_early
 	$(SIGNOFF) run signoff/peq_top.toml --early $(TOP)/1_synth.v -j 6 --out $(BUILD)/signoff/ci_top_early
 
-ci-floorplan: $(LANE)/4_global.odb
-	$(call run,env STAGE=4_global $(OPENROAD) flow/check_floorplan.tcl,lane,check_floorplan)
+# Keep-outs are judged on legal placement, so this takes the placed lane.
+ci-floorplan: $(LANE)/5_place.odb
+	$(call run,$(OPENROAD) flow/check_floorplan.tcl,lane,check_floorplan)
 	@tail -20 $(LANE)/logs/check_floorplan.log

@@ -15,6 +15,14 @@ sdc = ["constraints/peq_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/peq_top.shift.sdc"]
 
+# Scan ports in the functional mode, where scan_en is held low and the
+# chains only capture: budgeted as the core's other ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 [[macro]]
 name = "peq_lane"
 lef = "build/lane/peq_lane.lef"
@@ -38,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched by the flow after placement"
+
+[[fault]]
+patch = "tests/faults/reset_tap_init.patch"
+command = "make check-reset"
+says = "sym_data unknown"
