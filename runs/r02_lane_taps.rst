@@ -29,6 +29,24 @@ TAPS, outline  cells     area    util. (%)  WNS ps  TNS ns
 2, 167 x 76    62,203    5,613   49.0       +4.0    0
 =============  ========  ======  =========  ======  ======
 
+Worst setup slack at each unit's registers in the placed lane at ``TAPS``
+2, against the pipeline table of the specification (DR-07):
+
+===============  ==============================  ========
+unit             stages (edge after ``t``)        WNS ps
+===============  ==============================  ========
+edge registers   window, matrix, taps, outputs   +104.2
+FIR              products t+2, t+3; tree t+4..6  +23.5
+unitary          products t+7, sums t+8          +4.0
+slicer           decision and error t+9          +120.1
+projection       products t+10, sums t+11        +18.8
+gradient         back-rotation t+10 .. t+12      +13.5
+accumulators     term added t+13                 +63.0
+===============  ==============================  ========
+
+The unitary stage's single 12x10 Booth product per cycle is the lane's
+critical stage.
+
 Not checked in this run: hold, clock tree, routing. The 49% placed
 utilization is meant to reach about 53% once the clock tree, hold buffers
 and routing repair are in.

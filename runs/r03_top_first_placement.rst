@@ -29,8 +29,7 @@ restored in 0ffb257.
 
 Placed again on the RTL of 0ffb257 (synthesized 35,087 cells), the top held
 35,677 cells, 3,397 um2 of cells and 0.4% SLVT, with WNS -14.0 ps and TNS
--51.9 ps at SS. The failing endpoints are all in the tracker, the worst a
-24-bit carry chain behind a five-buffer fanout tree. Every other unit has
+-51.9 ps at SS. The failing endpoints are all in the tracker. Every other unit has
 slack: tap engine +25.7 ps, the top's edge registers +42.8 ps, and the
 crossings' synchronizer paths over 700 ps against their 1.0 ns bound.
 
@@ -40,6 +39,16 @@ RTL        cells   WNS ps  TNS ps
 897a560    35,844  -252    -11,000
 0ffb257    35,677  -14.0   -51.9
 =========  ======  ======  =======
+
+By unit (worst setup slack at the unit's registers, against the tracker
+loop table of the specification): the tracker's stages from the input
+register (u6) to the matrix register (u13) -14.0 ps, the tap engine
++25.7 ps, the top's edge registers (sample, symbol, lane crossings)
++42.8 ps. The tracker's Jacobian took two cycles as DR-07 asked, and its
+table stage the spare cycle (DR-19). The remaining miss is a chain of
+alternating two-input gates inside the tracker, fed through a five-buffer
+fanout tree; the synthesized names do not say which stage it belongs to,
+and it was not traced further.
 
 The top is placed with a target density of 0.75 and a 256 x 256 bin grid:
 at 0.55 the tracker spread along the whole band, and the placer's own

@@ -51,14 +51,27 @@ Closed:
 - Specification, register map and review table; bit-exact SystemVerilog
   reference model; full RTL; an eleven-run self-checking bench that compares
   every output bit with the model in every cycle.
+- `signoff run --only lock,design,bench,mutants` passes at both levels
+  (commit c1b467e): mutants caught 28 of 30 and 19 of 20 at the lane, 29 of
+  30 and 20 of 20 at the top. The four survivors that no port can see are
+  listed in `tb/pending` with their reasons. Coverage (not yet a CI bar)
+  is 100% of lines and 100% of branches at the lane, 100% and 99.8% at the
+  top.
 - Both levels synthesized and placed on the designed floorplan, with scan
   flip-flops stitched into chains and clock gates in, and setup at SS within
-  about 2% of the period.
+  about 2% of the period. `signoff run --early` passes at both levels.
+- The four-state reset simulation (`make check-reset`) passes and fails on
+  its deliberate fault.
 
-Open (each stands in `signoff/pending` or `tb/pending` with its figure):
-- Clock trees, routing, GDS, hand-off views and the whole sign-off run.
-- Mutant survivors and the bench fixes listed in `tb/pending`.
-- Hold, IR drop, DRC and LVS, which need routed databases.
+Open:
+- Clock trees, routing, GDS, hand-off views and the whole sign-off run,
+  with hold, IR drop, DRC and LVS, which need routed databases. The design
+  is not signed off.
+- The scan shift simulation through every chain, flat timing across the
+  hierarchy and the other own checks of the routed design.
+- `tb/pending` also lists what the bench cannot show: other `TAPS` values,
+  which need their own builds, and a pilot write in the exact cycle of its
+  pilot read.
 
 ## Build and test
 
