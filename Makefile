@@ -206,7 +206,7 @@ check-scan-lane: $(LANE)/5_place.odb $(SCAN_DIR)/cells.v
 	$(call scan_simulation,lane,$(SCAN_DIR)/cells.v $(SCAN_DIR)/lane/peq_lane_macros.v $(SCAN_DIR)/lane/peq_lane.v)
 
 check-scan-top: $(LANE)/5_place.odb $(TOP)/5_place.odb $(SCAN_DIR)/cells.v
-	$(call scan_netlist,lane,$(SCAN_DIR)/top/lane,)
+	$(call scan_netlist,lane,$(SCAN_DIR)/top/lane,SCAN_FAULT=)
 	$(call scan_netlist,top,$(SCAN_DIR)/top,SCAN_FAULT=$(SCAN_FAULT) SCAN_PARTITIONS=peq_lane SCAN_PARTITION_CHAINS=$(LANE)/scan_chains.txt)
 	$(call scan_simulation,top,+define+SCAN_TOP $(SCAN_DIR)/cells.v \
 	  $(SCAN_DIR)/top/lane/peq_lane_macros.v $(SCAN_DIR)/top/lane/peq_lane.v $(SCAN_DIR)/top/peq_top_macros.v $(SCAN_DIR)/top/peq_top.v)
