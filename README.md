@@ -62,13 +62,18 @@ Closed:
   about 2% of the period. `signoff run --early` passes at both levels.
 - The four-state reset simulation (`make check-reset`) passes and fails on
   its deliberate fault.
+- The scan shift simulation (`make check-scan-lane`, `make check-scan-top`)
+  passes through the 4 lane chains and the 17 top chains of the placed
+  databases, and fails on a cut, a shortened and a crossed chain.
 
 Open:
 - Clock trees, routing, GDS, hand-off views and the whole sign-off run,
   with hold, IR drop, DRC and LVS, which need routed databases. The design
   is not signed off.
-- The scan shift simulation through every chain, flat timing across the
-  hierarchy and the other own checks of the routed design.
+- Flat timing across the hierarchy and the other own checks of the routed
+  design.
+- The scan stitch leaves each `scan_out` port's synthesized tie on a net of
+  the port's name (listed in `tb/pending`).
 - `tb/pending` also lists what the bench cannot show: other `TAPS` values,
   which need their own builds, and a pilot write in the exact cycle of its
   pilot read.
@@ -95,6 +100,8 @@ Other targets:
 | `make early` | `signoff run --early` on both placed databases |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains against the floorplan targets |
 | `make check-reset` | four-state Icarus simulation: no control output unknown after either reset |
+| `make check-scan-lane`, `make check-scan-top` | shift simulation through every scan chain of a placed level |
+| `make cts-lane`, `make grt-lane`, `make route-lane` | the lane's clock tree, global and detailed routing (in progress) |
 | `make images` | the layout pictures in `runs/` |
 
 Build results go to `build/`, which can be a link to a cache folder. Stages
