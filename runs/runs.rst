@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Slack is setup at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and the locked uncertainty, on placed
 databases with ideal clocks unless a row says otherwise. Hold, overflow and
-DRC figures come only from routed runs, and no run has reached routing yet.
+DRC figures come only from routed runs; the lane's first detailed route
+(R08) was stopped after its first iteration.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +88,42 @@ DRC figures come only from routed runs, and no run has reached routing yet.
      - --
      - --
      - ``r03_top_first_placement.rst``
+   * - R06
+     - lane
+     - 897a560 (TAPS 2)
+     - clock tree
+     - 63,182
+     - 5,748
+     - 50.0
+     - +9.4
+     - 0
+     - -3.5 ps at FF
+     - --
+     - --
+     - ``r04_lane_clock_tree_route.rst``
+   * - R07
+     - lane
+     - 897a560 (TAPS 2)
+     - global route
+     - 63,295
+     - --
+     - 50.1
+     - -16.4
+     - -0.241
+     - -9.5 ps at FF
+     - 0
+     - --
+     - ``r04_lane_clock_tree_route.rst``
+   * - R08
+     - lane
+     - 897a560 (TAPS 2)
+     - detailed route, stopped after iteration 0
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 12,298 after iteration 0
+     - ``r04_lane_clock_tree_route.rst``

@@ -1,0 +1,105 @@
+source flow/common.tcl
+source flow/corners.tcl
+load_corners $build/5_place.odb
+set block [ord::get_db_block]
+
+# REGISTER FILE CLOCKS
+# The tree builder would put the register files on a macro tree of their own,
+# clocked apart from the flops. Their clock pins leave the net for the build,
+# and each rejoins the leaf net of the nearest flop on its old net afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "CLOCK"} continue
+    set flops {}
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isSequential] && ![[[$load getInst] getMaster] isBlock]} {
+        lappend flops [$load getInst]
+      }
+    }
+    lappend macro_clocks [list $iterm $flops]
+    $iterm disconnect
+  }
+}
+puts "register file clock pins held out: [llength $macro_clocks]"
+
+# CLOCK TREE
+# LVT buffers, with wires estimated on M5 (read_constraints). No dummy loads:
+# with two corners loaded, the builder picks one from the fast library, which
+# has no physical cell behind it (CTS-0118).
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+detailed_placement
+
+proc distance {iterm inst} {
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {abs($center_x - $x) + abs($center_y - $y)}]
+}
+
+foreach entry $macro_clocks {
+  lassign $entry iterm flops
+  set nearest [lindex [lsort -real -index 0 [lmap flop $flops {list [distance $iterm $flop] $flop}]] 0 1]
+  set leaf [[$nearest findITerm CLK] getNet]
+  $iterm connect $leaf
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName] beside [$nearest getName]"
+}
+
+# PORT BUDGETS
+# The SDC again, now against the tree's mean arrival at the registers
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
+
+# REPAIR
+# Setup at SS, then hold at FF with a margin for the top's flat timing, then
+# setup again for the paths that the hold buffers lengthened
+set hold_margin_ps 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin_ps
+set hold_buffers [expr {[llength [$block getInsts]] - $before}]
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 6_cts
+report_corners 6_cts
+
+lassign [::clock_arrival::measure clk] name pins means
+set channel [open $build/reports/6_cts.txt a]
+foreach corner [dict keys $means] {
+  set times {}
+  dict for {pin corners} $pins {
+    if {[dict exists $corners $corner]} { lappend times [dict get $corners $corner] }
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts $channel [format "insertion_ps.%s %.1f" $corner [expr {1e12 * [dict get $means $corner]}]]
+  puts $channel [format "arrival_spread_ps.%s %.1f" $corner [expr {1e12 * ($high - $low)}]]
+}
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} { incr clock_buffers }
+}
+puts $channel "clock_buffers $clock_buffers"
+puts $channel "hold_buffers $hold_buffers"
+close $channel
+report_clock_skew -setup -digits 1 > $build/reports/6_cts.skew.txt
+report_clock_skew -hold -digits 1 >> $build/reports/6_cts.skew.txt
+puts [read [open $build/reports/6_cts.txt]]
+write_db $build/6_cts.odb

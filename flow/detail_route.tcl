@@ -1,0 +1,39 @@
+source flow/common.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corners $build/7_grt.odb
+if {![grt::have_routes]} {
+  error "7_grt.odb holds no global routes"
+}
+
+# DETAILED ROUTE
+lassign $routing_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $build/reports/8_route.drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# Router violations, one marker each in the report
+set violations 0
+set channel [open $build/reports/8_route.drc.rpt]
+foreach line [split [read $channel] \n] {
+  if {[string match "violation type:*" [string trim $line]]} { incr violations }
+}
+close $channel
+
+# REPORTS
+# Timing from estimated parasitics, as the routes aren't extracted here
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
+report_stage 8_route
+report_corners 8_route
+set wire_length 0.0
+foreach net [[ord::get_db_block] getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { set wire_length [expr {$wire_length + [$wire getLength] * 1e-3}] }
+}
+set channel [open $build/reports/8_route.txt a]
+puts $channel "router_violations $violations"
+puts $channel "wire_length_um [format %.0f $wire_length]"
+close $channel
+puts [read [open $build/reports/8_route.txt]]
+write_db $build/8_route.odb

@@ -1,0 +1,54 @@
+source flow/common.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corners $build/6_cts.odb
+
+# LAYERS
+# M1 carries only the cells' pins, and nothing is routed above M6. Clock
+# wires stay on M4 to M6, as the tree was estimated on M5. Lower layers keep
+# more room for pin access, which speeds up detailed routing.
+lassign $routing_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+set layer_adjustments {M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.15}
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/7_grt.congestion.rpt \
+  -verbose
+
+# TIMING
+# The SDC again, so that the port budgets' reference follows routed clocks
+estimate_parasitics -global_routing
+read_constraints
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+
+# REPAIR
+# Only where the routes cost slack: setup at SS, hold at FF with the tree's
+# margin, then the moved nets routed again.
+set repaired 0
+if {[slack_ps SS max] < 0 || [slack_ps FF min] < 0} {
+  set repaired 1
+  set before [llength [[ord::get_db_block] getInsts]]
+  global_route -start_incremental
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/7_grt.congestion_incremental.rpt
+  estimate_parasitics -global_routing
+  puts "repair added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"
+}
+check_placement -verbose
+
+# REPORTS
+report_stage 7_grt
+report_corners 7_grt
+set channel [open $build/reports/7_grt.txt a]
+puts $channel "repaired $repaired"
+close $channel
+puts [read [open $build/reports/7_grt.txt]]
+write_db $build/7_grt.odb
