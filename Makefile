@@ -11,7 +11,7 @@ CORNERS := SS TT FF
 
 export RTL_FILES := $(RTL)
 export PARTITION_DIR := $(LANE)
-.PHONY: all synth-lane place-lane cts-lane grt-lane route-lane abstract-lane synth-top place-top images ci-flow early check-floorplan clean-flow FORCE
+.PHONY: all synth-lane place-lane cts-lane grt-lane route-lane final-lane cts-top grt-top route-top final-top abstract-lane synth-top place-top images ci-flow early check-floorplan clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place-lane place-top
@@ -24,6 +24,11 @@ place-top: $(TOP)/5_place.odb
 cts-lane: $(LANE)/6_cts.odb
 grt-lane: $(LANE)/7_grt.odb
 route-lane: $(LANE)/8_route.odb
+final-lane: $(LANE)/9_final.odb $(LANE)/9_final.gds
+cts-top: $(TOP)/6_cts.odb
+grt-top: $(TOP)/7_grt.odb
+route-top: $(TOP)/8_route.odb
+final-top: $(TOP)/9_final.odb $(TOP)/9_final.gds
 images: runs/peq_lane.png runs/peq_top.png
 
 # STAGE INPUTS
@@ -46,8 +51,9 @@ endef
 SETTINGS = flow/platform.tcl flow/common.tcl flow/$(1).tcl constraints/peq_$(1).func.sdc
 LANE_VIEWS := $(LANE)/peq_lane.lef $(foreach role,slow typical fast,$(LANE)/peq_lane_$(role).lib)
 
-# A level's sources are those its last synthesis read, or else all of rtl/.
-sources = $(or $(wildcard $(file < $(BUILD)/$(1)/sources.txt)),$(RTL))
+# A level's sources are those its last synthesis read, with the packages, or
+# else all of rtl/.
+sources = $(or $(foreach source,$(file < $(BUILD)/$(1)/sources.txt),$(wildcard $(source))),$(RTL)) $(wildcard rtl/*_pkg.sv)
 
 define level_rules
 # SYNTHESIS
@@ -84,25 +90,57 @@ $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.hash
 	@cat $(BUILD)/$(1)/reports/5_place.txt
 endef
 
-# CLOCK TREE, ROUTING
-# The lane goes on from its placement to a routed database.
-$(LANE)/6_cts.hash: $(LANE)/5_place.odb flow/cts.tcl flow/corners.tcl $(call SETTINGS,lane) FORCE
-	$(stamp)
-$(LANE)/6_cts.odb: $(LANE)/6_cts.hash
-	$(call run,$(OPENROAD) flow/cts.tcl,lane,cts)
-	@cat $(LANE)/reports/6_cts.txt
+# CLOCK TREE, ROUTING AND FINISH
+# Both levels go on from their placement to a routed, filled database.
+define route_rules
+$(BUILD)/$(1)/6_cts.hash: $(BUILD)/$(1)/5_place.odb flow/cts.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.hash
+	$$(call run,$(OPENROAD) flow/cts.tcl,$(1),cts)
+	@cat $(BUILD)/$(1)/reports/6_cts.txt
 
-$(LANE)/7_grt.hash: $(LANE)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(call SETTINGS,lane) FORCE
-	$(stamp)
-$(LANE)/7_grt.odb: $(LANE)/7_grt.hash
-	$(call run,$(OPENROAD) flow/global_route.tcl,lane,global_route)
-	@cat $(LANE)/reports/7_grt.txt
+$(BUILD)/$(1)/7_grt.hash: $(BUILD)/$(1)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/7_grt.odb: $(BUILD)/$(1)/7_grt.hash
+	$$(call run,$(OPENROAD) flow/global_route.tcl,$(1),global_route)
+	@cat $(BUILD)/$(1)/reports/7_grt.txt
 
-$(LANE)/8_route.hash: $(LANE)/7_grt.odb flow/detail_route.tcl flow/corners.tcl $(call SETTINGS,lane) FORCE
-	$(stamp)
-$(LANE)/8_route.odb: $(LANE)/8_route.hash
-	$(call run,$(OPENROAD) flow/detail_route.tcl,lane,detail_route)
-	@cat $(LANE)/reports/8_route.txt
+$(BUILD)/$(1)/8_route.hash: $(BUILD)/$(1)/7_grt.odb flow/detail_route.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.hash
+	$$(call run,$(OPENROAD) flow/detail_route.tcl,$(1),detail_route)
+	@cat $(BUILD)/$(1)/reports/8_route.txt
+
+$(BUILD)/$(1)/9_final.hash: $(BUILD)/$(1)/8_route.odb flow/finish.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
+	$$(stamp)
+$(BUILD)/$(1)/9_final.odb: $(BUILD)/$(1)/9_final.hash
+	$$(call run,$(OPENROAD) flow/finish.tcl,$(1),finish)
+endef
+$(eval $(call route_rules,lane))
+$(eval $(call route_rules,top))
+
+# GDS
+# The routed DEF with the cells' layouts, through the tool's own stream
+# script. The register files and the pilot RAM have no layout in the kit, so
+# their cells stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define gds_rule
+$(BUILD)/$(1)/9_final.gds: $(BUILD)/$(1)/9_final.odb $(3)
+	@echo "gds $(1)"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
+	  --lef-files $(KIT_LEFS) $(2) > $(BUILD)/$(1)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=peq_$(1) -rd in_def=$(BUILD)/$(1)/9_final.def \
+	  -rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$$@ \
+	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+endef
+$(eval $(call gds_rule,lane,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef,))
+$(eval $(call gds_rule,top,$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(LANE)/peq_lane.lef,$(LANE)/9_final.gds))
 
 # The top's floorplan reads the lane's views.
 $(eval $(call level_rules,lane,))
@@ -111,7 +149,7 @@ $(eval $(call level_rules,top,$(LANE_VIEWS)))
 # LANE ABSTRACT
 # One session for each corner's Liberty: with several corners loaded, every
 # view would get the slow corner's clock-to-output.
-$(LANE)/abstract.hash: $(LANE)/5_place.odb flow/abstract.tcl $(call SETTINGS,lane) FORCE
+$(LANE)/abstract.hash: $(LANE)/9_final.odb flow/abstract.tcl $(call SETTINGS,lane) FORCE
 	$(stamp)
 $(LANE_VIEWS) &: $(LANE)/abstract.hash
 	@for corner in $(CORNERS); do \

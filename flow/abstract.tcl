@@ -1,14 +1,16 @@
-# Views of the placed lane for the top: the LEF once, the Liberty of one corner
-# per session. The SDC is read without its driving cells, which
-# write_timing_model would count into every arc.
+# Views of the routed lane for the top: the LEF once, the Liberty of one corner
+# per session, with the extracted parasitics and the built clock tree. The SDC
+# is read without its driving cells, which write_timing_model would count into
+# every arc.
 set ::views_without_drivers 1
+set ::clock_tree_built 1
 source flow/common.tcl
 set corner $::env(CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
-read_db $build/5_place.odb
+read_db $build/9_final.odb
 read_timing $corner
 read_constraints
-estimate_parasitics -placement
+read_spef $build/9_final.spef
 
 write_timing_model -library_name ${design}_$role -cell_name $design $build/${design}_$role.lib
 if {$corner eq "SS"} {

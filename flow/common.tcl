@@ -41,6 +41,15 @@ proc read_timing {corner} {
 proc read_constraints {} {
   global design
   read_sdc constraints/$design.func.sdc
+
+  # The flow leaves scan_en free, so that the shift paths get hold repair and
+  # scan_en its buffer tree, which a constant would not get. Its setup at the
+  # core clock is no real path, since it changes only at the 100 MHz shift
+  # clock. The partition's views keep that arc for the top's shift mode.
+  unset_case_analysis [get_ports scan_en]
+  if {![info exists ::views_without_drivers]} {
+    set_false_path -setup -from [get_ports scan_en]
+  }
   source $::rc_file
   set_wire_rc -clock -layer M5
 }
@@ -48,6 +57,7 @@ proc read_constraints {} {
 proc load_stage {odb} {
   read_db $odb
   read_timing SS
+  set_dont_use $::dont_use_cells
   read_constraints
 }
 

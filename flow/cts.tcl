@@ -3,13 +3,15 @@ source flow/corners.tcl
 load_corners $build/5_place.odb
 set block [ord::get_db_block]
 
-# REGISTER FILE CLOCKS
-# The tree builder would put the register files on a macro tree of their own,
+# MEMORY CLOCKS
+# The tree builder would put the memories on a macro tree of their own,
 # clocked apart from the flops. Their clock pins leave the net for the build,
 # and each rejoins the leaf net of the nearest flop on its old net afterwards.
+# Partitions stay on the tree, which balances them with the insertion delay
+# of their timing views.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::partitions} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] ne "CLOCK"} continue
@@ -23,7 +25,7 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-puts "register file clock pins held out: [llength $macro_clocks]"
+puts "memory clock pins held out: [llength $macro_clocks]"
 
 # CLOCK TREE
 # LVT buffers, with wires estimated on M5 (read_constraints). No dummy loads:

@@ -7,6 +7,8 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+# Eight threads, pinned, since the router's result depends on the count.
+set_thread_count 8
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $build/reports/8_route.drc.rpt -drc_report_iter_step 5 -verbose 1

@@ -4,12 +4,14 @@ set ::clock_tree_built 1
 load_corners $build/6_cts.odb
 
 # LAYERS
-# M1 carries only the cells' pins, and nothing is routed above M6. Clock
-# wires stay on M4 to M6, as the tree was estimated on M5. Lower layers keep
-# more room for pin access, which speeds up detailed routing.
+# M1 carries only the cells' pins, and nothing is routed above the level's top
+# layer. Clock wires stay on M4 and above, as the tree was estimated on M5.
+# M2 and M3 give up most of their room to pin access: at 0.5 and 0.3 the
+# lane's routes used M2 at 55% and M5 and M6 at 10% and 3%, and the router's
+# first pass left 12,298 violations, 5,358 of them end-of-line spacing on M2.
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-set layer_adjustments {M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.15}
+set layer_adjustments {M2 0.65 M3 0.50 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -1,6 +1,11 @@
 source flow/common.tcl
 load_stage $build/4_global.odb
 
+# PORT BUFFERS
+# A buffer behind each input and ahead of each output, so that repair can
+# build the scan enable's tree and delay the inputs that miss hold.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # Slew, capacitance and fanout first, with the scan nets now stitched
 estimate_parasitics -placement

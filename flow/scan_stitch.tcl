@@ -139,6 +139,31 @@ proc pin_centre {kind object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Removes a net without loads, with the tie or buffer that drives it and,
+# in turn, any such net behind that buffer.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { incr loads }
+    }
+    if {$loads > 0 || [llength $drivers] > 1} return
+    set next "NULL"
+    if {[llength $drivers] == 1} {
+      set inst [[lindex $drivers 0] getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match TIE* $master] && ![string match BUF* $master]} return
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set next [$iterm getNet] }
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # STITCH
 set report [open $build/scan_chains.txt w]
 foreach {port chains} $scan_domains {
@@ -195,19 +220,13 @@ foreach {port chains} $scan_domains {
       }
     }
 
-    # The tail's old net held a tie cell, now without a load.
+    # The tail's old net held the synthesized tie, often behind buffers, now
+    # without a load. Left in place, its net keeps the port's name and
+    # write_verilog ties the chain's output to a constant.
     if {$kind eq "port"} {
       set old [$tail getNet]
       $tail connect $net
-      if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-        foreach iterm [$old getITerms] {
-          set inst [$iterm getInst]
-          if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-            odb::dbInst_destroy $inst
-          }
-        }
-        if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
-      }
+      remove_dead_drivers $old
       set tail_name [$tail getName]
     } else {
       $tail connect $net

@@ -3,8 +3,8 @@ design = "designs/peq_lane.json"
 
 [files]
 synth = "build/lane/1_synth.v"
-odb = "build/lane/6_final.odb"
-gds = "build/lane/6_final.gds"
+odb = "build/lane/9_final.odb"
+gds = "build/lane/9_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/top/1_synth.v"
-odb = "build/top/6_final.odb"
-gds = "build/top/6_final.gds"
+odb = "build/top/9_final.odb"
+gds = "build/top/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -26,7 +26,7 @@ output_ns = [0.0, 0.5]
 [[macro]]
 name = "peq_lane"
 lef = "build/lane/peq_lane.lef"
-gds = "build/lane/6_final.gds"
+gds = "build/lane/9_final.gds"
 lib = { slow = "build/lane/peq_lane_slow.lib", fast = "build/lane/peq_lane_fast.lib", typical = "build/lane/peq_lane_typical.lib" }
 
 [[macro]]
