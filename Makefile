@@ -249,6 +249,42 @@ check-scan-top: $(LANE)/5_place.odb $(TOP)/5_place.odb $(SCAN_DIR)/cells.v
 	$(call scan_simulation,top,+define+SCAN_TOP $(SCAN_DIR)/cells.v \
 	  $(SCAN_DIR)/top/lane/peq_lane_macros.v $(SCAN_DIR)/top/lane/peq_lane.v $(SCAN_DIR)/top/peq_top_macros.v $(SCAN_DIR)/top/peq_top.v)
 
+# FLAT TIMING
+# The whole design across the hierarchy, from the netlist and SPEF that each
+# level's final stage writes: setup at SS and hold at FF, one session each,
+# in every mode.
+FLAT_DIR := $(BUILD)/checks/flat
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: check-flat check-targets check-ir
+
+check-flat: $(LANE)/9_final.odb $(TOP)/9_final.odb
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  BUILD=$(BUILD) FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -exit -no_splash -threads 2 checks/flat_timing.tcl \
+	    > $(FLAT_DIR)/$$run.log 2>&1; \
+	  tail -14 $(FLAT_DIR)/$$run.log; \
+	  grep -qx "flat_timing $$mode $$corner pass" $(FLAT_DIR)/$$run.log || status=1; \
+	done; \
+	exit $$status
+
+# TARGETS
+# Utilization, channels, aspect and SLVT share of the final databases, and the
+# counts of the cells that the kit update bans.
+check-targets: $(LANE)/9_final.odb $(TOP)/9_final.odb
+	@mkdir -p $(BUILD)/checks
+	@BUILD=$(BUILD) openroad -exit -no_splash -threads 2 checks/targets.tcl > $(BUILD)/checks/targets.log 2>&1; \
+	  status=$$?; \
+	  grep -v '^target \(xp33\|slvt_sequential\)\.[A-Z]' $(BUILD)/checks/targets.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(BUILD)/checks/targets.log)" = "targets pass"
+
+# IR DROP
+# The two levels' drops add; each level's own sign-off run writes its figure.
+check-ir:
+	$(PYTHON_EXE) checks/ir_sum.py $(BUILD)/signoff/peq_lane $(BUILD)/signoff/peq_top
+
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails; the last line counts them.
 CI_STEPS := ci-function-lane ci-function-top ci-flow ci-early ci-floorplan check-reset

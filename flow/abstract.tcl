@@ -13,6 +13,18 @@ read_constraints
 read_spef $build/9_final.spef
 
 write_timing_model -library_name ${design}_$role -cell_name $design $build/${design}_$role.lib
+# The blocked layers stop at M5. On M6 only the supply pins block the top's
+# routes, as the lane has no other M6 shapes.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef
+  set channel [open $build/$design.lef]
+  set text [read $channel]
+  close $channel
+  set obstruction {    LAYER M6 ;\n     RECT [^\n]*;\n}
+  if {[regsub $obstruction $text {} text] != 1} {
+    error "no M6 obstruction in $build/$design.lef"
+  }
+  set channel [open $build/$design.lef w]
+  puts -nonewline $channel $text
+  close $channel
 }

@@ -57,7 +57,7 @@ proc read_constraints {} {
 proc load_stage {odb} {
   read_db $odb
   read_timing SS
-  set_dont_use $::dont_use_cells
+  set_dont_use $::repair_dont_use_cells
   read_constraints
 }
 

@@ -17,7 +17,7 @@ proc load_corners {odb} {
       read_liberty -corner $corner $library
     }
   }
-  set_dont_use $::dont_use_cells
+  set_dont_use $::repair_dont_use_cells
   read_constraints
 }
 

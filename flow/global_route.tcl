@@ -29,16 +29,37 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# Delay cells ahead of the hold misses that repair_timing leaves (RSZ-0064),
+# such as a scan path from a gated branch of the tree to a free one. A miss
+# whose endpoint lacks the setup slack for the cell is left to the report.
+proc insert_hold_delays {} {
+  set count 0
+  for {set round 0} {$round < 3} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    foreach path $paths {
+      set pin [$path pin]
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < 100e-12} continue
+      incr count
+      insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
+        -buffer_name hold_delay_$count -net_name hold_delay_net_$count
+    }
+  }
+  puts "hold delay cells $count"
+}
+
 # REPAIR
-# Only where the routes cost slack: setup at SS, hold at FF with the tree's
-# margin, then the moved nets routed again.
+# Only where the routes cost slack: setup at SS, hold at both corners with
+# the tree's margin, then the moved nets routed again.
 set repaired 0
-if {[slack_ps SS max] < 0 || [slack_ps FF min] < 0} {
+if {[slack_ps SS max] < 0 || [slack_ps FF min] < 0 || [slack_ps SS min] < 0} {
   set repaired 1
   set before [llength [[ord::get_db_block] getInsts]]
   global_route -start_incremental
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 10
+  insert_hold_delays
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/7_grt.congestion_incremental.rpt
   estimate_parasitics -global_routing

@@ -15,10 +15,15 @@ set clock_period_ps 1000
 # The outline is a multiple of 0.432 um wide (sites and M5 tracks) and of
 # 2.16 um tall (rows and M4 tracks), so that every lane copy lies on the top's
 # grid. The core stops one row short of the north and south edges, where the
-# rails' vias would stand outside the die.
-set die_area {0 0 166.752 75.600}
-set core_area {0 0.270 166.752 75.330}
-set routing_layers {M2 M6}
+# rails' vias would stand outside the die. The height gives the routed lane
+# about 53% utilization: at 75.6 um tall the lane stood at 50.4% after
+# global routing.
+set die_area {0 0 166.752 71.280}
+set core_area {0 0.270 166.752 71.010}
+# Signals route on M2 to M5. M6 holds only the supply straps, and the space
+# between them is left to the top's east-west buses, which the band alone
+# can't carry (15,101 overflows in the top's first global route).
+set routing_layers {M2 M5}
 set macro_halo 1.0
 
 # Register files: back to back in the west half, flush with the outer (north)
@@ -56,4 +61,4 @@ set place_options {}
 
 # Placed utilization (cells, taps and macros over the core); the tree, hold
 # buffers and timing repair add a few points before the routed 53%.
-set utilization_window {44 52}
+set utilization_window {48 56}

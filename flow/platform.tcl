@@ -52,8 +52,12 @@ set site asap7sc7p5t
 
 # Cells the flow can't use
 #   DFFHQx4, DFFLQx4, DFFASRHQNx1: no scan twin
-#   SDFH, SDFL: the scan swap places them, never synthesis or repair
+#   SDFH, SDFL: the scan swap places them, never synthesis
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF*}
+
+# Repair may resize the scan flip-flops that the swap placed: at x1, a tap
+# register's QN took 145 ps to drive its 15.6 fF into the FIR.
+set repair_dont_use_cells {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDFL*}
 
 # Plain flop to its scan twin (asap7 scan flops have QN only)
 set scan_twins {

@@ -12,10 +12,13 @@ set clock_period_ps 1000
 # FLOORPLAN
 # The die is two lanes wide plus the column, and two lanes tall plus the band.
 # The band holds the tracker, tap engine and the 32x46 register file with its
-# halo; at 24.3 um it also carries about 400 east-west nets on M4 and M6 at
-# 70% track use. The column is the specification's 12 um channel.
+# halo. The buses that cross it east-west take its M2, M4 and M6 tracks and
+# M6 over the lanes, whose M6 holds only supply straps. At 24.3 um, with the
+# lanes blocked to M6, the first global route overflowed 30,161 times around
+# the tracker; at 32.4 um, 15,101 times; with M6 open over the lanes, 4,402
+# before any congestion iteration. The column is the 12 um channel.
 set column_width 12.000
-set band_height 24.300
+set band_height 32.400
 set routing_layers {M2 M7}
 set macro_halo 1.0
 
