@@ -68,7 +68,8 @@
       "+test=link_reset",
       "+test=gaps",
       "+test=collisions",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=pilots"
     ],
     "instance": "dut.u_lane0"
   },

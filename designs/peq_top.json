@@ -80,7 +80,8 @@
       "+test=link_reset",
       "+test=gaps",
       "+test=collisions",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=pilots"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,10 +44,10 @@ each covering test or run is kept in the README's results table and in
      - A core reset zeroes the FIFO read pointer while the link side still
        sees room; a link reset makes the write pointer jump and replays
        stale words; a reset in mid-packet leaves the decoder in a frame.
-     - Either reset clears both ends of both FIFOs and the decoder.
-       ``cfg_in_ready`` and ``cfg_out_valid`` stay low until both domains
-       are out of reset. Bit 31 marks headers; words outside a packet are
-       dropped.
+     - A link reset clears both ends of both FIFOs and the decoder, and
+       the ``cfg_clk`` ends stay in reset until the ``clk`` side has seen
+       it. A core reset clears the decoder only (DR-24). Bit 31 marks
+       headers; words outside a packet are dropped.
      - bench runs ``core_reset``, ``link_reset``, ``config``
    * - DR-04
      - medium
@@ -96,14 +96,20 @@ each covering test or run is kept in the README's results table and in
      - A lane sized to exactly 54% has no room for the ECO's swaps and
        repair buffers.
      - Utilization held to 54 +- 2 points, the frozen lane at about 53%.
-     - utilization check at freeze and after the ECO (not yet run)
+       The first outline (75.6 um tall) gave 50.4% after global routing,
+       so the lane is now 71.28 um tall.
+     - ``make check-targets`` on the routed lane; lane runs in ``runs/``
    * - DR-10
      - medium
      - About 400 east-west nets cross the band near the tracker, more than
-       a 24 um band's M6 tracks, and M7 runs north-south.
-     - Window and symbol buses on M6, tracker and tap buses on M4; band
-       height from its track count at about 70% use.
-     - top global route with no overflow (not yet run)
+       a 24 um band's M6 tracks, and M7 runs north-south. The first global
+       route of the top overflowed 30,161 times around the tracker, mostly
+       on the 80-bit matrix to the four lanes.
+     - The lanes route signals on M2 to M5 and leave M6 between their
+       supply straps to the top, which runs east-west buses there over
+       the lanes. The band is 32.4 um.
+     - top global route runs in ``runs/`` (overflow 4,402 before any
+       congestion iteration with these changes)
    * - DR-11
      - medium
      - A top fed at one point per bump reads about 2.7% of drop, over a

@@ -56,11 +56,18 @@ Transfers
   reset.
 - The link ports follow the usual valid/ready rule on the rising edge of
   ``cfg_clk``: a word moves when valid and ready are both high. The sender
-  keeps valid and the word stable until it moves. ``cfg_in_ready`` and
-  ``cfg_out_valid`` fall within four ``cfg_clk`` edges of ``cfg_rst_n``
-  falling, because the pin goes through its synchronizer, and within five
-  ``clk`` edges and four ``cfg_clk`` edges of ``rst_n`` falling. They stay
-  low until both domains are out of reset.
+  keeps valid and the word stable until it moves.
+- In a link reset, ``cfg_in_ready`` and ``cfg_out_valid`` fall within four
+  ``cfg_clk`` edges of ``cfg_rst_n`` falling, because the pin goes through
+  its synchronizer. They stay low for at least six ``cfg_clk`` cycles, and
+  until three or four ``cfg_clk`` edges after ``cfg_rst_n`` rises.
+- In a core reset, ``cfg_in_ready`` falls within three ``cfg_clk`` edges
+  after the fifth ``clk`` edge after ``rst_n`` falls. It rises two or three
+  ``cfg_clk`` edges after edge ``R``, or after the eleventh ``clk`` edge
+  after the fall if that is later (a short reset). ``cfg_out_valid`` is not
+  affected by a core reset.
+- ``cfg_rst_n`` must be applied at power-up, because a core reset does not
+  initialize the link.
 - After ``rst_n`` rises, the fifth rising edge of ``clk`` is the first that
   takes a sample group. After both resets have ended, ``cfg_in_ready`` rises
   within ten ``cfg_clk`` cycles.
@@ -103,45 +110,36 @@ Register map
 Settings are cleared by the core reset only. ``LINK_ERRORS`` is cleared by
 either reset.
 
-==============  ========  ====  ======  ===========================================
-address         name      type  reset   fields
-==============  ========  ====  ======  ===========================================
-0x000           CONTROL   RW    0x00C   [0] format: 0 DP-QPSK, 1 DP-16QAM;
-                                        [1] pilot: substitution and ambiguity
-                                        reports on; [2] adapt: tap adaptation on;
-                                        [3] track: tracker updates on
-0x001           PILOT_    RW    0       [4:0] symbol position of the pilot in each
-                PHASE                   block of 32 symbols
-0x002           STEP_     RW    6       [4:0] ``k0``, phase step shift
-                PHASE
-0x003           STEP_     RW    10      [4:0] ``k1``, theta step shift
-                THETA
-0x004           STEP_PSI  RW    10      [4:0] ``k2``, psi step shift
-0x005           STEP_CHI  RW    10      [4:0] ``k3``, chi step shift
-0x006           LEAK_     RW    12      [4:0] SOP angle leak shift, 0 for none
-                SHIFT
-0x007           TAP_      RW    2       [4:0] tap integrator shift
-                SHIFT
-0x008           AMB_      RW    8       [3:0] ambiguity run length, 0 for none
-                COUNT
-0x010           ANGLE_    RO    0       [23:0] ``phi``
-                PHASE
-0x011           ANGLE_    RO    2^21    [23:0] ``theta``
-                THETA
-0x012           ANGLE_    RO    0       [23:0] ``psi``
-                PSI
-0x013           ANGLE_    RO    0       [23:0] ``chi``
-                CHI
-0x014           AMB_      RO    0       [15:0] quarter-turn steps, [30:16] swap
-                STEPS                   steps, each counting modulo its width
-0x015           LINK_     RO    0       [7:0] headers dropped, [15:8] data words
-                ERRORS                  dropped, each saturating at 255
-0x016           IDENT     RO    TAPS    [3:0] ``TAPS``
-0x100 + w       TAP       RW    init    word ``w`` from 0 to ``4*TAPS-1``: [9:0] I,
-                                        [19:10] Q of tap ``h_w``
-0x200 + 2k + h  PILOT     RW    --      pilot ``k`` from 0 to 255, ``h`` = 0 for X,
-                                        1 for Y: [7:0] I, [15:8] Q
-==============  ========  ====  ======  ===========================================
+==============  ============  ====  ======  ===========================================
+address         name          type  reset   fields
+==============  ============  ====  ======  ===========================================
+0x000           CONTROL       RW    0x00C   [0] format: 0 DP-QPSK, 1 DP-16QAM;
+                                            [1] pilot: substitution and ambiguity
+                                            reports on; [2] adapt: tap adaptation on;
+                                            [3] track: tracker updates on
+0x001           PILOT_PHASE   RW    0       [12:0] symbol count, modulo 8192, at which
+                                            pilot table word 0 is received
+0x002           STEP_PHASE    RW    6       [4:0] ``k0``, phase step shift
+0x003           STEP_THETA    RW    10      [4:0] ``k1``, theta step shift
+0x004           STEP_PSI      RW    10      [4:0] ``k2``, psi step shift
+0x005           STEP_CHI      RW    10      [4:0] ``k3``, chi step shift
+0x006           LEAK_SHIFT    RW    12      [4:0] SOP angle leak shift, 0 for none
+0x007           TAP_SHIFT     RW    2       [4:0] tap integrator shift
+0x008           AMB_COUNT     RW    8       [3:0] ambiguity run length, 0 for none
+0x010           ANGLE_PHASE   RO    0       [23:0] ``phi``
+0x011           ANGLE_THETA   RO    2^21    [23:0] ``theta``
+0x012           ANGLE_PSI     RO    0       [23:0] ``psi``
+0x013           ANGLE_CHI     RO    0       [23:0] ``chi``
+0x014           AMB_STEPS     RO    0       [15:0] quarter-turn steps, [30:16] swap
+                                            steps, each counting modulo its width
+0x015           LINK_ERRORS   RO    0       [7:0] headers dropped, [15:8] data words
+                                            dropped, each saturating at 255
+0x016           IDENT         RO    TAPS    [3:0] ``TAPS``
+0x100 + w       TAP           RW    init    word ``w`` from 0 to ``4*TAPS-1``: [9:0] I,
+                                            [19:10] Q of tap ``h_w``
+0x200 + 2k + h  PILOT         RW    --      pilot ``k`` from 0 to 255, ``h`` = 0 for X,
+                                            1 for Y: [7:0] I, [15:8] Q
+==============  ============  ====  ======  ===========================================
 
 Addresses not listed are outside the map. The angle registers return the
 angles as they stand when the decoder reads them. ``AMB_STEPS`` counts the
@@ -203,6 +201,41 @@ link word and a link reset             ``cfg_rst_n`` reaches the link through it
                                        ``cfg_in_valid`` when ``cfg_rst_n``
                                        falls, because a word left on the port
                                        moves again as a new word.
+link word and a core reset             The core reset reaches the link through
+                                       a synchronizer, so ``cfg_in_ready`` can
+                                       still be high on the first two rising
+                                       edges of ``cfg_clk`` after the fifth
+                                       ``clk`` edge after ``rst_n`` falls
+                                       (three if the synchronizer's first stage
+                                       resolves late). A word that moves on one
+                                       of these edges, and every word already
+                                       in the input FIFO, is kept and decoded
+                                       after the reset, starting outside a
+                                       packet. Data words of a packet cut by the
+                                       reset are dropped and counted in
+                                       ``LINK_ERRORS``.
+response and a core reset              Responses already in the output FIFO are
+                                       sent. A response that the decoder is
+                                       writing when it enters reset is cut
+                                       short after the words it has queued,
+                                       possibly before its header, and the next
+                                       word on ``cfg_out`` is the header of the
+                                       next response.
+``PILOT_PHASE`` or ``CONTROL.pilot``   The group taken at edge ``t`` uses both
+write and the data path                as they stand after edge ``t+4``, so the
+                                       first group to use a write is the one
+                                       taken four edges before the register
+                                       takes it. The ports do not fix that edge,
+                                       since the write crosses the link. Every
+                                       group uses the old or the new value for
+                                       both its pilot test and its table word,
+                                       and once one group uses the new value
+                                       every later one does. A pilot read
+                                       issued before the change is completed
+                                       and substituted. Around a change two
+                                       pilot reads can come closer than eight
+                                       cycles, so a pilot table access can wait
+                                       more than one cycle.
 settings writes and the data path      A setting takes effect on one cycle, with
                                        no order against the data path: the cycle
                                        is free. Software changes ``CONTROL.format``

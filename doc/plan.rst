@@ -103,11 +103,25 @@ At the output, the DP-QPSK points are at +-64 and the DP-16QAM points at
 +-32 and +-96.
 
 Symbol ``i`` counts valid symbols since the core reset (``i = 4n + l``).
-When pilots are enabled, symbol ``i`` is a pilot if ``i mod 32`` equals
-``PILOT_PHASE``, and its pilot is word ``(i div 32) mod 256`` of the pilot
+The pilot table holds one pilot for every 32 symbols, so the transmitted
+pilot sequence repeats every 8192 symbols. ``PILOT_PHASE`` is the symbol
+count, modulo 8192, at which table word 0 is received. With
+``r = (i - PILOT_PHASE) mod 8192``, symbol ``i`` is a pilot when pilots are
+enabled and ``r mod 32 = 0``, and its pilot is word ``r div 32`` of the
 table. The pilot lane is therefore ``PILOT_PHASE mod 4``, once in every
 eight valid cycles. For a pilot, ``d`` is replaced by 16 times the pilot's
 components.
+
+The sample port carries no frame marker, so software must find where the
+received pilot sequence stands against the symbol count and write
+``PILOT_PHASE`` before it enables pilots. A misaligned table substitutes
+wrong symbols and gives ambiguity reports that disagree. The
+setting can also be written while traffic runs. The pilot test and the
+table word of the group taken at edge ``t`` are formed in one step from
+``PILOT_PHASE`` and ``CONTROL.pilot`` as they stand after edge ``t+4``, so a
+write divides the groups into those that use the old value and those that
+use the new one, and no group mixes them. A pilot that was selected before
+the write is still read and substituted in its lane.
 
 The error is ``e = s - d``, and its output-scaled form
 ``f = sat8(round_4(e))`` per component is what the projections and the tap
@@ -209,7 +223,17 @@ leak.
 
 When a cycle is invalid, or ``CONTROL.track`` is 0, the update is skipped
 and the angles hold (no gradient, no leak). Ambiguity steps, below, are
-applied last in the same update.
+applied in the same update.
+
+Adding ``pi`` to ``psi`` or to ``chi`` together with ``pi`` to ``phi``
+changes no matrix entry and no Jacobian coefficient. Each update uses this
+last: when ``psi`` before the update lies outside ``[-pi/2, pi/2)`` as a
+signed number, the update adds ``2^23`` to ``psi`` and to ``phi``, and the
+same for ``chi``. Ambiguity steps and long drifts would otherwise leave the
+SOP angles far from the centre, where the leak pulls the lock away along
+the longer way. A sequence of all 31 false locks, one after another,
+showed this before the rule: ``psi`` at +70 and ``chi`` at -62 degrees, and
+one recovery took longer than the bound.
 
 Why the leak
 ~~~~~~~~~~~~
@@ -466,27 +490,56 @@ the first one taken, and the one before it is dropped.
 
 A core reset alone clears the data path, the tracker (angles to the
 centre), the tap engine (which then rewrites the initial taps), the pilot
-sequencer (symbol count to zero), every setting register, and the
-configuration decoder and both link FIFOs. The registers enter reset on the
-fifth rising edge after ``rst_n`` falls, so groups taken on the four edges
-before that are lost in flight. ``sym_valid`` is low from then until the
-first valid group after reset has passed. The pilot
+sequencer (symbol count to zero), every setting register, and the packet
+decoder (any packet in progress and the link error counts). The registers
+enter reset on the fifth rising edge after ``rst_n`` falls, so groups taken
+on the four edges before that are lost in flight. ``sym_valid`` is low from
+then until the first valid group after reset has passed. The pilot
 table keeps its contents, and pilots are disabled.
+
+A core reset leaves both link FIFOs alone, so it never loses a word that the
+link has accepted. Words in the input FIFO wait there during the reset and
+are decoded after it, starting outside a packet. The remaining data words of
+a packet cut by the reset are therefore dropped and counted in
+``LINK_ERRORS``. Responses already in the output FIFO are still sent. A
+response that the decoder is writing when the reset comes is cut short, so
+the next word on ``cfg_out`` after the words it has already queued is the
+header of the next response. A host sees the short response because data
+words have bit 31 clear.
+
+The core reset is sent to the ``cfg_clk`` side as a request that stays up
+for at least six ``clk`` cycles from its rise and until the core leaves
+reset. Two ``cfg_clk`` edges therefore fall inside it even when the reset
+lasts one ``clk`` cycle and no ``cfg_clk`` edge samples ``rst_n`` itself.
+While the ``cfg_clk`` side sees the request, ``cfg_in_ready`` is low.
+Seeing it takes two or three ``cfg_clk`` edges, and the words accepted on
+those edges are kept like any other. ``cfg_out_valid`` is not affected.
 
 Link reset (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A link reset alone clears both link FIFOs (both ends) and the packet
-decoder, including any packet in progress and the link error counts. The
-data path, the tracker, the taps and the settings carry on. A response that
-was being sent is lost.
+decoder, including any packet in progress and the link error counts. Words
+waiting in the input FIFO and responses waiting in the output FIFO are lost,
+as is a response that was being sent. The data path, the tracker, the taps
+and the settings carry on.
 
-Either reset is also synchronized into the other domain, so each clears
-both ends of both FIFOs. ``cfg_in_ready`` and ``cfg_out_valid`` are low
-while either domain is in reset, and rise only once both are out of reset.
-This avoids the failing cases of a core reset that zeroes the read pointer
-while the link side still sees room, and of a link reset that makes the
-write pointer jump and replays stale words as commands.
+The link reset is sent to the ``clk`` side as a request that stays up for
+at least six ``cfg_clk`` cycles from its rise and until ``cfg_rst_n`` has
+risen. The ``cfg_clk`` ends of the FIFOs are held in reset while the
+request is up, and the ``clk`` ends and the decoder while the ``clk`` side
+sees it. The six cycles cover the request's capture on ``clk``, the cleared
+``clk`` pointers and their return through the pointer synchronizers, so the
+``cfg_clk`` side leaves reset only after both pointers of each FIFO are
+zero. ``cfg_in_ready`` and ``cfg_out_valid`` are low while the request is
+up. This avoids the failing case of a link reset that makes a write pointer
+jump and replays stale words as commands.
+
+Only a link reset initializes the FIFO pointers, so ``cfg_rst_n`` must be
+applied at power-up, together with ``rst_n`` or on its own. A core reset
+alone leaves the link unknown after power-up. A reset of either domain
+takes effect however short it is, as long as it spans a rising edge of its
+own clock.
 
 Configuration
 -------------
@@ -533,9 +586,12 @@ band.
   east end, ``trk_*`` and ``tap_*`` in the middle, ``clk`` at the middle.
 - Each lane's two 64x64 register files sit flush with the lane's outer edge
   in its west half, pins toward the logic.
-- Routing: lanes M1 to M6, top M1 to M7, M8 and M9 for supply only. The
-  window and symbol buses run east-west on M6, the tracker and tap buses on
-  M4. M7 runs north-south.
+- Routing: the lanes route signals on M2 to M5 and keep M6 for their
+  supply straps (two 0.288 um straps every 5.4 um), so that the top can
+  route east-west on M6 over the lanes between the straps, about 70 tracks
+  in every 5.4 um. The top routes on M2 to M7, and M8 and M9 carry supply
+  only. M7 runs north-south. The band alone could not carry the buses that
+  cross it (see Sizing).
 
 The lane outline, the band height and the die follow from the first
 synthesis and placement; the figures and their derivation are kept in the
@@ -549,19 +605,25 @@ Sizing
   multipliers are larger than estimated, and one ``TAPS`` step is worth
   about 12,000 cells. ``TAPS`` = 2 is the nearest, and the planned size is
   corrected to its measured 62,203 placed cells (5,613 um2 of cells, plus
-  two 64x64 register files of 8.36 x 28.0 um). The outline, 166.752 x
-  75.600 um, puts the placed lane at 49.0% utilization (cells, taps and
-  macros over the core), which the clock tree, hold buffers and repair are
-  expected to raise to about 53% when routed. The frozen lane is held at
-  about 53% because the kit-update ECO adds area in the same outline. One
-  point of utilization is about 126 um2, about 390 three-input swaps.
-- Band: 24.3 um, set by the top's logic (3,397 um2 of cells) and at least
-  the 32x46 register file (6.08 x 16.8 um) and its halo. About 400 nets
-  cross the band east-west near the tracker. The band has 506 M4 tracks
-  (48 nm pitch) and 380 M6 tracks (64 nm), 620 at 70% use, so the tracks
-  need no more height than the area does.
-- Die: two lanes and the 12.0 um column wide, two lanes and the band tall:
-  345.546 x 176.040 um, aspect 1.96.
+  two 64x64 register files of 8.36 x 28.0 um). With the first outline,
+  166.752 x 75.600 um, the lane stood at 50.4% utilization (cells, taps and
+  macros over the core) after its clock tree, repair and global route,
+  below the 54 +- 2 points that the requirements set. The outline is
+  therefore 166.752 x 71.280 um, which gives about 53%. The frozen lane is
+  held at about 53% because the kit-update ECO adds area in the same
+  outline. One point of utilization is about 118 um2, about 370
+  three-input swaps.
+- Band: 32.4 um. The top's logic (about 3,400 um2 of cells) and the 32x46
+  register file (6.08 x 16.8 um) would fit in 24.3 um, but the buses that
+  cross the band east-west do not: the windows to the east lanes, the west
+  lanes' symbols, the tap broadcasts, and the tracker's projections and
+  80-bit matrix to all four lanes meet around the tracker at the band's
+  centre. A first global route of the top with a 24.3 um band and the
+  lanes blocked up to M6 overflowed 30,161 times, 13,809 of them on matrix
+  nets. A 32.4 um band halved that, and M6 over the lanes (see Floorplan)
+  took it to 4,402 before any congestion iteration.
+- Die: two lanes and the 12.0 um column wide, two lanes, the band and one
+  row at each edge tall: 345.546 x 175.500 um, aspect 1.97.
 - Lane port budgets: every lane port has a register right behind it, so
   each crossing is one 1.0 ns register-to-register cycle in the top. The
   lane keeps 300 ps of it, and its SDC sets 700 ps of input and output delay

@@ -386,7 +386,7 @@ package peq_model_pkg;
         int b[2][2];
         int g[2][2];
         int sigma[2][2];
-        int index;
+        int offset;                      // symbols since pilot word 0, modulo 8192
         int pilot[2][2];
         int p_sum[4];
 
@@ -438,10 +438,10 @@ package peq_model_pkg;
         end
 
         // pilot
-        index = symbols + l;
-        if (control[1] && (index % 32) == pilot_phase) begin
+        offset = (symbols + l - pilot_phase) & 'h1FFF;
+        if (control[1] && (offset % 32) == 0) begin
           int unsigned pilot_word;
-          pilot_word = pilot_table[(index / 32) % 256];
+          pilot_word = pilot_table[offset / 32];
           for (int p = 0; p < 2; p++) begin
             for (int c = 0; c < 2; c++)
               pilot[p][c] = sign_extend(int'((pilot_word >> (16 * p + 8 * c)) & 'hFF), 8);
@@ -588,6 +588,17 @@ package peq_model_pkg;
 
       if (report[10] && amb_count != 0)
         resolve_ambiguity(report);
+
+      // psi or chi outside [-pi/2, pi/2) before the update comes back by pi,
+      // with pi on phi, which leaves the matrix as it is
+      if (sign_extend(old[2], 24) < -QUARTER_TURN || sign_extend(old[2], 24) >= QUARTER_TURN) begin
+        angles[2] = wrap_angle(angles[2] + 2 * QUARTER_TURN);
+        angles[0] = wrap_angle(angles[0] + 2 * QUARTER_TURN);
+      end
+      if (sign_extend(old[3], 24) < -QUARTER_TURN || sign_extend(old[3], 24) >= QUARTER_TURN) begin
+        angles[3] = wrap_angle(angles[3] + 2 * QUARTER_TURN);
+        angles[0] = wrap_angle(angles[0] + 2 * QUARTER_TURN);
+      end
     endfunction
 
     // AMBIGUITY
@@ -650,7 +661,7 @@ package peq_model_pkg;
     function void write_register(int unsigned address, int unsigned data);
       case (address)
         'h000: control = data & 'hF;
-        'h001: pilot_phase = data & 'h1F;
+        'h001: pilot_phase = data & 'h1FFF;
         'h002: step_shift[0] = data & 'h1F;
         'h003: step_shift[1] = data & 'h1F;
         'h004: step_shift[2] = data & 'h1F;

@@ -12,7 +12,7 @@ module peq_config #(
   input  logic        response_ready,
   output logic [31:0] response_data,
   output logic [3:0]  control,
-  output logic [4:0]  pilot_phase,
+  output logic [12:0] pilot_phase,
   output logic [4:0]  step_phase,
   output logic [4:0]  step_theta,
   output logic [4:0]  step_psi,
@@ -50,9 +50,7 @@ module peq_config #(
   localparam logic [12:0] PILOT_LAST    = 13'h3ff;
 
   // Input word
-  logic        word_held;
   logic [31:0] word;
-  logic        take;
   logic        consume;
 
   // Header fields
@@ -95,26 +93,12 @@ module peq_config #(
   logic        settings_clk;
 
   // INPUT WORD
+  // The link's head register is the decoder's input register. A word stays
+  // there until it is consumed, so a core reset of the decoder loses none.
   assign slot_free = ~response_valid | response_ready;
-  assign consume = word_held & ~reading & ~tap_request & ~pilot_request & slot_free;
-  assign word_ready = ~word_held | consume;
-  assign take = word_valid & word_ready;
-
-  always_ff @(posedge clk) begin
-    if (decoder_reset) begin
-      word_held <= 1'b0;
-    end else if (take) begin
-      word_held <= 1'b1;
-    end else if (consume) begin
-      word_held <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      word <= word_data;
-    end
-  end
+  assign consume = word_valid & ~reading & ~tap_request & ~pilot_request & slot_free;
+  assign word_ready = consume;
+  assign word = word_data;
 
   // HEADER CHECK
   // A packet must stay inside one region, so its first and last address are
@@ -228,7 +212,7 @@ module peq_config #(
     register_value = '0;
     case (address[4:0])
       5'h00: register_value[3:0] = control;
-      5'h01: register_value[4:0] = pilot_phase;
+      5'h01: register_value[12:0] = pilot_phase;
       5'h02: register_value[4:0] = step_phase;
       5'h03: register_value[4:0] = step_theta;
       5'h04: register_value[4:0] = step_psi;
@@ -296,7 +280,7 @@ module peq_config #(
   always_ff @(posedge settings_clk) begin
     if (reset) begin
       control <= 4'hc;
-      pilot_phase <= 5'd0;
+      pilot_phase <= 13'd0;
       step_phase <= 5'd6;
       step_theta <= 5'd10;
       step_psi <= 5'd10;
@@ -310,7 +294,7 @@ module peq_config #(
         control <= word[3:0];
       end
       if (setting_write && address[3:0] == 4'h1) begin
-        pilot_phase <= word[4:0];
+        pilot_phase <= word[12:0];
       end
       if (setting_write && address[3:0] == 4'h2) begin
         step_phase <= word[4:0];

@@ -5,7 +5,7 @@ module peq_pilot_sequencer (
   input  logic        scan_en,
   input  logic        group_valid,
   input  logic        pilot_enable,
-  input  logic [4:0]  pilot_phase,
+  input  logic [12:0] pilot_phase,
   output logic [3:0]  plt_valid,
   output logic [31:0] plt_symbol,
   input  logic        pilot_request,
@@ -18,6 +18,7 @@ module peq_pilot_sequencer (
 
   logic [4:1]  valid_delay;      // group valid after edges t+1 to t+4
   logic [10:0] group_count;
+  logic [10:0] table_offset;     // groups since table word 0, modulo 2048
   logic        pilot_read;       // RAM takes it at t+6
   logic [7:0]  pilot_address;
   logic [1:0]  pilot_lane;
@@ -43,19 +44,22 @@ module peq_pilot_sequencer (
 
   // PILOT SCHEDULE
   // The count holds the number of valid groups ahead of the one in
-  // valid_delay[4]. Its low three bits pick the cycle and the next eight the word.
+  // valid_delay[4]. Test, word and lane of a group come from one value of
+  // the phase in one cycle, so a write in traffic never splits a group.
+  assign table_offset = group_count - pilot_phase[12:2];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       group_count <= '0;
       pilot_read <= 1'b0;
     end else begin
       group_count <= group_count + 11'(valid_delay[4]);
-      pilot_read <= valid_delay[4] && pilot_enable && (group_count[2:0] == pilot_phase[4:2]);
+      pilot_read <= valid_delay[4] && pilot_enable && (table_offset[2:0] == 3'd0);
     end
   end
 
   always_ff @(posedge clk) begin
-    pilot_address <= group_count[10:3];
+    pilot_address <= table_offset[10:3];
     pilot_lane <= pilot_phase[1:0];
   end
 

@@ -67,7 +67,7 @@ module peq_top #(
   logic                     response_ready;
   logic [31:0]              response_data;
   logic [3:0]               control;
-  logic [4:0]               pilot_phase;
+  logic [12:0]              pilot_phase;
   logic [4:0]               step_phase;
   logic [4:0]               step_theta;
   logic [4:0]               step_psi;

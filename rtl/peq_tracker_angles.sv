@@ -23,7 +23,6 @@ module peq_tracker_angles (
 
   localparam logic [23:0] THETA_CENTRE = 24'h200000;  // pi/4
   localparam logic [23:0] THETA_MIRROR = 24'h400001;  // pi/2 and the carry of one negation
-  localparam logic [23:0] CHI_SWAP = 24'hC00000;  // -pi/2
 
   function automatic logic [23:0] leak(input logic [23:0] distance, input logic [4:0] shift);
     if (shift == 5'd0) begin
@@ -55,11 +54,26 @@ module peq_tracker_angles (
   logic [23:0] psi_next;
   logic [23:0] chi_next;
 
+  // FOLD
+  // Adding pi to psi or to chi, and pi to phi with it, changes no matrix
+  // entry. Each update takes psi and chi that lie outside [-pi/2, pi/2)
+  // before it back by pi, so that the leak pulls toward the nearest
+  // equivalent centre after ambiguity steps and long drifts.
+  logic        fold_psi;
+  logic        fold_chi;
+  logic [2:0]  phase_offset_folded;
+  logic [2:0]  psi_offset_folded;
+
+  assign fold_psi = angle_psi[23] ^ angle_psi[22];
+  assign fold_chi = angle_chi[23] ^ angle_chi[22];
+  assign phase_offset_folded = {phase_offset[2] ^ fold_psi ^ fold_chi, phase_offset[1:0]};
+  assign psi_offset_folded = {psi_offset[2] ^ fold_psi, psi_offset[1:0]};
+
   assign mirror = {24{step_swap}};
   assign theta_carry = 24'(round_up_theta ^ step_swap);
   assign psi_carry = 24'(round_up_psi ^ step_swap);
 
-  assign phase_next = angle_phase + increment_phase + 24'(round_up_phase) + {phase_offset, 21'd0};
+  assign phase_next = angle_phase + increment_phase + 24'(round_up_phase) + {phase_offset_folded, 21'd0};
 
   assign theta_next = (angle_theta ^ mirror)
                     + (increment_theta ^ mirror)
@@ -71,9 +85,9 @@ module peq_tracker_angles (
                   + (increment_psi ^ mirror)
                   + (psi_leak ^ ~mirror)
                   + psi_carry
-                  + {psi_offset, 21'd1};
+                  + {psi_offset_folded, 21'd1};
 
-  assign chi_next = angle_chi + increment_chi + 24'(round_up_chi) - chi_leak + (step_swap ? CHI_SWAP : 24'd0);
+  assign chi_next = angle_chi + increment_chi + 24'(round_up_chi) - chi_leak + {step_swap ^ fold_chi, step_swap, 22'd0};
 
   always_ff @(posedge clk) begin
     if (reset) begin
