@@ -301,10 +301,10 @@ ci:
 	test $$failed -eq 0
 
 ci-function-lane:
-	$(SIGNOFF) run signoff/peq_lane.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_lane
+	$(SIGNOFF) run signoff/peq_lane.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_lane
 
 ci-function-top:
-	$(SIGNOFF) run signoff/peq_top.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_top
+	$(SIGNOFF) run signoff/peq_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_top
 
 # CI places only the lane, so the top is judged on its synthesized netlist.
 ci-early: $(LANE)/5_place.odb $(TOP)/1_synth.v

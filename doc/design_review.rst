@@ -200,3 +200,67 @@ each covering test or run is kept in the README's results table and in
        stepping a swap. A pilot table whose halves are not equal lowers
        the chance; stated here for the table's author.
      - bench run ``slips`` (pilots with unequal halves)
+   * - DR-22
+     - high
+     - With X a quarter turn off and Y correct, the correction
+       ``diag(-j, 1)`` has determinant ``-j``. The SOP rotations have
+       determinant 1, so the carrier must move by an odd multiple of
+       ``pi/4``; steps of ``pi/2`` alone would move the error from X to Y
+       and back without end. This holds for the 16 of 32 false locks whose
+       turns differ by an odd number.
+     - Already handled: the step is a multiplication on the matrix's
+       output side. It subtracts ``(kX + kY) pi/4`` from ``phi`` and
+       ``(kX - kY) pi/4`` from ``psi``, which turns X by ``-kX`` and Y by
+       ``-kY`` quarter turns, and swaps after that for a swap report.
+       Repeated steps left ``psi`` and ``chi`` far from the centre, which
+       the fold toward ``[-pi/2, pi/2)`` now prevents (plan, Update).
+     - bench run ``slips``: all 32 false locks from a settled lock, then
+       31 in a row, each back on the transmitted symbols
+   * - DR-23
+     - high
+     - With DP-QPSK pilots any point is a quarter turn of any other, so one
+       pilot cannot tell a swap from two opposite turns, and a detector
+       that prefers "no swap" never sees a run of equal reports.
+     - Already handled: the lane reports both readings and the top keeps a
+       run counter for each; a swap is stepped from the reading that stays
+       constant over differing pilots. Rule 1 makes some swaps slower
+       (DR-21).
+     - bench run ``slips``: the 16 swapped locks with random DP-QPSK
+       pilots, 9 to 50 pilots
+   * - DR-24
+     - high
+     - A ``rst_n`` pulse between two ``cfg_clk`` edges cleared the core's
+       FIFO ends but not the link's, and a long reset starting just after
+       a ``cfg_clk`` edge left ``cfg_in_ready`` high for a few edges while
+       the core was in reset, so accepted words were lost.
+     - Fixed: a core reset clears the decoder but neither FIFO, so an
+       accepted word waits and is decoded after the reset. The reset is
+       sent to ``cfg_clk`` as a request held at least six ``clk`` cycles,
+       which drops ``cfg_in_ready``. Only a link reset clears the FIFOs.
+     - bench run ``core_reset`` (a 2.1 ns pulse between ``cfg_clk`` edges
+       with responses queued, 16 resets in a word stream)
+   * - DR-25
+     - medium
+     - A fast turn of 90 degrees about the middle axis takes ``theta`` to a
+       singular point, and a turn about the remaining axis then gives no
+       gradient to any SOP angle, while the leak is slower than the FIR.
+     - Still open. With the taps adapting, the FIR takes the turn at the
+       required rate and ``theta`` stays within about 4 degrees of the
+       centre. With the taps held, the tracker alone passes the singular
+       point with up to 15.8 LSB rms error (31 LSB at 1e-4 rad per cycle)
+       and no symbol error. The cure is a second angle form with its own
+       singular points and a switch that keeps the matrix. Its matrix
+       builder needs one more adder level in the loop, whose 15 cycles
+       are the requirements' limit, so it is not built.
+     - bench run ``turns``, outside the listed runs, fails (``tb/pending``
+       row ``bench_turns``)
+   * - DR-26
+     - high
+     - The 5-bit pilot phase chose the symbol but not the table word, and
+       the sample port has no frame marker, so a stream that met the
+       sequencer at pilot 100 stayed 100 words off and a false lock stayed.
+     - Fixed: ``PILOT_PHASE`` is 13 bits, the symbol count at which table
+       word 0 arrives, and can be written in traffic with a stated first
+       group.
+     - bench run ``pilots`` (a stream that starts at word 100, a phase
+       three words late as a negative control, writes in traffic)

@@ -158,15 +158,19 @@ if {$misplaced == 0} {
 }
 
 # ROUTING LAYERS
-# The flow's top layer is the specification's, and no signal pin lies above it.
+# The flow's top layer is at most the specification's, and no signal pin lies
+# above it. The lane stops at M5 and leaves M6 to its supply straps and the
+# top's routes.
 set limits [open signoff/$design.limits.toml]
 regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> locked_layer
 close $limits
 set top_layer [lindex $routing_layers 1]
-if {$top_layer ne $locked_layer} {
-  lappend failures "routing layers end at $top_layer, the specification's at $locked_layer"
+set tech [ord::get_db_tech]
+set layer_above [expr {[[$tech findLayer $top_layer] getRoutingLevel] > [[$tech findLayer $locked_layer] getRoutingLevel]}]
+if {$layer_above} {
+  lappend failures "routing layers end at $top_layer, above the specification's $locked_layer"
 }
-set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set above 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -178,8 +182,8 @@ foreach bterm [$block getBTerms] {
 }
 if {$above} {
   lappend failures "$above signal pin shapes above $top_layer"
-} elseif {$top_layer eq $locked_layer} {
-  lappend passed "routing M1..$top_layer"
+} elseif {!$layer_above} {
+  lappend passed "routing M1..$top_layer, within M1..$locked_layer"
 }
 
 # SCAN CHAINS

@@ -7,11 +7,15 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# Eight threads, pinned, since the router's result depends on the count.
-set_thread_count 8
+# Twelve threads, pinned, since the router's result depends on the count.
+# The router stops after 16 passes. On the lane, passes 0 to 3 took the
+# markers from 11,418 to 36, and the passes after them, up to 6 minutes
+# each, left 24 at the thirteenth; the rest go to the report and to
+# sign-off's routing check.
+set_thread_count 12
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $build/reports/8_route.drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build/reports/8_route.drc.rpt -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1
 
 # Router violations, one marker each in the report
 set violations 0

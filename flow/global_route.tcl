@@ -51,27 +51,32 @@ proc insert_hold_delays {} {
 
 # REPAIR
 # Only where the routes cost slack: setup at SS, hold at both corners with
-# the tree's margin, then the moved nets routed again.
+# the tree's margin, then the moved nets routed again. A second round starts
+# from the new routes: on the lane the first reached 0 ps against its own
+# estimates and -67.3 ps once the repaired nets were routed, and a second
+# round closed it.
 set repaired 0
-if {[slack_ps SS max] < 0 || [slack_ps FF min] < 0 || [slack_ps SS min] < 0} {
-  set repaired 1
-  set before [llength [[ord::get_db_block] getInsts]]
+set before [llength [[ord::get_db_block] getInsts]]
+for {set round 0} {$round < 2} {incr round} {
+  if {[slack_ps SS max] >= 0 && [slack_ps FF min] >= 0 && [slack_ps SS min] >= 0} break
+  incr repaired
   global_route -start_incremental
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -max_passes 10000
   repair_timing -hold -hold_margin 10
   insert_hold_delays
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/7_grt.congestion_incremental.rpt
   estimate_parasitics -global_routing
-  puts "repair added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"
+  puts "round $repaired: setup [slack_ps SS max] ps, hold [slack_ps FF min] ps at FF, [slack_ps SS min] ps at SS"
 }
+puts "repair added [expr {[llength [[ord::get_db_block] getInsts]] - $before}] cells"
 check_placement -verbose
 
 # REPORTS
 report_stage 7_grt
 report_corners 7_grt
 set channel [open $build/reports/7_grt.txt a]
-puts $channel "repaired $repaired"
+puts $channel "repair_rounds $repaired"
 close $channel
 puts [read [open $build/reports/7_grt.txt]]
 write_db $build/7_grt.odb

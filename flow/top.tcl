@@ -68,9 +68,12 @@ set scan_domains {clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} cfg_clk {16}}
 set synchronizer_modules {peq_sync peq_reset_sync}
 
 # PLACEMENT
-# At 0.55 the tracker spread along the whole band. The placer's own bin grid
-# (512 x 512, bins of 1.3 rows) diverged on this outline; 256 x 256 converges.
-set place_density 0.75
+# At 0.55 the tracker spread along the whole 24.3 um band. At 0.75 in the
+# 32.4 um band it stayed compact, but global routing overflowed 5,630 times
+# around it before any congestion iteration, with 50 iterations of about a
+# minute each to follow. The placer's own bin grid (512 x 512, bins of 1.3
+# rows) diverged on this outline; 256 x 256 converges.
+set place_density 0.62
 set place_options {-bin_grid_count 256}
 
 # Placed utilization of the area that the lanes and macros leave free
