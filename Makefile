@@ -159,8 +159,11 @@ $(LANE_VIEWS) &: $(LANE)/abstract.hash
 	done
 
 # PICTURES
-runs/peq_%.png: $(BUILD)/%/5_place.odb flow/image.tcl flow/image.py
-	$(call run,$(OPENROAD) flow/image.tcl,$*,image)
+# The lane from its routed database, the top from its placement.
+runs/peq_lane.png: $(LANE)/9_final.odb
+runs/peq_top.png: $(TOP)/5_place.odb
+runs/peq_%.png: flow/image.tcl flow/image.py
+	$(call run,STAGE=$(if $(filter lane,$*),9_final,5_place) $(OPENROAD) flow/image.tcl,$*,image)
 	$(PYTHON_EXE) flow/image.py $(BUILD)/$*/image_boxes.txt $@
 
 # CHECKS

@@ -7,12 +7,12 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# Twelve threads, pinned, since the router's result depends on the count.
+# Fourteen threads, pinned, since the router's result depends on the count.
 # The router stops after 16 passes. On the lane, passes 0 to 3 took the
 # markers from 11,418 to 36, and the passes after them, up to 6 minutes
 # each, left 24 at the thirteenth; the rest go to the report and to
 # sign-off's routing check.
-set_thread_count 12
+set_thread_count 14
 lassign $routing_layers bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $build/reports/8_route.drc.rpt -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1
@@ -25,6 +25,10 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# The database first: the reports below have failed once after an hour of
+# routing that was then lost.
+write_db $build/8_route.odb
+
 # REPORTS
 # Timing from estimated parasitics, as the routes aren't extracted here
 estimate_parasitics -placement
@@ -32,14 +36,7 @@ read_constraints
 estimate_parasitics -placement
 report_stage 8_route
 report_corners 8_route
-set wire_length 0.0
-foreach net [[ord::get_db_block] getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { set wire_length [expr {$wire_length + [$wire getLength] * 1e-3}] }
-}
 set channel [open $build/reports/8_route.txt a]
 puts $channel "router_violations $violations"
-puts $channel "wire_length_um [format %.0f $wire_length]"
 close $channel
 puts [read [open $build/reports/8_route.txt]]
-write_db $build/8_route.odb

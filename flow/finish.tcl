@@ -5,9 +5,14 @@ load_corners $build/8_route.odb
 set block [ord::get_db_block]
 
 # FILL
-# Plain fillers only: decaps placed after routing can break spacing to the
-# wires. The kit's LEF has no antenna rules, so no diodes are needed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, of every flavour, since a gap takes the implant of its
+# neighbours: decaps placed after routing can break spacing to the wires.
+# The kit's LEF has no antenna rules, so no diodes are needed.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -16,7 +21,7 @@ check_placement -verbose
 # netlist leaves out fill and taps, which have no function.
 write_db $build/9_final.odb
 write_def $build/9_final.def
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build/9_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/9_final.v
 
 # EXTRACTION
 # One extraction serves both corners: the platform's rules have a single

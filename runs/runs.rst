@@ -127,3 +127,81 @@ DRC figures come only from routed runs; the lane's first detailed route
      - --
      - 12,298 after iteration 0
      - ``r04_lane_clock_tree_route.rst``
+   * - R09
+     - lane
+     - 897a560 (TAPS 2), 75.6 um outline
+     - global route, detailed route stopped after pass 0
+     - 63,490
+     - 5,793
+     - 50.4
+     - -15.9
+     - -0.246
+     - +9.9 ps at FF
+     - 0
+     - 11,011 after pass 0
+     - ``r05_outline_and_band.rst``
+   * - R10
+     - top
+     - 0ffb257 on the lane's tree-stage views
+     - global route trials, no congestion iteration
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 30,161 / 15,101 / 4,402
+     - --
+     - ``r05_outline_and_band.rst``
+   * - R11
+     - lane
+     - 897a560 (TAPS 2), 71.28 um outline
+     - clock tree
+     - 63,392
+     - 5,778
+     - 53.3
+     - +8.3
+     - 0
+     - -27.5 ps at FF
+     - --
+     - --
+     - ``r05_outline_and_band.rst``
+   * - R12
+     - lane
+     - 897a560 (TAPS 2), 71.28 um outline
+     - global route, one repair round
+     - 63,432
+     - 5,787
+     - 53.4
+     - -67.3
+     - -1.119
+     - +1.1 ps at FF
+     - 0
+     - --
+     - ``r05_outline_and_band.rst``
+   * - R13
+     - lane
+     - 897a560 (TAPS 2), 71.28 um outline
+     - global route, two repair rounds
+     - 63,467
+     - --
+     - --
+     - -4.4
+     - --
+     - +10.0 ps at FF
+     - 0
+     - --
+     - ``r05_outline_and_band.rst``
+   * - R14
+     - top
+     - 8f4964b on the lane's R13 views
+     - clock tree; global route trials
+     - 37,800
+     - 3,658
+     - --
+     - +12.0
+     - 0
+     - +8.6 ps at FF
+     - 5,630 / 3,612 before iterations
+     - --
+     - ``r05_outline_and_band.rst``
