@@ -1,5 +1,5 @@
-R09 to R13: scan enable tree, the top's band, and the lane outline
-=================================================================
+R09 to R15: scan enable tree, the top's band, and the lane outline
+==================================================================
 
 Flow changes ahead of these runs (commit c6249cb): the flow no longer holds
 ``scan_en`` at 0, so placement repair builds its buffer tree and hold repair
@@ -9,7 +9,7 @@ stitch now removes the tie and buffers that synthesis left behind each
 ``scan_out`` port.
 
 R09: lane at 75.6 um, through a first detailed-route pass
---------------------------------------------------------
+---------------------------------------------------------
 
 The lane's tree stage now closes hold (+9.0 ps at FF, -3.5 ps in R06) with
 setup at +9.6 ps at SS. Global routing used M2 at 55% and M5 and M6 at 10%
@@ -89,3 +89,15 @@ the lanes' clock pins with the insertion delay of their views.
 Global routing still overflowed around the tracker and under the
 north-west lane's pin edge, mostly on M4 and M6: 5,630 times before any
 congestion iteration at a placement density of 0.75, and 3,612 at 0.62.
+With the 50 congestion iterations, the route at 0.62 reached no overflow
+after 16 of them, about 1 to 2 minutes each (R15). Setup at SS was then
+-235.9 ps, at the tracker's matrix registers, whose inputs had been routed
+around the crowded centre of the band; after one round of repair it stood
+at -196.8 ps, with hold at -143.9 ps at FF and -97.9 ps at SS. The run was
+stopped there to give the lane's detailed route the machine. The top's
+placement around the tracker and the matrix buses need another look
+before its routing.
+
+Not run in this series: the top's detailed route, its GDS and its
+sign-off; flat timing across the hierarchy, which needs both final
+netlists.

@@ -205,3 +205,16 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 5,630 / 3,612 before iterations
      - --
      - ``r05_outline_and_band.rst``
+   * - R15
+     - top
+     - 8f4964b on the lane's R13 views
+     - global route, one repair round, stopped
+     - --
+     - --
+     - --
+     - -196.8
+     - --
+     - -143.9 ps at FF
+     - 0 after 16 iterations
+     - --
+     - ``r05_outline_and_band.rst``

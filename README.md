@@ -11,7 +11,7 @@ tap gradients. The top (`peq_top`) closes the tracking loop, integrates the
 FIR taps, sequences the pilots that resolve phase ambiguity, and decodes
 configuration packets from a 400 MHz link.
 
-![placed top level](runs/peq_top.png)
+![placed top level, trial R14: four lanes, the 32.4 um band and the 12 um column](runs/peq_top.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -20,23 +20,25 @@ with the tests that cover them in [doc/design_review.rst](doc/design_review.rst)
 ## Targets and results
 
 Figures are from the run named beside each; `runs/runs.rst` lists the runs.
-Placed figures use ideal clocks and the lane's placed abstract, so they are
-estimates until the routed databases exist.
+Routed figures of the lane come from its own flow; the top's are still from
+placement and from routing trials on the lane's global-route views.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 4 symbols per cycle | 4.0 | bench `workload`, commit 0ffb257 |
-| input-to-output latency | at most 12 cycles | 12 | bench `workload`, commit 0ffb257 |
-| tracker loop | at most 15 cycles | 15 | bench `workload`, commit 0ffb257 |
-| setup at SS, lane | 1.0 GHz, WNS >= 0 | +4.0 ps placed (estimate) | R03 |
-| setup at SS, top | 1.0 GHz, WNS >= 0 | -14.0 ps placed (estimate) | R05 |
-| hold at FF | no violation | not yet run | -- |
-| cells | about 130,000 placed in all; 28,000 per lane planned | lane 62,203, top 35,677 placed (284,489 in all) | R03, R05 |
-| die aspect | 1.8 to 2.2 | 1.96 (345.546 x 176.040 um) | R05 |
-| partition utilization | 54 +- 2% routed | 49.0% placed | R03 |
-| channels between partitions | at most 12 um | 12.0 um column | R05 |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | set in the flow; not yet routed | -- |
-| SLVT share | at most 35% | lane 0.4%, top 0.4% placed | R03, R05 |
+| throughput | 4 symbols per cycle | 4.0 | bench `workload`, commit 8f4964b |
+| input-to-output latency | at most 12 cycles | 12 | bench `workload`, commit 8f4964b |
+| tracker loop | at most 15 cycles | 15 | bench `workload`, commit 8f4964b |
+| coverage | 90% of lines and branches per level | lane 100/100%, top 100/100% | signoff coverage, commit 8f4964b |
+| mutants | 26 of 30 and 14 of 20 per level | lane 28/30, 19/20; top 29/30, 20/20 | signoff mutants, commit 8f4964b |
+| setup at SS, lane | 1.0 GHz, WNS >= 0 | -4.4 ps after global route (estimated parasitics) | R13 |
+| hold at FF, lane | no violation | +10.0 ps after global route (+25.1 ps at SS) | R13 |
+| setup and hold, top | 1.0 GHz | +12.0 ps setup, +8.6 ps hold at FF after the tree; -196.8 ps and -143.9 ps after a first global route (trials on the lane's global-route views) | R14, R15 |
+| cells | about 130,000 placed in all; 28,000 per lane planned | lane 63,467 after global route, top 37,800 after the tree (291,668 in all) | R13, R14 |
+| die aspect | about 2 (check band 1.8 to 2.2) | 1.97 (345.546 x 175.500 um) | R14 |
+| partition utilization | 54 +- 2% routed | 53.4% after global route | R13 |
+| channels between partitions | at most 12 um | 12.0 um column; the band holds logic | R14 |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7 | R13, R15 |
+| SLVT share | at most 35% | lane 2.8%, top 1.0% | R13, R14 |
 | static IR drop | 3% per rail (lane 0.5%, top 2.5%) | not yet run | -- |
 | sign-off | SIGNOFF PASS at both levels | not signed off: see below | -- |
 
@@ -49,34 +51,34 @@ corrected to the measured one.
 
 Closed:
 - Specification, register map and review table; bit-exact SystemVerilog
-  reference model; full RTL; an eleven-run self-checking bench that compares
-  every output bit with the model in every cycle.
-- `signoff run --only lock,design,bench,mutants` passes at both levels
-  (commit c1b467e): mutants caught 28 of 30 and 19 of 20 at the lane, 29 of
-  30 and 20 of 20 at the top. The four survivors that no port can see are
-  listed in `tb/pending` with their reasons. Coverage (not yet a CI bar)
-  is 100% of lines and 100% of branches at the lane, 100% and 99.8% at the
-  top.
-- Both levels synthesized and placed on the designed floorplan, with scan
-  flip-flops stitched into chains and clock gates in, and setup at SS within
-  about 2% of the period. `signoff run --early` passes at both levels.
-- The four-state reset simulation (`make check-reset`) passes and fails on
-  its deliberate fault.
-- The scan shift simulation (`make check-scan-lane`, `make check-scan-top`)
-  passes through the 4 lane chains and the 17 top chains of the placed
-  databases, and fails on a cut, a shortened and a crossed chain.
+  reference model; full RTL; a twelve-run self-checking bench that compares
+  every output bit with the model in every cycle and checks the decisions
+  against the transmitted symbols.
+- `signoff run --only lock,design,bench,coverage,mutants` passes at both
+  levels (commit 8f4964b), coverage included, which `make ci` now runs.
+  The survivors that no port can see are listed in `tb/pending`.
+- The second review's cases: all 32 false locks and swaps with DP-QPSK
+  pilots are recovered (bench `slips`); a core reset no longer loses an
+  accepted link word (bench `core_reset`); the pilot phase aligns the table
+  (bench `pilots`). See `doc/design_review.rst`, DR-22 to DR-26.
+- Own checks: four-state reset simulation (`make check-reset`), scan shift
+  simulation (`make check-scan-lane`, `make check-scan-top`), flat timing
+  (`make check-flat`), targets (`make check-targets`) and the IR sum of
+  both levels (`make check-ir`), each seen to fail on a bad input.
 
 Open:
-- Clock trees, routing, GDS, hand-off views and the whole sign-off run,
-  with hold, IR drop, DRC and LVS, which need routed databases. The design
-  is not signed off.
-- Flat timing across the hierarchy and the other own checks of the routed
-  design.
-- The scan stitch leaves each `scan_out` port's synthesized tie on a net of
-  the port's name (listed in `tb/pending`).
-- `tb/pending` also lists what the bench cannot show: other `TAPS` values,
-  which need their own builds, and a pilot write in the exact cycle of its
-  pilot read.
+- DR-25: a fast SOP turn through the angle form's singular point with the
+  taps held leaves up to 15.8 LSB rms error (bench `turns`, kept out of the
+  listed runs and failing). The cure, a second angle form, needs an adder
+  level that the 15-cycle loop does not have.
+- The lane's first complete detailed route (16 passes, 21 router markers
+  left) was lost to a failing report ahead of `write_db`; the stage is
+  fixed and the route runs again. No lane GDS, views or whole sign-off run
+  of the routed lane exist yet.
+- The top has not been routed on the lane's final views, so there is no
+  top GDS, no whole sign-off run of the top and no flat timing yet.
+- RTL freeze is not declared: DR-25 may still change the tracker.
+- `tb/pending` lists what the bench cannot show.
 
 ## Build and test
 
@@ -87,7 +89,7 @@ the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed
 off.
 
 The test command is `make ci`. It runs the function checks of both levels
-(lock, design, bench and mutants), the lane through global placement with
+(lock, design, bench, coverage and mutants), the lane through global placement with
 its constraint, macro and supply checks, `signoff run --early` on each
 level, and the floorplan and scan checks. CI calls it from `.ci/run`.
 
@@ -96,12 +98,17 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place-lane`, `make place-top` | synthesis, floorplan, power grid, global placement with scan stitching, repair and detailed placement |
-| `make abstract-lane` | the lane's LEF and one Liberty view per corner for the top |
+| `make cts-lane`, `make grt-lane`, `make route-lane` | the lane's clock tree, global routing with repair, and detailed routing |
+| `make final-lane` | fill, netlist, DEF, extracted SPEF and GDS of the routed lane |
+| `make abstract-lane` | the lane's LEF and one Liberty view per corner, from its routed database, for the top |
+| `make cts-top` to `make final-top` | the same stages for the top, on the lane's views |
 | `make early` | `signoff run --early` on both placed databases |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, routing layers and scan chains against the floorplan targets |
 | `make check-reset` | four-state Icarus simulation: no control output unknown after either reset |
 | `make check-scan-lane`, `make check-scan-top` | shift simulation through every scan chain of a placed level |
-| `make cts-lane`, `make grt-lane`, `make route-lane` | the lane's clock tree, global and detailed routing (in progress) |
+| `make check-flat` | flat timing of the whole design in OpenSTA: both levels' final netlists and SPEFs, setup at SS and hold at FF in both modes |
+| `make check-targets` | routed utilization, plain channels, die aspect, SLVT share, and the counts of the cells that the kit update bans |
+| `make check-ir` | the sum of the lane's and the top's static IR drop from their sign-off runs |
 | `make images` | the layout pictures in `runs/` |
 
 Build results go to `build/`, which can be a link to a cache folder. Stages
