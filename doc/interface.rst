@@ -70,7 +70,8 @@ Transfers
   initialize the link.
 - After ``rst_n`` rises, the fifth rising edge of ``clk`` is the first that
   takes a sample group. After both resets have ended, ``cfg_in_ready`` rises
-  within ten ``cfg_clk`` cycles.
+  within ten ``cfg_clk`` cycles unless the input FIFO is full: words that a
+  core reset left in it are decoded first.
 
 Configuration packets
 ---------------------

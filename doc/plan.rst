@@ -263,7 +263,8 @@ The SOP angles have the same gain formula with ``k1`` to ``k3`` (the
 generators have unit norm), and their reset value 10 gives a time constant
 of about 1300 updates. The tracking requirement that the bench holds the
 design to is a phase ramp of 5e-4 rad per cycle and an SOP rotation of
-2e-5 rad per cycle, under which the steady phase lag is ``5e-4 / g`` = 2.3
+2e-5 rad per cycle (a Jones rotation angle, half the angle on the Poincare
+sphere), under which the steady phase lag is ``5e-4 / g`` = 2.3
 degrees at the reset step sizes. A frequency offset ``f_o`` (rad per cycle) leaves a
 steady phase error ``f_o / g`` in this first-order loop. The FIR sees it as
 a constant gradient and slowly turns its taps with it, so a frequency
