@@ -1,4 +1,4 @@
-R09 to R15: scan enable tree, the top's band, and the lane outline
+R09 to R16: scan enable tree, the top's band, and the lane outline
 ==================================================================
 
 Flow changes ahead of these runs (commit c6249cb): the flow no longer holds
@@ -101,3 +101,29 @@ before its routing.
 Not run in this series: the top's detailed route, its GDS and its
 sign-off; flat timing across the hierarchy, which needs both final
 netlists.
+
+R16: the routed lane
+--------------------
+
+The lane of R13 went through the router (14 threads, 17 passes, 48
+minutes, peak 19.9 GB) and the finish stage (fill of every flavour,
+netlist, DEF, one extraction with the platform's rules, GDS). The router
+left 21 markers, all on M4 and M5: 7 end-of-line and 7 metal spacing on
+M5, 4 end-of-line keep-out on M5, 2 shorts on M5 and one spacing on M4.
+Wire length is 253,694 um with 586,607 vias.
+
+=====================  ==========================  ==========================
+figure                 global route (estimated)    final (extracted SPEF)
+=====================  ==========================  ==========================
+setup WNS at SS        -4.4 ps                     +0.2 ps
+setup TNS at SS        --                          0
+hold WNS at FF         +10.0 ps                    +5.7 ps
+hold WNS at SS         +25.1 ps                    +19.0 ps
+cells                  63,467                      63,467 (195,072 fillers)
+utilization            53.4%                       53.4%
+SLVT                   2.6%                        2.8%
+=====================  ==========================  ==========================
+
+The first complete route of this database, with the same settings at 12
+threads, ended with the same 21 markers; its report failed ahead of
+write_db and the database was lost, so the stage now writes it first.

@@ -218,3 +218,16 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0 after 16 iterations
      - --
      - ``r05_outline_and_band.rst``
+   * - R16
+     - lane
+     - 897a560 (TAPS 2), 71.28 um outline
+     - detailed route and finish, extracted
+     - 63,467
+     - 5,791
+     - 53.4
+     - +0.2
+     - 0
+     - +5.7 ps at FF
+     - 0
+     - 21 router markers
+     - ``r05_outline_and_band.rst``

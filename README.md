@@ -20,8 +20,8 @@ with the tests that cover them in [doc/design_review.rst](doc/design_review.rst)
 ## Targets and results
 
 Figures are from the run named beside each; `runs/runs.rst` lists the runs.
-Routed figures of the lane come from its own flow; the top's are still from
-placement and from routing trials on the lane's global-route views.
+The lane's routed figures come from its own flow's reports with extracted
+parasitics; the top's are from trials on the lane's global-route views.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -30,15 +30,15 @@ placement and from routing trials on the lane's global-route views.
 | tracker loop | at most 15 cycles | 15 | bench `workload`, commit 8f4964b |
 | coverage | 90% of lines and branches per level | lane 100/100%, top 100/100% | signoff coverage, commit 8f4964b |
 | mutants | 26 of 30 and 14 of 20 per level | lane 28/30, 19/20; top 29/30, 20/20 | signoff mutants, commit 8f4964b |
-| setup at SS, lane | 1.0 GHz, WNS >= 0 | -4.4 ps after global route (estimated parasitics) | R13 |
-| hold at FF, lane | no violation | +10.0 ps after global route (+25.1 ps at SS) | R13 |
+| setup at SS, lane | 1.0 GHz, WNS >= 0 | +0.2 ps routed, extracted (flow report; sign-off below) | R16 |
+| hold at FF, lane | no violation | +5.7 ps routed, extracted (+19.0 ps at SS) | R16 |
 | setup and hold, top | 1.0 GHz | +12.0 ps setup, +8.6 ps hold at FF after the tree; -196.8 ps and -143.9 ps after a first global route (trials on the lane's global-route views) | R14, R15 |
-| cells | about 130,000 placed in all; 28,000 per lane planned | lane 63,467 after global route, top 37,800 after the tree (291,668 in all) | R13, R14 |
+| cells | about 130,000 placed in all; 28,000 per lane planned | lane 63,467 routed, top 37,800 after the tree (291,668 in all) | R16, R14 |
 | die aspect | about 2 (check band 1.8 to 2.2) | 1.97 (345.546 x 175.500 um) | R14 |
-| partition utilization | 54 +- 2% routed | 53.4% after global route | R13 |
+| partition utilization | 54 +- 2% routed | 53.4% routed | R16 |
 | channels between partitions | at most 12 um | 12.0 um column; the band holds logic | R14 |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7 | R13, R15 |
-| SLVT share | at most 35% | lane 2.8%, top 1.0% | R13, R14 |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply, 21 router markers left; top M2-M7 | R16, R15 |
+| SLVT share | at most 35% | lane 2.8%, top 1.0% | R16, R14 |
 | static IR drop | 3% per rail (lane 0.5%, top 2.5%) | not yet run | -- |
 | sign-off | SIGNOFF PASS at both levels | not signed off: see below | -- |
 
@@ -71,10 +71,9 @@ Open:
   taps held leaves up to 15.8 LSB rms error (bench `turns`, kept out of the
   listed runs and failing). The cure, a second angle form, needs an adder
   level that the 15-cycle loop does not have.
-- The lane's first complete detailed route (16 passes, 21 router markers
-  left) was lost to a failing report ahead of `write_db`; the stage is
-  fixed and the route runs again. No lane GDS, views or whole sign-off run
-  of the routed lane exist yet.
+- The routed lane (R16) has its GDS, netlist, SPEF and views, but 21
+  router markers on M4 and M5 remain, and no whole sign-off run of it has
+  finished (see `runs/` for the partial runs).
 - The top has not been routed on the lane's final views, so there is no
   top GDS, no whole sign-off run of the top and no flat timing yet.
 - RTL freeze is not declared: DR-25 may still change the tracker.
