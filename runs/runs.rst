@@ -231,3 +231,16 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - 21 router markers
      - ``r05_outline_and_band.rst``
+   * - R17
+     - lane
+     - 897a560 (TAPS 2), 71.28 um outline
+     - sign-off, four partial runs
+     - --
+     - --
+     - --
+     - slack pass
+     - --
+     - slack pass
+     - --
+     - 21 markers, 2 shorts
+     - ``r06_lane_signoff.rst``

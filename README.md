@@ -40,7 +40,7 @@ parasitics; the top's are from trials on the lane's global-route views.
 | routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply, 21 router markers left; top M2-M7 | R16, R15 |
 | SLVT share | at most 35% | lane 2.8%, top 1.0% | R16, R14 |
 | static IR drop | 3% per rail (lane 0.5%, top 2.5%) | not yet run | -- |
-| sign-off | SIGNOFF PASS at both levels | not signed off: see below | -- |
+| sign-off | SIGNOFF PASS at both levels | not signed off: lane slack passes, routing, LVS and slew fail; top not routed | R17 |
 
 The lane is far above the planned 28,000 cells: its 92 multipliers
 dominate, and one `TAPS` step is worth about 12,000 cells. `TAPS` is 2, the
@@ -71,9 +71,12 @@ Open:
   taps held leaves up to 15.8 LSB rms error (bench `turns`, kept out of the
   listed runs and failing). The cure, a second angle form, needs an adder
   level that the 15-cycle loop does not have.
-- The routed lane (R16) has its GDS, netlist, SPEF and views, but 21
-  router markers on M4 and M5 remain, and no whole sign-off run of it has
-  finished (see `runs/` for the partial runs).
+- The routed lane (R16) has its GDS, netlist, SPEF and views. Sign-off
+  passes its slack in both modes at every corner, equivalence, RTL match,
+  structure, crossings, placement, grid and macros, but fails routing and
+  LVS (21 router markers at the pin edge, two of them shorts to VSS) and
+  slew (74 data pins at SS, 16 clock pins at TT). Power, IR, DRC, gate-level
+  runs and a whole run are still to come (`runs/r06_lane_signoff.rst`).
 - The top has not been routed on the lane's final views, so there is no
   top GDS, no whole sign-off run of the top and no flat timing yet.
 - RTL freeze is not declared: DR-25 may still change the tracker.
