@@ -56,7 +56,7 @@ says = "sym_data unknown"
 # The link runs on cfg_clk and the core on clk (doc/plan.rst, Clocking).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_link.core_request", "u_link.link_request", "u_link.u_input_fifo.read_gray", "u_link.u_input_fifo.write_gray", "u_link.u_output_fifo.read_gray", "u_link.u_output_fifo.write_gray"]
+from = ["u_link.core_request", "u_link.link_request", "u_link.u_input_fifo.read_gray[*]_reg", "u_link.u_input_fifo.write_gray[*]_reg", "u_link.u_output_fifo.read_gray[*]_reg", "u_link.u_output_fifo.write_gray[*]_reg"]
 reason = "Gray-coded FIFO pointers and the reset request toggles, each bit into a two-stage synchronizer"
 
 [[crossing]]
