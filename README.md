@@ -11,7 +11,7 @@ tap gradients. The top (`peq_top`) closes the tracking loop, integrates the
 FIR taps, sequences the pilots that resolve phase ambiguity, and decodes
 configuration packets from a 400 MHz link.
 
-![routed top level, R22: four lanes, the 40.5 um band with the tracker, and the 12 um column with the two top-level memories](runs/peq_top.png)
+![routed top level, R34: four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -21,27 +21,28 @@ with the tests that cover them in [doc/design_review.rst](doc/design_review.rst)
 
 Figures are from the run named beside each; `runs/runs.rst` lists the runs.
 Sign-off figures come from whole `signoff run`s on the routed databases
-(lane R27 in R29, top R22 in R26); flow figures from the flow's own reports with the
-platform's extraction. Timing that touches the top's SRAM models rests on
+(lane R32 in R35, top R34 in R36), both built by make on commit b52dcb9's
+flow; flow figures from the flow's own reports with the platform's
+extraction. Timing that touches the top's SRAM models rests on
 their typical-only views and is an estimate.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput | 4 symbols per cycle | 4 | bench `workload`; sign-off R29 |
-| input-to-output latency | at most 12 cycles | 12 | bench `workload`; sign-off R29 |
-| tracker loop | at most 15 cycles | 15 | bench `workload`; sign-off R29 |
-| coverage | 90% of lines and branches per level | 100% at both levels | sign-off R29, R26 |
-| mutants | 26 of 30 and 14 of 20 per level | lane 28/30, 19/20; top 29/30, 20/20 | sign-off R29, R26 |
-| setup at SS, lane | 1.0 GHz, WNS >= 0 | -12.2 ps (one input, `trk_matrix[43]`), open; R19 read -1.7 ps | sign-off R29 (R25) |
-| hold, lane | no violation | +6.3 ps | sign-off R29 |
-| setup and hold, top | 1.0 GHz | setup +10.2 ps at SS, hold +4.9 ps at FF, both modes, timed on the lanes' views of R19 | sign-off R26 on R22 |
-| flat timing, whole design | setup at SS, hold at FF, both modes | func setup +4.8 ps, func hold +4.3 ps; shift not rerun since the port reference was corrected | `make check-flat` on R19 and R22 |
-| cells | about 130,000 placed in all; 28,000 per lane planned | lane 63,757 (R27), top 38,083 routed (R22); 293,111 in all | R27, R22 |
-| die aspect | about 2 (1.8 to 2.2) | 1.882 (345.546 x 183.600 um) | `make check-targets`, R22 |
-| partition utilization | 54 +- 2% routed | 53.7% (R27, flow report); 53.6% by `make check-targets` on R19 | R27, R19 |
-| channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | `make check-targets`, R22 |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7; lane 6 M1 markers at sign-off (router 0), top 8 markers | R29, R26 |
-| SLVT share | at most 35% | lane 2.9%, top 1.9%, total 2.8% | `make check-targets` |
+| throughput | 4 symbols per cycle | 4 | bench `workload`; sign-off R35 |
+| input-to-output latency | at most 12 cycles | 12 | bench `workload`; sign-off R35 |
+| tracker loop | at most 15 cycles | 15 | bench `workload`; sign-off R35 |
+| coverage | 90% of lines and branches per level | 100% at both levels | sign-off R35, R36 |
+| mutants | 26 of 30 and 14 of 20 per level | lane 28/30, 19/20; top 29/30, 20/20 | sign-off R35, R36 |
+| setup at SS, lane | 1.0 GHz, WNS >= 0 | -11.5 ps alone (one input, `trk_matrix[43]`, against its 0.7 ns input delay), open; in the whole design (flat) the lanes' paths meet timing | sign-off R35 |
+| hold, lane | no violation | +5.4 ps | sign-off R35 |
+| setup and hold, top | 1.0 GHz | setup +14.1 ps at SS, hold +6.0 ps at FF, both modes, timed on the lanes' views of R32 | sign-off R36 on R34 |
+| flat timing, whole design | setup at SS, hold at FF, both modes | func setup +9.3 ps, hold +2.6 ps; shift setup +706.6 ps, hold +2.6 ps; pass | `make check-flat` on R32 and R34 |
+| cells | about 130,000 placed in all; 28,000 per lane planned | lane 63,773 (R32), top 38,140 routed (R34); 293,232 in all | R32, R34 |
+| die aspect | about 2 (1.8 to 2.2) | 1.882 (345.546 x 183.600 um) | `make check-targets`, R34 |
+| partition utilization | 54 +- 2% routed | 53.7% (flow report and `make check-targets`) | R32 |
+| channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | `make check-targets`, R34 |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; lane 4 M1 and 1 V3 marker at sign-off (router 1), top 1 M3 marker (router 2) | R35, R36 |
+| SLVT share | at most 35% | lane 3.6%, top 2.1%, total 3.4% | `make check-targets`, R32 and R34 |
 | static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.81% VDD, 0.71% VSS; top 4.10% VDD, 4.23% VSS fed at the die's edges; sum 4.90% and 4.94% (`make check-ir`), fail | sign-off R29, R26 |
 | sign-off | SIGNOFF PASS at both levels | not signed off: lane R27 FAIL (routing; ir, slack, electrical open), top R22 OPEN (equiv, rtl, crossings, routing, ir, drc, lvs, electrical, levels, goals); lane R19 OPEN in R25 | R29, R26, R25 |
 
