@@ -8,6 +8,10 @@ BUILD ?= build
 LANE := $(BUILD)/lane
 TOP := $(BUILD)/top
 CORNERS := SS TT FF
+# Detailed routing's thread count per level, pinned because the router's
+# result depends on it (flow/detail_route.tcl).
+ROUTE_THREADS_lane := 12
+ROUTE_THREADS_top := 14
 
 export RTL_FILES := $(RTL)
 export PARTITION_DIR := $(LANE)
@@ -109,7 +113,7 @@ $(BUILD)/$(1)/7_grt.odb: $(BUILD)/$(1)/7_grt.hash
 $(BUILD)/$(1)/8_route.hash: $(BUILD)/$(1)/7_grt.odb flow/detail_route.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.hash
-	$$(call run,$(OPENROAD) flow/detail_route.tcl,$(1),detail_route)
+	$$(call run,ROUTE_THREADS=$(ROUTE_THREADS_$(1)) $(OPENROAD) flow/detail_route.tcl,$(1),detail_route)
 	@cat $(BUILD)/$(1)/reports/8_route.txt
 
 $(BUILD)/$(1)/9_final.hash: $(BUILD)/$(1)/8_route.odb flow/finish.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE

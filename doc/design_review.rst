@@ -92,7 +92,7 @@ each covering test or run is kept in the README's results table and in
        the count of each type recorded at freeze.
      - ECO banned-cell check (not yet run); counts at freeze from
        ``make check-targets`` on R19 and R22: 149,935 xp33 gates and 268
-       SLVT flip-flops in all
+       SLVT flip-flops in all; on R32 and R34, 149,721 and 320
    * - DR-09
      - medium
      - A lane sized to exactly 54% has no room for the ECO's swaps and
@@ -100,8 +100,8 @@ each covering test or run is kept in the README's results table and in
      - Utilization held to 54 +- 2 points, the frozen lane at about 53%.
        The first outline (75.6 um tall) gave 50.4% after global routing,
        so the lane is now 71.28 um tall.
-     - ``make check-targets`` on the routed lane: 53.6% (R19); lane runs
-       in ``runs/``
+     - ``make check-targets`` on the routed lane: 53.6% (R19), 53.7%
+       (R32); lane runs in ``runs/``
    * - DR-10
      - medium
      - About 400 east-west nets cross the band near the tracker, more than
@@ -114,7 +114,9 @@ each covering test or run is kept in the README's results table and in
        in the column, so that the tracker has the band's centre.
      - top global route runs in ``runs/`` (R10: overflow 4,402 before any
        congestion iteration with M6 open; R18: no overflow after 6
-       iterations with the 40.5 um band, setup and hold met after repair)
+       iterations with the 40.5 um band, setup and hold met after repair;
+       R34 routed with 2 router markers, setup and hold met at sign-off
+       in R36)
    * - DR-11
      - medium
      - A top fed at one point per bump reads about 2.7% of drop, over a
@@ -122,12 +124,15 @@ each covering test or run is kept in the README's results table and in
      - 0.5% to the lane and 2.5% to the top; each bump fed over its pad's
        footprint.
      - sign-off IR at each level and the sum of both (``make
-       check-ir``). Lane: 0.81% on VDD and 0.71% on VSS (R29; R21 read
-       1.86% and 1.54%), its register files now at 0.47% with M5 straps
+       check-ir``). Lane: 0.81% on VDD and 0.71% on VSS (R35 on R32; R21
+       read 1.86% and 1.54%), its register files at 0.47% with M5 straps
        of their own, the worst cells beside them; open in ``tb/pending``
-       (``peq_lane:ir``). Top: 4.10% and 4.23% fed at the die's edges
-       (R26); the bump feed (``signoff/peq_top.bumps.toml``, plan
-       "Power") waits for a routed top (``peq_top:ir``)
+       (``peq_lane:ir``). Top, fed from the bumps over the M8/M9 mesh
+       (``signoff/peq_top.bumps.toml``, plan "Power"): 2.48% on VDD and
+       2.65% on VSS (R36 on R34; R26 fed at the die's edges: 4.10% and
+       4.23%), worst at the tap register file in the column
+       (``peq_top:ir``). Sum 3.29% and 3.36% against 3%, open
+       (``ir_sum``)
    * - DR-12
      - low
      - TAPS chosen from the synthesized count misses the placed size by

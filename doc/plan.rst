@@ -613,7 +613,12 @@ The static IR drop of 3% per rail is shared out as 0.5% to the lane and
   which run north-south every 5.4 um over the whole die and land on the
   lanes' M6 pins. M8 (east-west) and M9 (north-south) carry a mesh of
   1.6 um straps, each rail every 10 um. The deck allows M8 and M9 at most
-  2 um wide, so the mesh is made dense rather than wide.
+  2 um wide, so the mesh is made dense rather than wide. The rails' via
+  stacks to M7 keep their V2 and V3 cuts on the M3 tracks, so that the
+  router is not left with M3 shapes off its tracks (R28), and their V6
+  cuts at the deck's 78 nm pitch; on R34 the V4 cuts, also put on the
+  tracks, stand 24 nm apart against 33 nm (R36), which the next grid
+  corrects.
 - Bumps: each rail's bumps stand 50 um apart in rows 50 um apart (four
   rows, 28 bumps a rail), the two rails' columns alternating every 25 um,
   and each rail's M9 straps pass under the centres of its bumps. Sign-off

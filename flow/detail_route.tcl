@@ -8,8 +8,9 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-# Fourteen threads, pinned, since the router's result depends on the count
-# (ROUTE_THREADS only for trials outside make).
+# The thread count is pinned per level, since the router's result depends
+# on it: make passes ROUTE_THREADS (12 for the lane, 14 for the top, the
+# counts of the routed lane R32 and top R34); 14 when it is not set.
 # The router stops after 16 passes. On the lane, passes 0 to 3 took the
 # markers from 11,418 to 36, and the passes after them, up to 6 minutes
 # each, left 24 at the thirteenth; the rest go to the report and to

@@ -120,3 +120,68 @@ equiv, rtl   open: the lanes' 16 ``scan_in`` pins (``tool:`` row
 levels       open: the lane's whole run R35 is OPEN
 goals        open, ``tool:`` row (``die_aspect`` names ``width_um``)
 ===========  =====================================================
+
+R36: ``signoff run signoff/peq_top.toml``, whole, on R34
+--------------------------------------------------------
+
+Eight jobs, ``--record``, default folder, with the rows corrected after
+the ``--only`` runs (crossings and lvs removed). Verdict SIGNOFF OPEN, 22
+passed; open equiv and goals (``tool:`` rows), rtl, routing, ir, drc,
+electrical, levels. Each open check failed exactly as in the ``--only``
+runs above: setup +14.1 ps, hold +6.0 ps; 174.4 mW with the lanes'
+power; 12,294 timed endpoints. ``drc`` ran the deck on 133 of the die's
+665 windows and found the same V4 and M5 markers as the ``--only drc``
+run. The run took 71 min beside the ``--only drc`` run and a CI dry run.
+The ``drc`` row of ``tb/pending`` still had R22's text when the run
+read it; its figures were updated from the ``--only drc`` run.
+
+The V4 markers come with the fix of R31: ``-ongrid {M3 M4 M5 M6}`` put
+all the stacks' intermediate cuts on the tracks, and the V4 cuts, on the
+48 nm M4/M5 track pitch, stand 24 nm apart where the deck asks 33 nm
+(``VIA45_1_7_78_78_M3_M4_M5_M6``). V2 and V3 need the M3 tracks (R28's
+shorts); V4 and V5 need the 78 nm pitch. Next: ``-ongrid`` for M3 alone,
+or the stack split at M5, tried at the power grid stage and read with
+``check_drc`` on a window before routing.
+
+Own checks on R32 and R34
+-------------------------
+
+========================  ==============================================
+check                     result
+========================  ==============================================
+``make check-flat``       pass, all four runs: func SS setup +9.3 ps
+                          (``u_lane3/u_unitary/_36510_`` to
+                          ``scan_out[13]``), func FF hold +2.6 ps
+                          (``u_lane3/u_fir/_38921_`` to
+                          ``u_lane3/_0957_/SI``), shift SS setup
+                          +706.6 ps, shift FF hold +2.6 ps; no
+                          unannotated net, no unconstrained endpoint.
+                          The lane's own -11.5 ps at ``trk_matrix[43]``
+                          is against the lane's 0.7 ns input budget; in
+                          the whole design the tracker's register drives
+                          that input and the path passes.
+``make check-ir``         fail: 3.29% on VDD (lane 0.81, top 2.48) and
+                          3.36% on VSS (0.71, 2.65) against 3% per rail
+                          (R29 and R26: 4.90% and 4.94%)
+``make check-targets``    pass: lane utilization 53.7%, die aspect 1.882,
+                          no plain channel (every gap between lanes holds
+                          cells or a macro: the column 12.0 um, the band
+                          40.5 um), SLVT 3.6% lane, 2.1% top, 3.4% in
+                          all; xp33 gates 149,721 and SLVT flip-flops 320
+                          in all (for the kit update)
+``make check-scan-lane``  pass: 4 lane chains (759, 759, 759, 758 flops)
+                          on R32's placed database
+``make check-scan-top``   pass: 17 top chains on R34's and R32's placed
+                          databases
+========================  ==============================================
+
+Thread counts
+-------------
+
+The router's result depends on its thread count. R32's detailed route
+ran with ``ROUTE_THREADS=12`` set by hand, R34's with the stage's 14.
+The Makefile now passes these counts per level (12 for the lane, 14 for
+the top), so that make from a clean checkout routes both levels with the
+counts of the databases judged here. The change touches
+``flow/detail_route.tcl``'s comment, so the next make reruns both routes;
+that a rerun gives the same databases was not tested.

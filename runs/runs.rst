@@ -439,3 +439,55 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - 1 router marker; 0 slew pins (R27: 14)
      - ``r10_whole_runs_and_power_grid.rst``
+   * - R33
+     - lane
+     - 8f4964b, R32
+     - whole sign-off run
+     - 63,773
+     - 5,820.7
+     - 53.7
+     - -11.5
+     - --
+     - +5.4 ps
+     - --
+     - SIGNOFF FAIL (a stale row: electrical now passes); IR 0.81%
+     - ``r11_first_pass_signed_off_open.rst``
+   * - R34
+     - top
+     - 8f4964b; -ongrid rail stacks, bump-fed mesh, on R32's views
+     - routed, extracted (``make final-top``)
+     - 38,140
+     - 3,677.7
+     - 81.8
+     - +12.9
+     - --
+     - +1.5 ps at FF
+     - 0
+     - 2 router markers; 3 slew pins
+     - ``r11_first_pass_signed_off_open.rst``
+   * - R35
+     - lane
+     - 8f4964b, R32
+     - whole sign-off run
+     - 63,773
+     - 5,820.7
+     - 53.7
+     - -11.5
+     - --
+     - +5.4 ps
+     - --
+     - SIGNOFF OPEN (routing, ir, slack)
+     - ``r11_first_pass_signed_off_open.rst``
+   * - R36
+     - top
+     - 8f4964b, R34
+     - whole sign-off run
+     - 38,140
+     - 3,677.7
+     - 81.8
+     - +14.1
+     - --
+     - +6.0 ps
+     - --
+     - SIGNOFF OPEN (equiv, rtl, routing, ir, drc, electrical, levels, goals); IR 2.48% VDD, 2.65% VSS
+     - ``r11_first_pass_signed_off_open.rst``

@@ -43,8 +43,8 @@ their typical-only views and is an estimate.
 | channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | `make check-targets`, R34 |
 | routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; lane 4 M1 and 1 V3 marker at sign-off (router 1), top 1 M3 marker (router 2) | R35, R36 |
 | SLVT share | at most 35% | lane 3.6%, top 2.1%, total 3.4% | `make check-targets`, R32 and R34 |
-| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.81% VDD, 0.71% VSS; top 4.10% VDD, 4.23% VSS fed at the die's edges; sum 4.90% and 4.94% (`make check-ir`), fail | sign-off R29, R26 |
-| sign-off | SIGNOFF PASS at both levels | not signed off: lane R27 FAIL (routing; ir, slack, electrical open), top R22 OPEN (equiv, rtl, crossings, routing, ir, drc, lvs, electrical, levels, goals); lane R19 OPEN in R25 | R29, R26, R25 |
+| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.81% VDD, 0.71% VSS; top 2.48% VDD, 2.65% VSS fed from the bumps; sum 3.29% and 3.36% (`make check-ir`), fail | sign-off R35, R36 |
+| sign-off | SIGNOFF PASS at both levels | not signed off: lane SIGNOFF OPEN, 24 passed (routing, ir, slack open); top SIGNOFF OPEN, 22 passed (equiv, rtl, routing, ir, drc, electrical, levels, goals open) | R35, R36 |
 
 The lane is far above the planned 28,000 cells: its 92 multipliers
 dominate, and one `TAPS` step is worth about 12,000 cells. `TAPS` is 2, the
@@ -69,42 +69,32 @@ Closed:
   simulation (`make check-scan-lane`, `make check-scan-top`), flat timing
   (`make check-flat`), targets (`make check-targets`) and the IR sum of
   both levels (`make check-ir`), each seen to fail on a bad input.
-- Both levels built by make from the committed files to routed, filled
-  databases and GDS in the first pass (lane R19, top R22), with the lane's
-  LEF and one Liberty view per corner from its routed database; whole
-  sign-off runs of both on the bench with the power-up line give SIGNOFF
-  OPEN (R25, R26). `make check-scan-lane` and `make check-scan-top` shift
-  every chain (4 lane chains, 17 top chains); `make check-reset` passes;
-  `make check-targets` passed on R19 and R22 (utilization 53.6%, aspect
-  1.882, SLVT 2.8% in all; xp33 gates 149,935 and SLVT flip-flops 268 in
-  all, for the kit update).
-- Lane R27: M5 straps of their own over the register files; its whole
-  run R29 reads 0.81% of IR drop (R21: 1.86%), the register files within
-  the lane's share.
+- First pass at both levels, built by make on the flow of commit b52dcb9:
+  the lane R32 and the top R34 routed, filled and streamed, with the
+  lane's LEF and one Liberty view per corner from its routed database.
+  Whole sign-off runs give SIGNOFF OPEN at both levels: lane R35 (24
+  passed), top R36 (22 passed); every open item is a row of `tb/pending`
+  with its figure. On these databases `make check-flat` passes in both
+  modes (func setup +9.3 ps at SS, hold +2.6 ps at FF), `make
+  check-scan-lane` and `make check-scan-top` shift every chain, and `make
+  check-targets` passes (`runs/r11_first_pass_signed_off_open.rst`).
+- The top's crossings, LVS, setup and hold pass; the lane's slew, LVS,
+  DRC, crossings and equivalence pass.
 
-Open:
-- Lane (R27, sign-off R29, SIGNOFF FAIL): 6 M1 spacing markers that the
-  router did not report, at three A2O1A1Ixp33 cells; setup -12.2 ps at an
-  input whose port buffer hold repair made a delay cell; 14 pins over the
-  slew limit on two long nets (`reset`, 2,031 um, and one of 800 um),
-  which the global route's timing rounds left; with a last slew repair
-  in the flow the lane of R32 has no slew pin over the limit in the flow's
-  extraction, setup -7.6 ps and one router marker, not yet judged by
-  sign-off; IR 0.81% against 0.5%, in the cells beside the register
-  files.
-- Top: the flow now builds an M8/M9 mesh fed at 28 bumps a rail, keeps its
-  pins clear of the via stacks, names the link's registers for the
-  crossing entries, and keeps the lane's vias apart in the GDS (the cause
-  of R26's LVS and M4 DRC findings). Its run on these changes (R28) did
-  not route: the 78 nm cut pitch given to the rails' via stacks for V6
-  moved their M3 shapes off the tracks, and the router stopped for memory
-  at 71 markers, 59 of them M3 shorts to the supplies. The flow now keeps
-  the stacks' lower cuts on the tracks (R31) and ends global routing with a
-  last slew repair; neither has been run through detailed routing, so no
-  routed top exists for the current flow. The last routed top is R22 (the
-  flow of commit b1b86d7, sign-off R26): equivalence and RTL match (the lanes' scan
-  inputs), crossings, 8 router markers, IR 4.10% fed at the die's edges,
-  DRC, LVS, 10 slew pins.
+Open (all in `tb/pending`, with figures):
+- Lane R32: setup -11.5 ps alone at one input (`trk_matrix[43]`), whose
+  port buffer hold repair made a delay cell that drives the whole wire to
+  its flip-flop; the path passes in the whole design. 4 M1 and 1 V3
+  marker at A2O1A1Ixp33 cells in one row, which the router's own check
+  finds on its database. IR 0.81% against the lane's 0.5%, beside the
+  register files where the macro grid's halo cuts the core's straps.
+- Top R34: IR on VSS 2.65% against 2.5% at the tap register file in the
+  column (VDD 2.48%, pass); DRC: 32,031 V4 spacing markers in the rails'
+  via stacks (the cuts that `-ongrid` puts on the 48 nm track pitch) and
+  4 M5 bends in the column; 1 M3 router marker beside a stack; 3 slew
+  pins in the tracker's matrix; rtl leaves 250 registers undecided;
+  `levels` waits for a lane that passes.
+- The IR sum of both levels: 3.29% on VDD and 3.36% on VSS against 3%.
 - The routed ECO stage (`flow/eco.tcl`) is not in the flow: its second
   trial (R30) repaired the lane's misses but the router rerouted
   everything (562,484 markers in its first pass).
@@ -112,13 +102,17 @@ Open:
   taps held leaves up to 15.8 LSB rms error (bench `turns`, kept out of the
   listed runs and failing). The cure, a second angle form, needs an adder
   level that the 15-cycle loop does not have. It stands at freeze.
-- `tb/pending` lists every open sign-off item with its figure. Two rows
-  are limits of the `signoff` command (reason starting `tool:`):
-  `peq_top:equiv`, since `[[inserted]]` names only the level's own ports
-  and cannot declare the lanes' `scan_in` pins that the scan stitch joins
-  to the top's chains (`make check-scan-top` and the gate-level runs
-  stand in), and `peq_top:goals`, since the locked `die_aspect` goal names
-  a figure the command does not measure (`make check-targets` stands in).
+- Two rows are limits of the `signoff` command (reason starting
+  `tool:`): `peq_top:equiv`, since `[[inserted]]` names only the level's
+  own ports and cannot declare the lanes' `scan_in` pins that the scan
+  stitch joins to the top's chains (`make check-scan-top` and the
+  gate-level runs stand in), and `peq_top:goals`, since the locked
+  `die_aspect` goal names a figure the command does not measure (`make
+  check-targets` stands in).
+- The databases judged here were routed with 12 threads (lane, set by
+  hand) and 14 (top); the Makefile now pins these counts per level. The
+  comment change in `flow/detail_route.tcl` makes the next make rerun both
+  routes; that the rerun gives the same databases was not tested.
 
 RTL freeze: declared at commit 8f4964b, the last commit that changed
 `rtl/` (doc/plan.rst, "RTL freeze"). At freeze the routed lane has
