@@ -617,8 +617,8 @@ The static IR drop of 3% per rail is shared out as 0.5% to the lane and
   stacks to M7 keep their V2 and V3 cuts on the M3 tracks, so that the
   router is not left with M3 shapes off its tracks (R28), and their V6
   cuts at the deck's 78 nm pitch; on R34 the V4 cuts, also put on the
-  tracks, stand 24 nm apart against 33 nm (R36), which the next grid
-  corrects.
+  tracks, stand 24 nm apart against 33 nm (R36; open in ``tb/pending``,
+  ``peq_top:drc``).
 - Bumps: each rail's bumps stand 50 um apart in rows 50 um apart (four
   rows, 28 bumps a rail), the two rails' columns alternating every 25 um,
   and each rail's M9 straps pass under the centres of its bumps. Sign-off

@@ -143,6 +143,28 @@ shorts); V4 and V5 need the 78 nm pitch. Next: ``-ongrid`` for M3 alone,
 or the stack split at M5, tried at the power grid stage and read with
 ``check_drc`` on a window before routing.
 
+R37: the V4 spacing, power grid stage only
+------------------------------------------
+
+The top's power grid stage run again on R34's floorplan with two forms of
+the rails' stack to M7 (scripts outside make, two threads each), and the
+cut spacing inside each generated via measured from the database (the
+smallest gap between two cuts of one layer in one via):
+
+==========================  =======  =======  =======  =======  =======
+``-ongrid`` of the M2-M7    V2       V3       V4       V5       V6
+connection
+==========================  =======  =======  =======  =======  =======
+``{M3 M4 M5 M6}`` (R34)     54 nm    54 nm    24 nm    34 nm    46 nm
+``{M3 M4 M6}``              54 nm    54 nm    54 nm    34 nm    46 nm
+``{M3}``                    54 nm    54 nm    54 nm    34 nm    46 nm
+==========================  =======  =======  =======  =======  =======
+
+Both forms give V4 the 78 nm cut pitch (54 nm gaps) and leave the others
+as in R34; V5's 34 nm is in the register files' grid vias, which R36's
+deck passed. Not routed: ``{M3 M4 M6}`` keeps the M4 and M6 shapes on
+their tracks as well as M3's, so it is the form to route next.
+
 Own checks on R32 and R34
 -------------------------
 

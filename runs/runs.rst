@@ -491,3 +491,16 @@ DRC figures come only from routed runs; the lane's first detailed route
      - --
      - SIGNOFF OPEN (equiv, rtl, routing, ir, drc, electrical, levels, goals); IR 2.48% VDD, 2.65% VSS
      - ``r11_first_pass_signed_off_open.rst``
+   * - R37
+     - top
+     - 8f4964b, R34's floorplan
+     - power grid stage only, two ``-ongrid`` forms of the rail stacks
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - V4 cut gap 54 nm in both (R34: 24 nm)
+     - ``r11_first_pass_signed_off_open.rst``
