@@ -1,5 +1,5 @@
-R33 to R36: the lane of R32 and the top of R34 judged by whole runs
-===================================================================
+R33 to R38: the lane of R32 and the top of R34 judged by whole runs
+=====================================================================
 
 Both levels on the flow of commit b52dcb9 (the last slew pass at global
 route, the top's rail stacks with their lower cuts on the tracks), RTL of
@@ -164,6 +164,20 @@ Both forms give V4 the 78 nm cut pitch (54 nm gaps) and leave the others
 as in R34; V5's 34 nm is in the register files' grid vias, which R36's
 deck passed. Not routed: ``{M3 M4 M6}`` keeps the M4 and M6 shapes on
 their tracks as well as M3's, so it is the form to route next.
+
+R38: the router on a routed lane in a fresh session (trial outside make)
+-----------------------------------------------------------------------
+
+``detailed_route`` (12 threads, three passes) on R32's ``8_route.odb``
+with no change, to see why the routed ECO's trial R30 reported 562,484
+markers. Pin access and track assignment ran again, but the passes
+started from the stored wires: 107 markers after the first pass
+(a route from scratch: 11,523), and 107 after the second and third. So
+the router does not throw away a routed database that it reads; R30's
+count came from that trial's own steps (a full global route before the
+repairs, which gave every net new guides, or the new cells' nets), which
+were not separated. The 107 markers against R32's 1 also show that
+rerouting in a new session is not free of cost.
 
 Own checks on R32 and R34
 -------------------------

@@ -504,3 +504,16 @@ DRC figures come only from routed runs; the lane's first detailed route
      - --
      - V4 cut gap 54 nm in both (R34: 24 nm)
      - ``r11_first_pass_signed_off_open.rst``
+   * - R38
+     - lane
+     - 8f4964b, R32's ``8_route.odb``
+     - detailed route in a fresh session, no change, three passes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 107 markers after each pass (R32: 1)
+     - ``r11_first_pass_signed_off_open.rst``
