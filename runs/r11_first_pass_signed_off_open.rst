@@ -166,7 +166,7 @@ deck passed. Not routed: ``{M3 M4 M6}`` keeps the M4 and M6 shapes on
 their tracks as well as M3's, so it is the form to route next.
 
 R38: the router on a routed lane in a fresh session (trial outside make)
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 ``detailed_route`` (12 threads, three passes) on R32's ``8_route.odb``
 with no change, to see why the routed ECO's trial R30 reported 562,484

@@ -96,8 +96,10 @@ Open (all in `tb/pending`, with figures):
   `levels` waits for a lane that passes.
 - The IR sum of both levels: 3.29% on VDD and 3.36% on VSS against 3%.
 - The routed ECO stage (`flow/eco.tcl`) is not in the flow: its second
-  trial (R30) repaired the lane's misses but the router rerouted
-  everything (562,484 markers in its first pass).
+  trial (R30) repaired the lane's misses but its detailed route reported
+  562,484 markers in its first pass. On the unchanged routed lane the
+  router starts from the stored wires (R38: 107 markers after each of
+  three passes), so the cause lies in that trial's own steps.
 - DR-25: a fast SOP turn through the angle form's singular point with the
   taps held leaves up to 15.8 LSB rms error (bench `turns`, kept out of the
   listed runs and failing). The cure, a second angle form, needs an adder
