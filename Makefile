@@ -127,9 +127,18 @@ $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.hash
 # (flow/eco.tcl).
 $(BUILD)/$(1)/8_eco.hash: $(BUILD)/$(1)/8_route.odb flow/eco.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
+# A mend stopped by a pin without an access point lists the pin's net, and
+# the next session, from the routed database again, routes it too.
 $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/8_eco.hash
+	@rm -f $(BUILD)/$(1)/reports/8_eco.access.txt
 	$$(call run,ECO_STEP=measure $(OPENROAD) flow/eco.tcl,$(1),eco_measure)
-	$$(call run,ECO_STEP=mend ROUTE_THREADS=$(ROUTE_THREADS_$(1)) $(OPENROAD) flow/eco.tcl,$(1),eco)
+	@echo "ECO_STEP=mend $(OPENROAD) flow/eco.tcl $(1)"
+	@for session in 1 2 3; do \
+	  log=$(BUILD)/$(1)/logs/eco_$$$$session.log; \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) ECO_STEP=mend ROUTE_THREADS=$(ROUTE_THREADS_$(1)) $(OPENROAD) flow/eco.tcl > $$$$log 2>&1 && break; \
+	  if test $$$$session -eq 3 || ! grep -q "listed for the next session" $$$$log; then tail -40 $$$$log; exit 1; fi; \
+	  grep "listed for the next session" $$$$log; \
+	done
 	@cat $(BUILD)/$(1)/reports/8_eco.txt
 
 $(BUILD)/$(1)/9_final.hash: $(BUILD)/$(1)/8_eco.odb flow/finish.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
@@ -150,21 +159,21 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 define gds_rule
-$(BUILD)/$(1)/9_final.gds: $(BUILD)/$(1)/9_final.odb flow/gds_cells.py $(3)
+$(BUILD)/$(4)/9_final.gds: $(BUILD)/$(4)/9_final.odb flow/gds_cells.py $(3)
 	@echo "gds $(1)"
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD)/$(1)/klayout.lyt --reference-dir $(BUILD)/$(1) \
-	  --lef-files $(KIT_LEFS) $(2) > $(BUILD)/$(1)/logs/gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=peq_$(1) -rd in_def=$(BUILD)/$(1)/9_final.def \
+	  --output $(BUILD)/$(4)/klayout.lyt --reference-dir $(BUILD)/$(4) \
+	  --lef-files $(KIT_LEFS) $(2) > $(BUILD)/$(4)/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=peq_$(1) -rd in_def=$(BUILD)/$(4)/9_final.def \
 	  -rd in_files="$(KIT_GDS) $(3)" -rd seal_file="" -rd out_file=$$@ \
-	  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
-	@$(PYTHON_EXE) flow/gds_cells.py $$@ peq_$(1) >> $(BUILD)/$(1)/logs/gds.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+	  -rd tech_file=$(BUILD)/$(4)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$(4)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(4)/logs/gds.log; rm -f $$@; exit 1; }
+	@$(PYTHON_EXE) flow/gds_cells.py $$@ peq_$(1) >> $(BUILD)/$(4)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(4)/logs/gds.log; rm -f $$@; exit 1; }
 endef
-$(eval $(call gds_rule,lane,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef,))
-$(eval $(call gds_rule,top,$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(LANE)/peq_lane.lef,$(LANE)/9_final.gds))
+$(eval $(call gds_rule,lane,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef,,lane))
+$(eval $(call gds_rule,top,$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(LANE)/peq_lane.lef,$(LANE)/9_final.gds,top))
 
 $(eval $(call level_rules,lane))
 $(eval $(call level_rules,top))
@@ -406,3 +415,248 @@ check-kit-update:
 	  fi; \
 	done; \
 	if test $$status -eq 0; then echo "check-kit-update pass"; else echo "check-kit-update fail"; exit 1; fi
+
+# KIT-UPDATE ECO
+# Each level's signed-off routed database goes through flow/kit_eco.tcl into
+# a folder of its own (build/lane_kit, build/top_kit), laid out like the
+# level's: kit_repair.odb after the swaps and the repair at global route,
+# then 9_final.odb, .def and .v after the detailed route and fill, then
+# 9_final.spef from the scaled extraction rules. The lane's ECO views, written
+# as the frozen lane's by flow/abstract.tcl, are the top ECO's partition.
+# Nothing here changes a frozen stage: make still rebuilds the signed-off
+# databases, and the ECO starts from them.
+LANE_KIT := $(BUILD)/lane_kit
+TOP_KIT := $(BUILD)/top_kit
+KIT_THREADS_lane := 12
+KIT_THREADS_top := 14
+KIT_PARTITION_lane := $(LANE)
+KIT_PARTITION_top := $(LANE_KIT)
+LANE_KIT_VIEWS := $(LANE_KIT)/peq_lane.lef $(foreach role,slow typical fast,$(LANE_KIT)/peq_lane_$(role).lib)
+KIT_VIEWS_lane :=
+KIT_VIEWS_top := $(LANE_KIT_VIEWS)
+KIT_SETTINGS = flow/platform.tcl flow/common.tcl flow/$(1).tcl constraints/peq_$(1).func.sdc \
+  $(wildcard flow/hooks/$(1).*.tcl) $(KIT_VIEWS_$(1))
+
+.PHONY: eco-lane eco-abstract-lane eco-top eco
+
+eco-lane: $(LANE_KIT)/9_final.spef $(LANE_KIT)/9_final.gds
+eco-abstract-lane: $(LANE_KIT_VIEWS)
+eco-top: $(TOP_KIT)/9_final.spef $(TOP_KIT)/9_final.gds
+eco: eco-lane eco-abstract-lane eco-top
+
+# One session of flow/kit_eco.tcl: step, level
+define kit_run
+@echo "kit eco $(2) $(1)"
+@mkdir -p $(BUILD)/$(2)_kit/logs
+@LEVEL=$(2) BUILD_DIR=$(BUILD)/$(2)_kit PARTITION_DIR=$(KIT_PARTITION_$(2)) KIT_DIR=$(KIT_DIR) KIT_STEP=$(1) \
+  KIT_DATABASE=$(BUILD)/$(2)/9_final.odb ROUTE_THREADS=$(KIT_THREADS_$(2)) \
+  $(OPENROAD) flow/kit_eco.tcl > $(BUILD)/$(2)_kit/logs/kit_$(1).log 2>&1 \
+  || { tail -40 $(BUILD)/$(2)_kit/logs/kit_$(1).log; exit 1; }
+endef
+
+define kit_rules
+$(BUILD)/$(1)_kit/kit_repair.hash: $(BUILD)/$(1)/9_final.odb flow/kit_eco.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
+	$$(stamp)
+$(BUILD)/$(1)_kit/kit_repair.odb: $(BUILD)/$(1)_kit/kit_repair.hash
+	$$(call kit_run,repair,$(1))
+	@grep '^\(banned_before\.\|grt_\|changed_\)' $(BUILD)/$(1)_kit/reports/kit_eco.repair.txt
+
+$(BUILD)/$(1)_kit/kit_route.hash: $(BUILD)/$(1)_kit/kit_repair.odb flow/kit_eco.tcl FORCE
+	$$(stamp)
+$(BUILD)/$(1)_kit/9_final.odb $(BUILD)/$(1)_kit/9_final.def $(BUILD)/$(1)_kit/9_final.v &: $(BUILD)/$(1)_kit/kit_route.hash
+	$$(call kit_run,route,$(1))
+	@grep '^router_markers_after' $(BUILD)/$(1)_kit/reports/kit_eco.route.txt
+
+$(BUILD)/$(1)_kit/kit_final.hash: $(BUILD)/$(1)_kit/9_final.odb flow/kit_eco.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
+	$$(stamp)
+$(BUILD)/$(1)_kit/9_final.spef: $(BUILD)/$(1)_kit/kit_final.hash
+	$$(call kit_run,final,$(1))
+	@cat $(BUILD)/$(1)_kit/reports/9_final.txt
+endef
+$(eval $(call kit_rules,lane))
+$(eval $(call kit_rules,top))
+
+$(eval $(call gds_rule,lane,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef,,lane_kit))
+$(eval $(call gds_rule,top,$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(LANE_KIT)/peq_lane.lef,$(LANE_KIT)/9_final.gds,top_kit))
+
+# The ECO lane's views, one corner a session, from its scaled extraction
+$(LANE_KIT)/abstract.hash: $(LANE_KIT)/9_final.odb $(LANE_KIT)/9_final.spef flow/abstract.tcl $(call SETTINGS,lane) FORCE
+	$(stamp)
+$(LANE_KIT_VIEWS) &: $(LANE_KIT)/abstract.hash
+	@for corner in $(CORNERS); do \
+	  echo "abstract $$corner lane_kit"; \
+	  LEVEL=lane BUILD_DIR=$(LANE_KIT) CORNER=$$corner $(OPENROAD) flow/abstract.tcl > $(LANE_KIT)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -40 $(LANE_KIT)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ECO CHECKS
+# The project's own checks on the ECO databases: flat timing from the ECO
+# netlists and their scaled extraction, the IR sum of the ECO sign-off runs,
+# the targets, and the banned cells, macros, outline and pins against the
+# start databases (checks/kit_eco.tcl).
+.PHONY: check-flat-eco check-ir-eco check-targets-eco
+
+check-flat-eco: $(LANE_KIT)/9_final.spef $(TOP_KIT)/9_final.spef
+	@mkdir -p $(FLAT_DIR)_eco
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  BUILD=$(BUILD) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	  FLAT_TOP_NETLIST=$(TOP_KIT)/9_final.v FLAT_LANE_NETLIST=$(LANE_KIT)/9_final.v \
+	  FLAT_TOP_SPEF=$(TOP_KIT)/9_final.spef FLAT_LANE_SPEF=$(LANE_KIT)/9_final.spef \
+	  sta -exit -no_splash -threads 2 checks/flat_timing.tcl > $(FLAT_DIR)_eco/$$run.log 2>&1; \
+	  tail -14 $(FLAT_DIR)_eco/$$run.log; \
+	  grep -qx "flat_timing $$mode $$corner pass" $(FLAT_DIR)_eco/$$run.log || status=1; \
+	done; \
+	exit $$status
+
+check-ir-eco:
+	$(PYTHON_EXE) checks/ir_sum.py $(BUILD)/signoff/peq_lane_eco $(BUILD)/signoff/peq_top_eco
+
+check-targets-eco: $(LANE_KIT)/9_final.odb $(TOP_KIT)/9_final.odb
+	@mkdir -p $(BUILD)/checks
+	@BUILD=$(BUILD) TARGETS_LANE_DB=$(LANE_KIT)/9_final.odb TARGETS_TOP_DB=$(TOP_KIT)/9_final.odb \
+	  openroad -exit -no_splash -threads 2 checks/targets.tcl > $(BUILD)/checks/targets_eco.log 2>&1; \
+	  status=$$?; \
+	  grep -v '^target \(xp33\|slvt_sequential\)\.[A-Z]' $(BUILD)/checks/targets_eco.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(BUILD)/checks/targets_eco.log)" = "targets pass"
+
+# HAND-OFF VIEWS
+# For each level, frozen and ECO: GDS, LEF, Liberty per corner, netlist, SPEF
+# and SDC per mode, gathered into build/handoff with their sizes and
+# checksums. The kit's extraction rules have one RC corner, so one SPEF
+# serves every corner, as in sign-off. The top's own views come from
+# flow/top_views.tcl.
+HANDOFF := $(BUILD)/handoff
+TOP_VIEW_FILES = $(1)/views/peq_top.lef $(foreach role,slow typical fast,$(1)/views/peq_top_$(role).lib)
+
+define top_views_rule
+$(1)/views/views.hash: $(1)/9_final.odb $(1)/9_final.spef flow/top_views.tcl $(call SETTINGS,top) $(2) FORCE
+	@mkdir -p $$(@D)
+	$$(stamp)
+$$(call TOP_VIEW_FILES,$(1)) &: $(1)/views/views.hash
+	@for corner in $(CORNERS); do \
+	  echo "top views $$$$corner $(1)"; \
+	  LEVEL=top BUILD_DIR=$(1) PARTITION_DIR=$(3) VIEWS_DIR=$(1)/views CORNER=$$$$corner $(OPENROAD) flow/top_views.tcl \
+	    > $(1)/logs/top_views_$$$$corner.log 2>&1 || { tail -40 $(1)/logs/top_views_$$$$corner.log; exit 1; }; \
+	done
+endef
+$(eval $(call top_views_rule,$(TOP),$(LANE_VIEWS),$(LANE)))
+$(eval $(call top_views_rule,$(TOP_KIT),$(LANE_KIT_VIEWS),$(LANE_KIT)))
+
+# Files of one design: folder, level, views folder
+handoff_files = $(1)/9_final.gds $(1)/9_final.v $(1)/9_final.spef \
+  $(if $(filter lane,$(2)),$(1)/peq_lane.lef $(foreach role,slow typical fast,$(1)/peq_lane_$(role).lib),$(call TOP_VIEW_FILES,$(1)))
+
+HANDOFF_INPUTS := $(call handoff_files,$(LANE),lane) $(call handoff_files,$(TOP),top) \
+  $(call handoff_files,$(LANE_KIT),lane) $(call handoff_files,$(TOP_KIT),top) \
+  $(wildcard constraints/*.sdc) flow/kit_update.py $(KIT_OUTPUTS)
+
+.PHONY: handoff
+handoff: $(HANDOFF_INPUTS)
+	@rm -rf $(HANDOFF)
+	@for design in frozen:$(LANE):lane frozen:$(TOP):top eco:$(LANE_KIT):lane eco:$(TOP_KIT):top; do \
+	  set -- $$(echo $$design | tr : ' '); variant=$$1; folder=$$2; level=$$3; \
+	  out=$(HANDOFF)/$$variant/peq_$$level; \
+	  mkdir -p $$out; \
+	  cp $$folder/9_final.gds $$out/peq_$$level.gds; \
+	  cp $$folder/9_final.v $$out/peq_$$level.v; \
+	  cp $$folder/9_final.spef $$out/peq_$$level.spef; \
+	  views=$$folder; test $$level = top && views=$$folder/views; \
+	  cp $$views/peq_$$level.lef $$views/peq_$$level\_slow.lib $$views/peq_$$level\_typical.lib $$views/peq_$$level\_fast.lib $$out/; \
+	  cp constraints/peq_$$level.func.sdc constraints/peq_$$level.shift.sdc $$out/; \
+	done
+	@mkdir -p $(HANDOFF)/eco/kit
+	@cp flow/kit_update.py $(KIT_OUTPUTS) $(HANDOFF)/eco/kit/
+	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST.sha256 \
+	  && find . -type f ! -name 'MANIFEST*' | sort | xargs stat -c '%s %n' > MANIFEST.sizes
+	@wc -l < $(HANDOFF)/MANIFEST.sizes | xargs echo "handoff: files"
+
+# WHOLE SIGN-OFF
+# Every level to GDS, the ECOs included, then the four sign-off runs in the
+# order that the levels check needs, and the project's own checks. Every
+# step runs even when an earlier one fails; the last line counts them.
+SIGNOFF_RUNS := peq_lane peq_lane_eco peq_top peq_top_eco
+SIGNOFF_CHECKS := check-flat check-ir check-targets check-scan-lane check-scan-top check-kit-update check-kit-views \
+  check-flat-eco check-ir-eco check-targets-eco check-kit-eco
+.PHONY: signoff
+signoff: final-lane abstract-lane final-top eco kit-views handoff
+	@passed=0; failed=0; \
+	for run in $(SIGNOFF_RUNS); do \
+	  echo "== signoff $$run"; \
+	  if $(SIGNOFF) run signoff/$$run.toml -j 12 --record; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED signoff $$run"; fi; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each level's ECO database and netlist against its signed-off routed
+# database (checks/kit_eco.tcl). No prerequisites, so that the check never
+# starts a rebuild: a database that isn't there fails it.
+.PHONY: check-kit-eco
+check-kit-eco:
+	@mkdir -p $(BUILD)/checks
+	@BUILD=$(BUILD) KIT_ECO_BANNED=$(KIT_DIR)/banned_cells.txt openroad -exit -no_splash -threads 2 checks/kit_eco.tcl \
+	  > $(BUILD)/checks/kit_eco.log 2>&1; \
+	  status=$$?; \
+	  cat $(BUILD)/checks/kit_eco.log; \
+	  test $$status -eq 0 && test "$$(tail -1 $(BUILD)/checks/kit_eco.log)" = "kit_eco pass"
+
+# KIT VIEWS
+# The kit's cell LEF, GDS and Liberty views of the L, R and SL flavours
+# without the banned masters, written by flow/kit_views.py into
+# $(KIT_DIR)/views for the ECO sign-off, so that no banned master can be read
+# there. The hash covers the script, the banned list and the kit's views.
+KIT_REDUCED_VIEWS := $(KIT_DIR)/views/views.txt
+
+.PHONY: kit-views check-kit-views
+
+kit-views: $(KIT_REDUCED_VIEWS)
+
+$(KIT_DIR)/kit_views.hash: flow/kit_views.py flow/kit_update.py $(KIT_DIR)/banned_cells.txt $(KIT_VIEWS) $(KIT_GDS) FORCE
+	$(stamp)
+$(KIT_REDUCED_VIEWS): $(KIT_DIR)/kit_views.hash
+	@echo "kit views"
+	@$(PYTHON_EXE) flow/kit_views.py $(KIT_DIR)/banned_cells.txt $(PLATFORM_DIR) $(KIT_DIR)/views > $(KIT_DIR)/logs/kit_views.log 2>&1 \
+	  || { cat $(KIT_DIR)/logs/kit_views.log; exit 1; }
+	@grep '^kit_views: [0-9]* of ' $(KIT_DIR)/logs/kit_views.log
+
+# The script runs on the kit with the banned list, which must pass, then on
+# each bad input of tests/cases/kit_views, which must stop it for its own
+# reason and leave no output folder behind.
+KIT_VIEW_CASES := tests/cases/kit_views
+KIT_VIEW_CHECK_DIR := $(KIT_DIR)/check_views
+
+check-kit-views: $(KIT_DIR)/banned_cells.txt
+	@rm -rf $(KIT_VIEW_CHECK_DIR)
+	@mkdir -p $(KIT_VIEW_CHECK_DIR)
+	@$(PYTHON_EXE) flow/kit_views.py $(KIT_DIR)/banned_cells.txt $(PLATFORM_DIR) $(KIT_VIEW_CHECK_DIR)/kit \
+	  > $(KIT_VIEW_CHECK_DIR)/kit.log 2>&1 \
+	  || { cat $(KIT_VIEW_CHECK_DIR)/kit.log; echo "kit: fail"; echo "check-kit-views fail"; exit 1; }
+	@echo "kit: pass, $$(grep '^kit_views: [0-9]* of ' $(KIT_VIEW_CHECK_DIR)/kit.log)"
+	@status=0; \
+	for case in unknown_master macro_name tap_cell buffer_calls_banned open_subckt; do \
+	  case $$case in \
+	    unknown_master) options="$(KIT_VIEW_CASES)/unknown_master.txt"; reason="no LEF of the kit holds: INVxp20_ASAP7_75t_L";; \
+	    macro_name) options="$(KIT_VIEW_CASES)/macro_name.txt"; reason="'fakeregfile_64x64' is not a master name";; \
+	    tap_cell) options="$(KIT_VIEW_CASES)/tap_cell.txt"; reason="TAPCELL_ASAP7_75t_L (not in Liberty LVT SS";; \
+	    buffer_calls_banned) options="--netlist $(KIT_VIEW_CASES)/buffer_calls_banned.sp $(KIT_DIR)/banned_cells.txt"; \
+	      reason="instance X1 of BUFx2_ASAP7_75t_L still calls it";; \
+	    open_subckt) options="--netlist $(KIT_VIEW_CASES)/open_subckt.sp $(KIT_DIR)/banned_cells.txt"; \
+	      reason="ends inside .SUBCKT INVx1_ASAP7_75t_L";; \
+	  esac; \
+	  log=$(KIT_VIEW_CHECK_DIR)/$$case.log; \
+	  if $(PYTHON_EXE) flow/kit_views.py $$options $(PLATFORM_DIR) $(KIT_VIEW_CHECK_DIR)/$$case > $$log 2>&1; then \
+	    echo "$$case: fail, the script passed"; status=1; \
+	  elif ! grep -q '^kit_views: error: ' $$log || ! grep -qF "$$reason" $$log; then \
+	    echo "$$case: fail, stopped for another reason:"; cat $$log; status=1; \
+	  elif test -e $(KIT_VIEW_CHECK_DIR)/$$case; then \
+	    echo "$$case: fail, output written to $(KIT_VIEW_CHECK_DIR)/$$case"; status=1; \
+	  else \
+	    echo "$$case: pass, $$(grep -o 'error: .*' $$log)"; \
+	  fi; \
+	done; \
+	if test $$status -eq 0; then echo "check-kit-views pass"; else echo "check-kit-views fail"; exit 1; fi

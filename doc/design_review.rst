@@ -420,3 +420,38 @@ each covering test or run is kept in the README's results table and in
        (``constraints/peq_top.func.sdc``, ``signoff/peq_top.toml``).
      - ``make check-flat`` (R48 with R49 failed; ``tb/pending`` row
        ``check_flat`` until the top is rebuilt)
+   * - DR-42
+     - medium
+     - The global route stage repairs slew and capacitance once more after
+       its timing rounds, and the legalization that follows moved a scan
+       input of the top behind the sample clock's late leaf from +10.1 ps
+       to -9.3 ps of hold at FF (-10.4 ps once extracted), where no later
+       stage repairs it unless the routed ECO's new router session
+       succeeds.
+     - Hold is repaired once more after that last slew repair whenever it
+       misses (``flow/global_route.tcl``).
+     - R51 failed, R52 (``runs/r15_top_closure_and_kit_eco.rst``)
+   * - DR-43
+     - high
+     - A router session that stops on a pin without an access point
+       (DRT-1231) and routes again in the same session stayed at its
+       markers to the last iteration (R51: 217; R53's first ECO route:
+       1,395). The routed ECO stage also looked up the marked nets by the
+       report's names, which lack the database's escapes, and so never
+       routed them again.
+     - The routed ECO lists the pins' nets and stops, and the next
+       session (up to three) routes them again from the routed database.
+       Marked nets are found under either spelling, and router markers
+       alone start a mend (``flow/eco.tcl``). The kit-update ECO routes
+       every signal net again from its new guides (``flow/kit_eco.tcl``).
+     - R52, R53 (``runs/r15_top_closure_and_kit_eco.rst``)
+   * - DR-44
+     - medium
+     - The kit update's twins for NAND3, NOR3, NOR2, AOI31, OAI31 and
+       O2A1O1I are wider than the banned xp33 cells, so the lane's ECO
+       adds about 500 um2 of cells in the kept outline: 58.2% utilization
+       against the 52% to 56% window. With every cell at its narrowest
+       allowed size (161 um2 less) it would still be 56.8%.
+     - None within the kept outline, which the requirements fix. The
+       figure stands in ``tb/pending``.
+     - ``make check-targets-eco`` (R53)

@@ -762,3 +762,79 @@ LVT is the base flavour. SLVT is used where timing needs it, at most 35% of
 the cells at each level and in total. The frozen design uses the kit's cells
 as installed, apart from those the flow cannot use, each listed in the flow
 settings with its reason.
+
+Kit update
+----------
+
+After sign-off the kit is updated for reliability. The smallest (xp33)
+drive of every combinational cell is banned in every flavour, and so is
+every SLVT sequential cell, and wire capacitance on M1 to M5 rises by 12%.
+The frozen design is not rebuilt for it. An ECO takes each level's
+signed-off routed database to the updated kit, keeping the outline, the
+pins and their order, and every macro's and lane's place and orientation.
+
+Update script
+~~~~~~~~~~~~~
+
+``flow/kit_update.py`` derives everything from the installed kit at build
+time and writes it to ``build/kit``. A cell is sequential when its Liberty
+holds an ``ff``, ``ff_bank``, ``latch`` or ``statetable`` group or
+clock-gating attributes, and combinational when every output has a
+function. Anything else stops the script, as does a layer of the RC that
+it cannot find in the technology LEF.
+
+- Banned: 132 masters. These are 90 combinational xp33 masters (30 types
+  in the L, R and SL flavours) and 42 SLVT sequential masters (clock gates,
+  flip-flops, scan flip-flops, latches and multi-bit flip-flops).
+- Twins: 78 banned masters have an allowed cell with the same function
+  and pins. The twin is taken in the nearest flavour (LVT for an SLVT
+  cell), then at the same width, then at the next drive up. Every SLVT
+  sequential twin has the same width. Six combinational types grow: NOR2
+  (0.216 to 0.324 um), NAND3 and NOR3 (0.270 to 0.594 um), AOI31 and OAI31
+  (0.324 to 0.702 um) and O2A1O1I (0.324 to 0.432 um).
+- Rebuilds: the 18 types without a twin (A2O1A1I, AOI222, AOI311, AOI32,
+  AOI321, AOI33, AOI331, AOI332, AOI333, OAI222, OAI311, OAI32, OAI321,
+  OAI322, OAI33, OAI331, OAI332, OAI333) are rebuilt from two allowed cells
+  each. Most become their AND-OR or OR-AND cell and an inverter, A2O1A1I
+  becomes AO21 and NAND2, and the three-input-first types become an AND or
+  OR cell ahead of an AOI211, OAI211, OAI221 or OAI21 cell. The script
+  checks every entry of this table against the Liberty functions over all
+  inputs, in every flavour.
+- RC: the platform's ``set_layer_rc`` values and the extraction rules
+  with the capacitance of metal levels 1 to 5 scaled by 1.12. The kit's
+  own files stay as they are.
+- Sign-off views: ``flow/kit_views.py`` writes the kit's cell LEF, GDS and
+  Liberty without the banned masters, and the ECO's sign-off reads these
+  in place of the kit's, so that a banned cell has no timing view and no
+  layout there.
+
+ECO stage
+~~~~~~~~~
+
+``flow/kit_eco.tcl`` runs in three sessions per level, lane first, since
+the top's ECO reads the ECO lane's views.
+
+1. Repair. The routed database is read with the scaled RC. Each banned
+   instance takes its twin in place, and each instance of a type without
+   a twin is replaced by its two cells side by side. Unchanged cells are
+   locked while the new and swapped ones are legalized. The design is
+   routed globally once, setup is repaired at SS and hold at FF with the
+   banned masters dont_use, and hold misses that the repair leaves get
+   delay cells where the endpoint has setup slack to spare. The stage
+   stops if a banned instance remains or if the outline, a pin or a macro
+   has moved. Nets whose pins are unchanged get their wires back, and only
+   the others are routed again.
+2. Route. Detailed route of the changed nets from their new guides, fill
+   and the final netlist and DEF. A pin without an access point (DRT-1231)
+   on a net that kept its wires has that net's wires destroyed and the
+   route run again.
+3. Final. Extraction with the scaled rules and the final stage's reports.
+
+The lane's ECO views are then written one corner a session by
+``flow/abstract.tcl``, as for the frozen lane. Make runs the whole chain
+(``make eco``), and every stage depends on its inputs' content.
+
+We hold the frozen lane at about 53% utilization to leave room for the
+ECO (see RTL freeze). The twins alone add about 410 um2 to the lane, 3.5
+points of utilization, which the kept outline cannot absorb within the
+52% to 56% window (see the results below).

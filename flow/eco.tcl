@@ -78,6 +78,35 @@ proc router_markers {report} {
   return [list $count [lsort -unique $nets]]
 }
 
+# Shorts between a signal net and a supply net in a router report: the
+# signal net's name and the marker's box in database units
+proc supply_shorts {report} {
+  global block
+  set units [$block getDbUnitsPerMicron]
+  set shorts {}
+  set type {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {[regexp {^violation type: (.*)$} $line -> type]} continue
+    if {$type ne "Short" || ![string match "srcs:*" $line]} {
+      if {[regexp {^bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2] && [info exists signal]} {
+        lappend shorts [list $signal {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]]
+        unset signal
+      }
+      continue
+    }
+    set sources [lmap source [lrange $line 1 end] {string map {\\ {}} [string range $source 4 end]}]
+    set supplies [lmap source $sources {expr {$source in {VDD VSS} ? $source : [continue]}}]
+    set signals [lmap source $sources {expr {$source ni {VDD VSS} ? $source : [continue]}}]
+    if {[llength $supplies] == 1 && [llength $signals] == 1} {
+      set signal [lindex $signals 0]
+    }
+  }
+  close $channel
+  return $shorts
+}
+
 if {![grt::have_routes]} {
   error "8_route.odb holds no global routes"
 }
@@ -118,12 +147,15 @@ set before_hold_ss [dict get $before hold_ss]
 puts "before: $before_markers router markers, $before_drv slew and capacitance misses,\
   setup $before_setup ps, hold $before_hold ps at FF and $before_hold_ss ps at SS"
 
-set repair [expr {$before_drv > 0 || $before_setup < 0 || $before_hold < 0 || $before_hold_ss < 0}]
+# Router markers start a new router session too, which routes the marked
+# nets again. On the unchanged routed lane such a session ended at 107
+# markers against the route's 1 (R38), and the result is then rejected
+# below, but the top's short on M3 beside a supply via stack (R52) is a
+# sign-off failure as it stands.
+set repair [expr {$before_drv > 0 || $before_setup < 0 || $before_hold < 0 || $before_hold_ss < 0 || \
+  $before_markers > 0}]
 set changed {}
 set nets {}
-# Router markers alone start no new router session: on the unchanged routed
-# lane, a new session ended at 107 markers against the route's 1 (R38).
-# With a repair, the marked nets are routed again with the touched ones.
 if {$repair} {
   # The cells as they stand
   set old {}
@@ -147,10 +179,53 @@ if {$repair} {
     repair_timing -hold -hold_margin 5
   }
 
+  # SHORTS TO A SUPPLY STACK
+  # Where the router could only short a net to a supply via stack (R52:
+  # u_tracker/u_matrix/g_sum[1].u_table_sum/_0453_ across the M3 landing of
+  # an M2-to-M7 stack on the rail between its pins' rows), the cells beside
+  # the stack move out of its column. A placement blockage over the stack,
+  # one row either side, keeps them out, and they are legalized with the
+  # new cells.
+  set moved {}
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach short [supply_shorts $build/reports/8_route.drc.rpt] {
+    lassign $short name x1 y1 x2 y2
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    # The stack's vias, not the rail's own via array, which runs the row's
+    # length
+    set left $x1
+    set right $x2
+    set units [$block getDbUnitsPerMicron]
+    foreach supply {VDD VSS} {
+      foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] || [$box xMin] > $x2 || [$box xMax] < $x1 || [$box yMin] > $y2 || [$box yMax] < $y1} continue
+          if {[$box xMax] - [$box xMin] > 2 * $units} continue
+          set left [expr {min($left, [$box xMin])}]
+          set right [expr {max($right, [$box xMax])}]
+        }
+      }
+    }
+    set bottom [expr {$y1 - $row_height}]
+    set top [expr {$y2 + $row_height}]
+    odb::dbBlockage_create $block $left $bottom $right $top
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] >= $right || [$box xMax] <= $left || [$box yMin] >= $top || [$box yMax] <= $bottom} continue
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      dict set moved [$inst getName] 1
+    }
+    puts "eco: short of $name to a supply stack at [expr {$left / 1000.0}] to [expr {$right / 1000.0}] um, [dict size $moved] cells to move"
+  }
+
   # New, resized and moved cells; the others are locked in place meanwhile.
   set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $old [$inst getName]]} continue
+    if {![dict exists $old [$inst getName]] || [dict exists $moved [$inst getName]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -178,8 +253,19 @@ if {$repair} {
       dict set nets [$net getName] $net
     }
   }
+  # Nets named by an earlier session's stop for a pin without an access point
+  set access_file $build/reports/8_eco.access.txt
+  if {[file exists $access_file]} {
+    set channel [open $access_file]
+    lappend marker_nets {*}[split [string trim [read $channel]] \n]
+    close $channel
+  }
   foreach name $marker_nets {
+    # A name as the router's report gives it, or with the database's escapes
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]]
+    }
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets $name $net
     }
@@ -199,13 +285,17 @@ if {$repair} {
   set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 14}]
   lassign $routing_layers bottom_layer top_layer
   set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-  for {set attempt 1} {1} {incr attempt} {
-    set log $build/logs/eco_route_$attempt.log
-    # tee takes its command as a list, without substitution (R49: the
-    # router's report went to a file named with a literal $build).
-    if {![catch {tee -file $log [list detailed_route -output_drc $build/reports/8_eco.drc.rpt \
-        -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1 \
-        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]} message]} break
+  set log $build/logs/eco_route.log
+  # tee takes its command as a list, without substitution (R49: the
+  # router's report went to a file named with a literal $build).
+  if {[catch {tee -file $log [list detailed_route -output_drc $build/reports/8_eco.drc.rpt \
+      -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1 \
+      -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]} message]} {
+    # A pin without an access point (DRT-1231) stops the router, also on a
+    # net that the ECO did not touch. A second route in the same session
+    # then stayed at its markers (R51: 217 from the third iteration on), so
+    # the pins' nets are listed for the next session, which routes them
+    # again from the database as routed (the Makefile runs up to three).
     set pins {}
     set channel [open $log]
     foreach line [split [read $channel] \n] {
@@ -214,10 +304,10 @@ if {$repair} {
       }
     }
     close $channel
-    if {![llength $pins] || $attempt == 3} {
-      error "eco route, attempt $attempt: $message"
+    if {![llength $pins]} {
+      error "eco route: $message"
     }
-    set count 0
+    set channel [open $access_file a]
     foreach pin [lsort -unique $pins] {
       # A name as the router prints it, or with the database's escapes
       set cut [string last / $pin]
@@ -228,14 +318,10 @@ if {$repair} {
       }
       if {$inst eq "NULL"} { error "eco route: no instance for pin $pin" }
       set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-      if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
-      dict set nets [$net getName] $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr count
+      if {$net ne "NULL"} { puts $channel [$net getName] }
     }
-    puts "eco: [llength [lsort -unique $pins]] pins without an access point, $count more nets routed again"
+    close $channel
+    error "eco route: [llength [lsort -unique $pins]] pins without an access point, listed for the next session"
   }
   lassign [router_markers $build/reports/8_eco.drc.rpt] after_markers
   if {$after_markers > $before_markers} {

@@ -111,6 +111,23 @@ repair_design -slew_margin $route_margin -cap_margin $route_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/7_grt.congestion_final.rpt
 estimate_parasitics -global_routing
+
+# Hold once more where the slew repair and its legalization cost it: on the
+# top of R51, a scan input behind the sample clock's late leaf went from
+# +10.1 ps to -9.3 ps at FF (_7102_/SI), and -10.4 ps once extracted.
+if {[slack_ps FF min] < 0 || [slack_ps SS min] < 0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/7_grt.congestion_hold.rpt
+  estimate_parasitics -global_routing
+  if {[insert_hold_delays] > 0} {
+    detailed_placement
+    global_route -congestion_iterations 50 -congestion_report_file $build/reports/7_grt.congestion_delays.rpt
+    estimate_parasitics -global_routing
+  }
+  puts "hold after the slew repair: [slack_ps FF min] ps at FF, [slack_ps SS min] ps at SS"
+}
 check_placement -verbose
 
 # REPORTS

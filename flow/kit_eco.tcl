@@ -179,8 +179,7 @@ if {$step eq "repair"} {
   set old_shapes [fixed_shapes]
 
   # The global router leaves out every net with wires and counts the wires
-  # as blockages. The wires are detached until the end, when they go back
-  # to the nets that come out unchanged.
+  # as blockages, so the wires are detached here and destroyed at the end.
   set wires {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
@@ -431,19 +430,19 @@ if {$step eq "repair"} {
   }
 
   # WIRES
-  # The nets whose pins changed, were added, lost or moved are routed again
-  # from their new guides; every other net gets its wires back.
+  # Every signal net is routed again from its new guide, and the nets whose
+  # pins changed, were added, lost or moved are counted. Nets that kept
+  # their wires left pins without an access point (DRT-1231: R50 on
+  # u_unitary/_36373_/SE, R53 on u_fir/_39382_/D), and a second route in
+  # the same session after that stop stayed at 1,395 markers from its
+  # fourth to its sixteenth iteration (R53). Four fifths of the lane's nets
+  # change anyway.
   set changed 0
-  set kept 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]} {
       incr changed
-    } elseif {[dict exists $wires $name]} {
-      [dict get $wires $name] attach $net
-      dict unset wires $name
-      incr kept
     }
   }
   dict for {name wire} $wires {
@@ -458,7 +457,6 @@ if {$step eq "repair"} {
   }
   note "changed_cells $cells_changed"
   note "changed_nets $changed"
-  note "kept_wires $kept"
   write_db $build/kit_repair.odb
   lap wires
   note_session
@@ -467,54 +465,15 @@ if {$step eq "repair"} {
 }
 
 # DETAILED ROUTE
-# The detailed route stage's settings. A pin without an access point
-# (DRT-1231) stops the router, also on a net that kept its wires (on the
-# lane, u_unitary/_36373_/SE in the third pass, 47 minutes in). As in
-# flow/eco.tcl, that net's wires are destroyed and the route runs again,
-# at most three times.
+# The detailed route stage's settings, on the repair's guides
 if {$step eq "route"} {
   if {![grt::have_routes]} {
     error "kit_repair.odb holds no global routes"
   }
-  set rerouted 0
-  for {set attempt 1} {1} {incr attempt} {
-    set log $build/logs/kit_route_$attempt.log
-    # tee expands its command as a list, without substitution.
-    if {![catch {tee -file $log [list detailed_route -output_drc $build/reports/kit_eco.drc.rpt \
-        -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1 \
-        -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]} message]} break
-    set pins {}
-    set channel [open $log]
-    foreach line [split [read $channel] \n] {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-        lappend pins $pin
-      }
-    }
-    close $channel
-    if {![llength $pins] || $attempt == 3} {
-      error "kit route, attempt $attempt: $message"
-    }
-    set count 0
-    foreach pin [lsort -unique $pins] {
-      # A name as the router prints it, or with the database's escapes
-      set cut [string last / $pin]
-      set name [string range $pin 0 [expr {$cut - 1}]]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\[ \\\[ \] \\\]} [string map {\\ {}} $name]]]
-      }
-      if {$inst eq "NULL"} { error "kit route: no instance for pin $pin" }
-      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-    if {!$count} {
-      error "kit route, attempt $attempt: every pin without an access point is on a net routed again"
-    }
-    incr rerouted $count
-    puts "kit route: [llength [lsort -unique $pins]] pins without an access point, $count more nets routed again"
-  }
+  # tee expands its command as a list, without substitution.
+  tee -file $build/logs/kit_route_detail.log [list detailed_route -output_drc $build/reports/kit_eco.drc.rpt \
+    -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
   set markers 0
   set channel [open $build/reports/kit_eco.drc.rpt]
   foreach line [split [read $channel] \n] {
@@ -522,7 +481,6 @@ if {$step eq "route"} {
   }
   close $channel
   note "router_markers_after $markers"
-  note "rerouted_for_access $rerouted"
   lap route
 
   # FILL

@@ -14,6 +14,21 @@ peq_lane,setup_slack_ns,0.029462
 peq_lane,synth_cells,62113
 peq_lane,timed_endpoints,12562
 peq_lane,wire_length_um,257909
+peq_lane_eco,bench_latency_cycles,12
+peq_lane_eco,bench_symbols_per_cycle,4
+peq_lane_eco,bench_tracker_loop_cycles,15
+peq_lane_eco,cell_area_um2,6354.77
+peq_lane_eco,core_area_um2,11796
+peq_lane_eco,die_area_um2,11886.1
+peq_lane_eco,excepted_endpoints,0
+peq_lane_eco,exceptions,2
+peq_lane_eco,hold_slack_ns,0.005497
+peq_lane_eco,period_ns,1
+peq_lane_eco,power_mw,41.0802
+peq_lane_eco,setup_slack_ns,0.008968
+peq_lane_eco,synth_cells,62113
+peq_lane_eco,timed_endpoints,12562
+peq_lane_eco,wire_length_um,261586
 peq_top,bench_latency_cycles,12
 peq_top,bench_symbols_per_cycle,4
 peq_top,bench_tracker_loop_cycles,15
