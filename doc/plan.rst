@@ -838,3 +838,24 @@ We hold the frozen lane at about 53% utilization to leave room for the
 ECO (see RTL freeze). The twins alone add about 410 um2 to the lane, 3.5
 points of utilization, which the kept outline cannot absorb within the
 52% to 56% window (see the results below).
+
+Results
+~~~~~~~
+
+Each figure is the named run's sign-off, with the updated extraction rules
+for the ECO.
+
+=====================================  ==================  ==================
+figure                                 lane, frozen (R48)  lane, ECO (R53)
+=====================================  ==================  ==================
+setup WNS at SS                        +29.5 ps            +9.0 ps
+hold WNS at FF                         +7.2 ps             +5.5 ps
+banned instances                       32,871              0
+cells                                  64,018              65,073
+cell area                              5,848.6 um2         6,354.8 um2
+utilization                            53.9%               58.2%
+IR drop, VDD and VSS                   0.47%, 0.42%        0.47%, 0.42%
+power                                  38.2 mW             41.1 mW
+=====================================  ==================  ==================
+
+@TOP_ECO_RESULTS@

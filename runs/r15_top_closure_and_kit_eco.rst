@@ -56,6 +56,64 @@ misses at FF or SS (``flow/global_route.tcl``). The lane's global route
 ended at +10.0 ps hold at FF, so the step does nothing there and the lane's
 database stays as it was.
 
+R52: the top signed off
+-----------------------
+
+Global route with the new hold step ended at +20.0 ps setup and +10.1 ps
+hold at FF (one more cell than R51). The detailed route (14 threads, 49
+minutes) again left one marker, a short between
+``u_tracker/u_matrix/g_sum[1].u_table_sum/_0453_`` and VDD on M3 at
+126.117, 89.100 um, and sign-off's ``routing`` check failed on it
+(``--only routing``). The net joins an OAI32 in the row below the rail at
+y 89.1 um to an OAI21 and a NAND2 above it, and the M2-to-M7 via stack on
+that rail (125.952 to 126.496 um) covers both A2 pins' columns, so the
+router's only way across the rail was through the stack's M3 landing.
+
+The routed ECO stage had left router markers to sign-off (R38), and it
+looked up the marked nets by the report's names, which lack the
+database's escapes, so no marked net had been routed again in any earlier
+mend. It now mends router markers as well, finds the nets under either
+spelling, and where a net shorts to a supply via stack it puts a placement
+blockage over the stack, one row either side, and legalizes the cells
+under it out of the stack's column (``flow/eco.tcl``). A stop on a pin
+without an access point now ends the session with the pin's net listed,
+and the next session (up to three, in the Makefile) routes it again from
+the routed database. The first two trials stopped in legalization: the
+stack's extent took in the rail's own via array along the whole row, and
+then the other cells under the blockage were still locked.
+
+.. code-block:: text
+
+   eco: short of u_tracker/u_matrix/g_sum[1].u_table_sum/_0453_ to a supply stack at 125.952 to 126.496 um, 9 cells to move
+   eco: 9 new, resized or moved cells, 29 nets routed again
+   [INFO DRT-0199]   Number of violations = 526.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+``signoff run signoff/peq_top.toml --record`` on R52 ended ``SIGNOFF PASS
+peq_top: 30 passed``. The ``tb/pending`` rows ``peq_top:clocks`` and
+``check_flat`` are closed.
+
+========================================  ==============  ==============
+figure                                    R49             R52
+========================================  ==============  ==============
+setup WNS at SS (sign-off)                +41.6 ps        +32.8 ps
+hold WNS at FF (sign-off)                 +8.2 ps         +3.1 ps
+port registers' skew, clk at SS           55.6 ps (fail)  43.7 ps
+clock slew at TT                          50.4 ps         39.8 ps
+IR drop VDD, VSS                          2.18%, 2.17%    2.18%, 2.17%
+``make check-flat`` func setup at SS      -67.4 ps        +32.8 ps
+``make check-flat`` func hold at FF       +6.0 ps         +2.4 ps
+``make check-flat`` shift setup, hold     +679.6, +6.0    +673.7, +2.4
+``make check-ir`` sum VDD, VSS            2.65%, 2.59%    2.65%, 2.59%
+========================================  ==============  ==============
+
+``make check-targets`` (lane 53.9%, aspect 1.882, SLVT 8.1%, 2.4% and 7.4%)
+and ``make check-scan-top`` (17 chains, 894 to 903 flip-flops and 329)
+pass on R48 and R52. DRC judged the tool's draw of 133 of the top's 665
+windows; the other windows were not checked. Hold at FF is the thinnest
+margin: +3.1 ps at sign-off and +2.4 ps flat.
+
 R53: the kit-update ECO of the signed-off lane
 ----------------------------------------------
 

@@ -686,3 +686,42 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - router 0; 0 banned instances
      - ``r14_closure_second_round.rst``
+   * - R51
+     - top
+     - 8f4964b, commits 2d9f5cb and ba35cbe, on R48's views
+     - floorplan to final stage; routed ECO mend rejected (217 markers)
+     - 38,218
+     - 3,694.8
+     - 81.8
+     - +37.8 (flow)
+     - 0
+     - -10.4 ps (flow)
+     - 0
+     - router 1 (short to VDD on M3)
+     - ``r15_top_closure_and_kit_eco.rst``
+   * - R52
+     - top
+     - 8f4964b, commit 09e1d7f, on R48's views
+     - global route to final stage; routed ECO mend (9 cells moved out of a supply stack's column, 29 nets); whole sign-off with ``--record``
+     - 38,219
+     - 3,694.9
+     - 81.8
+     - +32.8 (flow), +32.8 (sign-off)
+     - 0
+     - +1.1 ps (flow), +3.1 ps (sign-off)
+     - 0
+     - router 0; SIGNOFF PASS (30 passed)
+     - ``r15_top_closure_and_kit_eco.rst``
+   * - R53
+     - lane
+     - 8f4964b, R48's routed lane
+     - kit-update ECO by make (repair, route, final, GDS, views); whole sign-off with ``--record``
+     - 65,073
+     - 6,354.8
+     - 58.2
+     - +5.4 (flow, scaled rules), +9.0 (sign-off)
+     - 0
+     - +4.7 ps (flow), +5.5 ps (sign-off)
+     - 0
+     - router 0; 0 banned instances; SIGNOFF PASS
+     - ``r15_top_closure_and_kit_eco.rst``

@@ -32,16 +32,16 @@ peq_lane_eco,wire_length_um,261586
 peq_top,bench_latency_cycles,12
 peq_top,bench_symbols_per_cycle,4
 peq_top,bench_tracker_loop_cycles,15
-peq_top,cell_area_um2,3700.83
+peq_top,cell_area_um2,3694.91
 peq_top,core_area_um2,63255.7
 peq_top,die_area_um2,63442.2
 peq_top,excepted_endpoints,336
 peq_top,exceptions,14
-peq_top,hold_slack_ns,0.008232
+peq_top,hold_slack_ns,0.003088
 peq_top,max_delays_ns,1
 peq_top,period_ns,1
-peq_top,power_mw,175.39
-peq_top,setup_slack_ns,0.041554
+peq_top,power_mw,175.389
+peq_top,setup_slack_ns,0.032835
 peq_top,synth_cells,34898
 peq_top,timed_endpoints,12294
-peq_top,wire_length_um,279811
+peq_top,wire_length_um,279706

@@ -151,6 +151,12 @@ Other targets:
 | `make images` | the layout pictures in `runs/` |
 | `make kit-update` | the kit update's banned and allowed cells, twins, and layer RC and extraction rules with 12% more capacitance on M1 to M5, derived from the installed kit into `build/kit/` |
 | `make check-kit-update` | runs the kit-update script on the kit and on five bad inputs in `tests/cases/kit_update`, each of which must stop it |
+| `make kit-views`, `make check-kit-views` | the kit's cell LEF, GDS and Liberty without the banned masters, for the ECO sign-off; the check runs the script on five bad inputs in `tests/cases/kit_views` |
+| `make eco-lane`, `make eco-abstract-lane`, `make eco-top`, `make eco` | the kit-update ECO of each signed-off level into `build/lane_kit` and `build/top_kit`: swaps, rebuilds, repair under the scaled RC, route, fill, scaled extraction, GDS, and the ECO lane's views for the top |
+| `make check-kit-eco` | no banned instance in either ECO database or netlist, and every macro, lane, pin and the outline as in the signed-off database (`KIT_ECO_FAULT=moved_macro` moves a macro and must fail it) |
+| `make check-flat-eco`, `make check-targets-eco`, `make check-ir-eco` | the flat timing, targets and IR sum of the ECO design |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, frozen and ECO, with the update script, in `build/handoff/` with sizes and checksums |
+| `make signoff` | every level to GDS, the ECOs and the hand-off views, then the four sign-off runs with `--record` and every own check; the last line counts them |
 
 Build results go to `build/`, which can be a link to a cache folder. Stages
 rerun when the content of their inputs changes.
