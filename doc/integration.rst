@@ -6,17 +6,17 @@ delivered as one hard block, ``peq_top``, on ASAP7. The block has two
 levels. Four copies of the lane partition ``peq_lane`` (166.752 x 71.280 um)
 stand in the quadrants, and the top's logic fills the 40.5 um band
 between them and the 12 um column that splits them. The die is
-345.546 x 183.600 um (63,442 um2, aspect 1.882) with 294,360 cells in all
-(R48 and R49). It runs on the core clock ``clk`` at 1.0 GHz and the
+345.546 x 183.600 um (63,442 um2, aspect 1.882) with 294,291 cells in all
+(R48 and R52). It runs on the core clock ``clk`` at 1.0 GHz and the
 configuration link clock ``cfg_clk`` at 400 MHz, and both shift at 100 MHz
 in the test mode. Signals route on M2 to M7, and M8 and M9 carry the supply
 mesh over the whole die, so the chip has no routing layer over the block
 below the kit's Pad layer.
 
-The lane is signed off (R48, SIGNOFF PASS). The routed top of R49 fails
-sign-off on the port registers' clock skew, and the whole design fails flat
-timing in the functional mode (see Known limits), so the top's views are
-not yet sign-off views.
+Both levels are signed off: the lane in R48 and the top in R52, on R48's
+lane views, and flat timing of the whole design passes in both modes
+(``make check-flat``). The kit-update ECO is signed off at both levels
+(lane R53, top R54).
 
 We give here the physical and timing facts that the chip needs. The port
 functions, the transfers and the register map are in the interface notes
@@ -71,7 +71,7 @@ The inputs are constrained with a ``BUFx4_ASAP7_75t_R`` driver and the
 ports with a 5 fF load. A driver at the chip should be at least that strong
 and a load no larger, or the budgets no longer hold. The minimum delays of
 0 ps let an input change on the reference edge itself, which the block's
-hold repair covers (R49's final stage reports 98 ports whose first cell is
+hold repair covers (R52's final stage reports 98 ports whose first cell is
 a hold delay cell).
 
 Clocks
@@ -94,28 +94,27 @@ south arm to the band's centre, where its tree is balanced to the four lane
 clock pins and the top's registers. The clock gates take their test enable
 from ``scan_en``.
 
-Insertion delay was read from R49's routed top and SPEF with R48's lane
+Insertion delay was read from R52's routed top and SPEF with R48's lane
 views, and from R48's routed lane, in a read-only OpenROAD timing session
 with the ``func`` SDC. Each figure is the mean of early and late arrival at a
 register's clock pin, the measure that places the SDC's reference pin. The
-SS mean agrees with the mean in R49's sign-off clock report (0.4663 ns).
+SS mean agrees with the mean in R52's sign-off clock report (0.4603 ns).
 
 ===================================================  ===============  ===============  ===============
 arrival from the pin (ps)                            SS               TT               FF
 ===================================================  ===============  ===============  ===============
-``clk``, top's 2,193 registers, mean (R49)           466.3            340.0            269.0
-``clk``, top's registers, earliest to latest (R49)   449.2 to 526.7   324.8 to 390.0   254.8 to 312.3
-``cfg_clk``, its 329 registers, mean (R49)           181.6            128.9            100.1
-``cfg_clk``, earliest to latest (R49)                174.7 to 185.5   125.8 to 131.3   98.3 to 102.1
-``clk`` at ``u_lane0/clk``, ``u_lane1/clk`` (R49)    221.3, 219.4     166.3, 165.2     134.8, 134.0
-``clk`` at ``u_lane2/clk``, ``u_lane3/clk`` (R49)    191.0, 191.0     138.6, 138.6     109.6, 109.6
+``clk``, top's 2,193 registers, mean (R52)           460.3            335.2            264.8
+``clk``, top's registers, earliest to latest (R52)   439.1 to 504.0   317.1 to 376.7   248.5 to 304.2
+``cfg_clk``, its 329 registers, mean (R52)           186.2            133.0            103.7
+``cfg_clk``, earliest to latest (R52)                177.8 to 190.3   128.1 to 135.7   100.7 to 105.9
+``clk`` at ``u_lane0/clk``, ``u_lane1/clk`` (R52)    211.5, 206.0     159.2, 153.5     129.9, 124.0
+``clk`` at ``u_lane2/clk``, ``u_lane3/clk`` (R52)    188.7, 188.7     138.7, 138.7     110.9, 111.0
 lane clock pin to its 3,035 registers, mean (R48)    235.9            170.5            133.0
 ===================================================  ===============  ===============  ===============
 
-R49's sign-off reads the port registers' skew at 55.6 ps at SS against
-50 ps (TT 45.6 ps and FF 38.7 ps pass) and the worst clock slew at 50.4 ps
-at TT against 60 ps. The flow's fix for the skew changes the top's tree
-(see Known limits), so these figures will move when the top is rebuilt.
+R52's sign-off reads the port registers' skew at 43.7 ps at SS, 41.9 ps at
+TT and 40.4 ps at FF against 50 ps, and the worst clock slew at 39.8 ps at
+TT against 60 ps.
 
 Resets
 ------
@@ -181,9 +180,9 @@ follows the lane's chain to ``scan_out[4l+c]``.
 ==================  ===========  ================================  ====================================
 chain               clock        contents                          flip-flops
 ==================  ===========  ================================  ====================================
-``4l+c``, 0 to 15   ``clk``      lane ``l``'s chain ``c``, then a  894 to 903 (R49,
+``4l+c``, 0 to 15   ``clk``      lane ``l``'s chain ``c``, then a  894 to 903 (R52,
                                  segment of top registers          ``make check-scan-top``)
-16                  ``cfg_clk``  the top's ``cfg_clk`` registers   329 (R49)
+16                  ``cfg_clk``  the top's ``cfg_clk`` registers   329 (R52)
 lane chains 0 to 3  ``clk``      lane registers                    759, 759, 759, 758 (R48,
                                                                    ``build/lane/scan_chains.txt``)
 ==================  ===========  ================================  ====================================
@@ -194,8 +193,8 @@ cycle against their clock. In the functional mode ``scan_en`` is 0 and
 the scan ports carry nothing. Their budget there is 200 ps against ``clk``
 (1100 ps against ``cfg_clk`` for chain 16), because a ``scan_in`` port runs
 straight to a lane's chain and with 500 ps the wire to a far lane missed in
-flat timing (see Known limits). ``make check-scan-top`` shifted all 17
-chains on R49's placed database.
+flat timing (R49). ``make check-scan-top`` shifted all 17 chains on R52's
+placed database.
 
 Supply and power grid
 ---------------------
@@ -235,14 +234,14 @@ lane and 2.5% to the top, because a lane cell sees both.
 figure                                 ``VDD``            ``VSS``            run
 =====================================  =================  =================  ==================
 lane, worst at a register file         0.469% (3.28 mV)   0.418% (2.93 mV)   R48 sign-off
-top, worst at the tap register file    2.179% (15.3 mV)   2.168% (15.2 mV)   R49 sign-off
-sum (``make check-ir``)                2.648%             2.586%             R48 and R49
-left of the 3% to the chip             0.352 points       0.414 points       the sum against 3%
+top, worst at the tap register file    2.179% (15.3 mV)   2.168% (15.2 mV)   R52 sign-off
+sum (``make check-ir``)                2.648%             2.587%             R48 and R52
+left of the 3% to the chip             0.352 points       0.413 points       the sum against 3%
 =====================================  =================  =================  ==================
 
 Sign-off feeds the block at its bumps, so the drop ahead of them (package
 and bumps) is not in these figures and has to fit in what is left. The
-sign-off records give ``power_mw`` as 175.39 for the top (R49) and 38.16
+sign-off records give ``power_mw`` as 175.39 for the top (R52) and 38.16
 for the lane (R48) (``runs/signoff.csv``).
 
 Views and corners
@@ -268,8 +267,10 @@ SDC        ``peq_top.func.sdc`` and ``peq_top.shift.sdc``, and the lane's pair
 =========  ======================================================================
 
 ``make handoff`` builds these views for the frozen design and for the
-kit-update ECO design and gathers them in ``build/handoff/``. They are
-build results and are not committed.
+kit-update ECO design and gathers them in ``build/handoff/`` with their
+sizes and checksums. They are build results and are not committed. The
+target has not yet been run to its end on the release databases (see the
+README).
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip
 variation on cells and nets. The SRAMs have a typical view only, derated by
@@ -308,10 +309,13 @@ again from its ECO before the top's ECO can be timed. The LVT scan
 flip-flops are slower from clock to output than the SLVT ones they replace
 (R39 reads 70.1 ps against 57.1 ps for SDFHx1 at SS).
 
-The ECO ran by make on the signed-off lane (R53, ``make eco-lane
-eco-abstract-lane``). The figures below are the flow's, with the scaled
-extraction rules. The lane's ECO views keep the frozen lane's LEF byte for
-byte.
+The ECO ran by make on both signed-off levels (R53 and R54, ``make eco``),
+and both pass sign-off under the scaled rules: the lane with +9.0 ps of
+setup and +5.5 ps of hold, the top with +17.5 ps and +6.4 ps, 48.6 ps of
+port registers' skew at SS and 2.24% and 2.21% IR drop. The figures below
+are the lane's flow figures with the scaled extraction rules. The lane's
+ECO views keep the frozen lane's LEF byte for byte, so the top's lane
+slots take the ECO lane unchanged.
 
 ================================  ==================  ====================
 lane                              frozen (R48)        ECO (R53)
@@ -335,14 +339,13 @@ Known limits
   within about 4 degrees of the centre. The cure needs an adder level that
   the 15-cycle loop does not have, and it stands at freeze (bench run
   ``turns``, ``tb/pending`` row ``bench_turns``).
-- Top clocks (``peq_top:clocks``): R49's port registers' skew is 55.6 ps
-  at SS against 50 ps, with 32 of 337 registers over. The flow now keeps
-  the top's tree buffers where the builder puts them (commit 2d9f5cb), and
-  the top has not been rebuilt.
-- Flat timing (``check_flat``): ``make check-flat`` on R48 and R49 fails in
-  ``func`` at SS by 67.4 ps (TNS 309.7 ps), from ``scan_in[9]`` to a scan
-  flip-flop in ``u_lane2``. The other three runs pass. The scan ports'
-  200 ps budget (commit ba35cbe) is not yet in a rebuilt top.
+- The ECO top's port registers' skew is 48.6 ps at SS against 50 ps
+  (R54), its thinnest margin.
+- The lane's utilization after the ECO is 58.2% (R53), over the 52% to
+  56% window, because the twins of six types are wider than the banned
+  cells and the outline is kept (``check_targets_eco``).
+- Hold at FF is the thinnest margin of the frozen top: +3.1 ps at
+  sign-off (R52) and +2.4 ps in flat timing.
 - After a core reset the bench does not pin the rise of ``cfg_in_ready`` on
   the second or third ``cfg_clk`` edge, because a full input FIFO holds it
   low on its own (``bench_core_reset_ready``).
@@ -353,7 +356,7 @@ Known limits
   values need builds of their own (``bench_taps_range``).
 - A frequency offset leaves a steady phase error in the first-order phase
   loop and must be removed upstream (DR-16).
-- Sign-off DRC judged 133 of the top's 665 windows (R49) and 36 of the
+- Sign-off DRC judged 133 of the top's 665 windows (R52) and 36 of the
   lane's 136 (R48). The others were not checked.
 
 No row of ``tb/pending`` gives a tool limitation (``tool:``) as its reason.

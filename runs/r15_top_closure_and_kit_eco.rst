@@ -151,3 +151,81 @@ and stayed there to its sixteenth. Since four fifths of the nets change
 anyway, the repair session now destroys every signal wire and the route
 session routes all nets from the repair's guides, with no retry
 (``flow/kit_eco.tcl``). That route ended with no marker.
+
+R54: the kit-update ECO of the signed-off top
+---------------------------------------------
+
+``make eco-top`` on R52's routed top (14 threads), on R53's lane views.
+
+========================================  ============  ============
+point                                     setup SS      hold FF
+========================================  ============  ============
+R52 routed, kit rules (sign-off)          +32.8 ps      +3.1 ps
+swaps and rebuilds, global route          -95.7 ps      -8.2 ps
+after repair, global route, no overflow   +5.2 ps       +5.1 ps
+routed, extracted with the scaled rules   +17.5 ps      +0.3 ps
+========================================  ============  ============
+
+- Banned instances 18,152 before and 0 after: 17,356 combinational
+  instances swapped to their twins, 72 SLVT scan flip-flops to LVT, and
+  724 instances of types without a twin rebuilt as two cells each (620
+  A2O1A1I, 83 AOI311 and OAI311, 21 AOI32 and OAI32).
+- 19,753 cells and 30,092 nets changed. Cells 38,219 to 39,215, cell area
+  3,694.9 to 4,033.3 um2, utilization 81.8% to 82.3%.
+- The outline, the 431 pins, the four lanes and both memories are
+  unchanged.
+- Run time: repair 4 minutes (2.6 GB), route 40 minutes (25.6 GB peak)
+  from 13,863 markers after its first iteration to none, final 1 minute.
+
+Own checks on R53 and R54:
+
+.. code-block:: text
+
+   make check-kit-eco        kit_eco pass (0 banned instances in either database or netlist,
+                             2 and 6 block instances, outlines and 328 and 431 pins as started)
+   make check-flat-eco       func setup +10.1 ps at SS, hold +5.5 ps at FF;
+                             shift setup +631.6 ps, hold +5.5 ps: pass
+   make check-targets-eco    lane utilization 58.2 against 52.0..56.0: fail; aspect 1.882,
+                             SLVT 8.4%, 3.0% and 7.7%, 0 xp33 and 0 SLVT sequential cells: pass
+
+The lane's routed ECO was routed a second time from the same repair
+database by a ``make handoff`` call whose ``-o`` options left a grouped
+target out of date. Its extraction then gave a SPEF equal to R53's but for
+the date line, so the ECO route repeats exactly.
+
+R53 and R54 judged: sign-off under the updated kit
+--------------------------------------------------
+
+``signoff/peq_lane_eco.toml`` and ``signoff/peq_top_eco.toml`` include the
+levels' locked limits unchanged, take the scaled extraction rules for every
+corner, the reduced cell LEF and GDS of ``make kit-views``, ``[frozen]``
+with the signed-off database and ``pins``, ``pin_order`` and ``outline``,
+and the frozen synthesis netlist for ``equiv``. A first lane run with the
+reduced Liberty as well stopped in ``size`` and ``equiv``: the frozen
+synthesis netlist holds banned cells, and 17 of its cell types then had no
+timing view. The Liberty is the kit's since.
+
+.. code-block:: text
+
+   SIGNOFF PASS peq_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS peq_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+================================  ==================  ==================
+figure (sign-off)                 lane ECO (R53)      top ECO (R54)
+================================  ==================  ==================
+setup WNS at SS                   +9.0 ps             +17.5 ps
+hold WNS at FF                    +5.5 ps             +6.4 ps
+port registers' skew at SS        22.5 ps             48.6 ps
+clock slew at TT                  37.9 ps             44.0 ps
+IR drop VDD, VSS                  0.47%, 0.42%        2.24%, 2.21%
+power                             41.1 mW             187.8 mW
+``frozen`` pins, order, outline   0 changes           0 changes
+``equiv`` registers               3,035 of 3,035      2,522 of 2,522
+================================  ==================  ==================
+
+``make check-ir-eco`` sums 2.71% on VDD and 2.63% on VSS: pass. DRC judged
+the tool's draw of windows only (36 of the lane's 136, 133 of the top's
+665). With ``--release``, the lane (R48) ended SIGNOFF PASS with 29 passed
+and the lane's ECO with 30 passed. A run with both ``--record`` and
+``--release`` is refused by the tool, so the top's ECO was run with
+``--record`` alone, and its ``--release`` run was not made.

@@ -725,3 +725,16 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - router 0; 0 banned instances; SIGNOFF PASS
      - ``r15_top_closure_and_kit_eco.rst``
+   * - R54
+     - top
+     - 8f4964b, R52's routed top, on R53's views
+     - kit-update ECO by make (repair, route, final, GDS); whole sign-off with ``--record``
+     - 39,215
+     - 4,033.3
+     - 82.3
+     - +17.5 (flow, scaled rules), +17.5 (sign-off)
+     - 0
+     - +0.3 ps (flow), +6.4 ps (sign-off)
+     - 0
+     - router 0; 0 banned instances; SIGNOFF PASS (31 passed)
+     - ``r15_top_closure_and_kit_eco.rst``

@@ -11,7 +11,7 @@ tap gradients. The top (`peq_top`) closes the tracking loop, integrates the
 FIR taps, sequences the pilots that resolve phase ambiguity, and decodes
 configuration packets from a 400 MHz link.
 
-![routed top level, R49: four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
+![routed top level, R52: four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -21,32 +21,33 @@ with the tests that cover them in [doc/design_review.rst](doc/design_review.rst)
 
 Figures are from the run named beside each; `runs/runs.rst` lists the runs.
 Sign-off figures come from whole `signoff run`s with `--record` on the
-routed databases built by make: the lane R48 (commit 218d026's flow) and
-the top R49 on R48's views (commits 218d026 to 0d9146d). Flow figures come
-from the flow's own reports with the platform's extraction. Timing that
-touches the SRAM models rests on their typical-only views and is an
-estimate.
+routed databases built by make: the frozen lane R48 (commit 218d026's
+flow), the frozen top R52 on R48's views (commit 09e1d7f), and the
+kit-update ECO of the lane R53 (commit 09e1d7f) under the updated
+extraction rules. The ECO of the top is in the last column. Flow figures
+come from the flow's own reports. Timing that touches the SRAM models rests
+on their typical-only views and is an estimate.
 
-| target | requirement | measured | run |
+| target | requirement | frozen design | kit-update ECO |
 |---|---|---|---|
-| throughput | 4 symbols per cycle | 4 | bench `workload`; sign-off R48, R49 |
-| input-to-output latency | at most 12 cycles | 12 | bench `workload`; sign-off R48, R49 |
-| tracker loop | at most 15 cycles | 15 | bench `workload`; sign-off R48, R49 |
-| coverage | 90% of lines and branches per level | 100% at both levels | sign-off R48, R49 |
-| mutants | 26 of 30 and 14 of 20 per level | lane 28/30, 19/20; top 29/30, 20/20 | sign-off R48, R49 |
-| setup at SS, lane | 1.0 GHz, WNS >= 0 | +29.5 ps, both modes | sign-off R48 |
-| hold, lane | no violation | +7.2 ps at FF | sign-off R48 |
-| setup and hold, top | 1.0 GHz | setup +41.6 ps at SS, hold +8.2 ps at FF, both modes, on the lane's views | sign-off R49 |
-| flat timing, whole design | setup at SS, hold at FF, both modes | func setup -67.4 ps at SS (scan_in[9] to a far lane's first scan flip-flop), fail; func hold +6.0 ps; shift setup +679.6 ps, hold +6.0 ps | `make check-flat` on R48 and R49 |
-| cells | about 130,000 placed in all | lane 64,018, top 38,288; 294,360 in all | R48, R49 |
-| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | sign-off goals R48, R49 |
-| die aspect | about 2 (1.8 to 2.2) | 1.882 | `make check-targets`, R49 |
-| partition utilization | 54 +- 2% routed | 53.9% | `make check-targets`, R48 |
-| channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | `make check-targets`, R49 |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers and 0 routing or DRC markers at sign-off at both levels (DRC on 36 of the lane's 136 and 133 of the top's 665 windows) | sign-off R48, R49 |
-| SLVT share | at most 35% | lane 8.1%, top 4.0%, total 7.6% | `make check-targets`, R48 and R49 |
-| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.47% VDD, 0.42% VSS; top 2.18% VDD, 2.17% VSS fed from the bumps; sum 2.65% and 2.59% | sign-off R48, R49; `make check-ir` |
-| sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 passed); top SIGNOFF FAIL, 29 passed, clocks failed (port registers' skew 55.6 ps at SS against 50 ps), now a `tb/pending` row; not signed off | R48, R49 |
+| throughput, latency, tracker loop | 4 symbols per cycle, at most 12 and 15 cycles | 4, 12, 15 (bench `workload`; R48, R52) | 4, 12, 15 (R53) |
+| coverage | 90% of lines and branches per level | 100% at both levels (R48, R52) | 100% (R53) |
+| mutants | 26 of 30 and 14 of 20 per level | lane 28/30, 19/20; top 29/30, 20/20 (R48, R52) | passed (R53) |
+| setup at SS, lane | 1.0 GHz, WNS >= 0 | +29.5 ps, both modes (R48) | +9.0 ps (R53) |
+| hold at FF, lane | no violation | +7.2 ps (R48) | +5.5 ps (R53) |
+| setup and hold, top | 1.0 GHz | +32.8 ps at SS, +3.1 ps at FF, on the lane's views (R52) | +17.5 ps at SS, +6.4 ps at FF under the scaled rules, on the ECO lane's views (R54) |
+| flat timing, whole design | setup at SS, hold at FF, both modes | func +32.8 ps and +2.4 ps, shift +673.7 ps and +2.4 ps (`make check-flat`, R48 and R52) | func +10.1 ps and +5.5 ps, shift +631.6 ps and +5.5 ps (`make check-flat-eco`, R53 and R54) |
+| port registers' skew, top | at most 50 ps | 43.7 ps at SS (R52) | 48.6 ps at SS (R54) |
+| banned cells | none after the ECO | 32,871 in the lane, 18,152 in the top | lane 0 (R53, `make check-kit-eco`); top 0 (R54) |
+| cells | about 130,000 placed in all | lane 64,018, top 38,219; 294,291 in all (R48, R52) | lane 65,073 (R53); top 39,215; 299,507 in all (R54) |
+| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | the same; outline, pins and pin order kept (sign-off `frozen`, R53) |
+| die aspect | about 2 (1.8 to 2.2) | 1.882 (`make check-targets`) | the same |
+| partition utilization | 54 +- 2% routed | 53.9% (R48) | 58.2% (R53), over the window: open |
+| channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | the same |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on 36 of the lane's 136 and 133 of the top's 665 windows) | lane 0 markers (R53); top 0 router markers, 0 routing and DRC markers at sign-off (R54, DRC on 133 windows) |
+| SLVT share | at most 35% | lane 8.1%, top 2.4%, total 7.4% (`make check-targets`, R48, R52) | lane 8.4% (R53), no SLVT sequential cell |
+| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.47% VDD, 0.42% VSS; top 2.18%, 2.17% from the bumps; sum 2.65%, 2.59% (`make check-ir`) | lane 0.47%, 0.42%; top 2.24%, 2.21%; sum 2.71%, 2.63% (R53, R54, `make check-ir-eco`) |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R48); top SIGNOFF PASS, 30 passed (R52) | lane SIGNOFF PASS, 29 passed (R53); top SIGNOFF PASS, 31 passed (R54) |
 
 The lane is far above the 28,000 cells that the plan first estimated: its
 92 multipliers dominate, and one `TAPS` step is worth about 12,000 cells.
@@ -55,7 +56,12 @@ planned size is corrected to the measured one.
 
 ## Status
 
-Not signed off: the lane passes, the top does not yet.
+The frozen design is signed off: `signoff run` ends SIGNOFF PASS at the
+lane (R48) and at the top (R52), and the own checks pass on them
+(`make check-flat`, `check-ir`, `check-targets`, `check-scan-lane`,
+`check-scan-top`, `check-reset`). The kit-update ECO is signed off at both
+levels (lane R53, top R54), with no banned instance and the outlines, pins
+and macros kept.
 
 Closed:
 - Specification, register map and review table; bit-exact SystemVerilog
@@ -64,51 +70,42 @@ Closed:
   against the transmitted symbols. Coverage and mutants pass at both
   levels and run in `make ci`; the survivors that no port can see are
   listed in `tb/pending`.
-- The lane (R48, `runs/r14_closure_second_round.rst`): `signoff run
-  signoff/peq_lane.toml --record` ends SIGNOFF PASS, and `make
-  check-scan-lane` shifts all four chains. Every open item of the first
-  pass at the lane (setup, IR, routing markers) is closed at its cause.
-- The top (R49): slack, electrical, routing, DRC, LVS, IR, `equiv`, `rtl`,
-  `levels` and goals pass. The first pass's V4 and M5 markers, the IR at
-  the tap register file, the slew pins in the tracker and the lanes'
-  `scan_in` pins that `equiv` and `rtl` could not match are all closed, so
-  the `tool:` row of `equiv` is gone. `make check-scan-top` shifts all 17
-  chains, `make check-ir` and `make check-targets` pass.
-- Flow fixes of this round, each with its run (`runs/r14_closure_second_round.rst`,
-  design review DR-37 to DR-41): setup margin at global route per level
-  (40 ps lane, 20 ps top); the clock tree kept as built after its stage
-  (buffers `dont_touch`, clock gates `dont_use`) and joined to the supplies
-  first; lane sink buffers moved to their sinks, top buffers left where the
-  builder puts them; top rows under 2 um left out and SRAM keep-outs clear
-  of the rails, which removed the 32 nm M7 stripes; the routed ECO stage
-  dates a passed-through database and gives its router command to `tee` as
-  a list. Its mend ran to its end for the first time on the top (one hold
-  buffer, 0 markers, hold -3.3 to +7.3 ps).
-- The lane's stages up to global route were built twice from one commit in
-  two checkouts and came out byte for byte the same (R43, and again at
-  218d026).
+- The lane (R48) and the top (R52, `runs/r15_top_closure_and_kit_eco.rst`).
+  The last round kept the top's tree buffers where the builder puts them
+  (port registers' skew 55.6 to 43.7 ps at SS), gave the scan ports a
+  200 ps functional budget (flat func setup -67.4 to +32.8 ps), repaired
+  hold once more after the global route's last slew repair (R51: -10.4 ps
+  at FF), and let the routed ECO mend router markers, moving the cells out
+  of a supply via stack's column where a net shorts to it (DR-42, DR-43).
 - The kit update: `flow/kit_update.py` derives the banned and allowed
   cells, twins, a decomposition table for the 18 types without a twin
   (checked against the Liberty functions) and the scaled RC;
-  `flow/kit_eco.tcl` took a routed lane to 0 banned instances with setup
-  +6.9 ps and hold +4.6 ps under the scaled rules (R50, outside make).
+  `flow/kit_views.py` writes the kit's cell LEF and GDS without the banned
+  masters for the ECO sign-off. `make eco` runs `flow/kit_eco.tcl` on both
+  signed-off levels.
+- The ECO (R53, R54): 32,871 banned instances in the lane and 18,152 in
+  the top swapped or rebuilt to 0, SIGNOFF PASS at both levels under the
+  scaled rules (lane setup +9.0 ps and hold +5.5 ps, top +17.5 ps and
+  +6.4 ps; `frozen` pins, pin order and outline; `equiv` against the frozen
+  synthesis netlists). The ECO lane's LEF is byte for byte the frozen
+  lane's. `make check-kit-eco`, `check-flat-eco` and `check-ir-eco`
+  (2.71% VDD, 2.63% VSS) pass.
 
 Open (in `tb/pending` with figures):
-- Top clocks: the port registers' skew 55.6 ps at SS against 50 ps, from
-  the top's tree buffers that the sink-buffer rule moved; fixed in the
-  flow (commit 2d9f5cb), the top not yet rebuilt.
-- Flat timing: func setup -67.4 ps from a top scan port to a far lane's
-  first scan flip-flop; the scan ports' functional budget is 200 ps from
-  commit ba35cbe, the top not yet rebuilt.
-- The kit-update ECO: make rules, the top's run, the lane's ECO views and
-  sign-off under the scaled rules are not done; on the lane its
-  utilization was 58.3%, over the 52% to 56% window.
+- The lane's utilization after the ECO, 58.2% against 52% to 56%. The
+  twins of six types are wider than the banned cells, and with every cell
+  at its narrowest allowed size the lane would still stand at 56.8% in the
+  kept outline (DR-44).
+- Release runs: `--release` passes at the lane and the lane's ECO; the
+  frozen top's is given in the release section, and the top ECO's was not
+  run. `make handoff` and `make signoff` have not been run to their end
+  from a clean checkout.
 - DR-25: a fast SOP turn through the angle form's singular point with the
   taps held leaves up to 15.8 LSB rms error (bench `turns`, kept out of the
   listed runs and failing). The cure, a second angle form, needs an adder
   level that the 15-cycle loop does not have. It stands at freeze.
-- The sign-off DRC checks a draw of windows (a fifth of the die, at least
-  36); the other windows were not checked.
+- The sign-off DRC checks a draw of windows (about a fifth of the die, at
+  least 36); the other windows were not checked.
 
 RTL freeze: declared at commit 8f4964b, the last commit that changed
 `rtl/` (doc/plan.rst, "RTL freeze"). At freeze the routed lane has
@@ -117,6 +114,38 @@ utilization; at exactly 54% its core would be 11,709 um2, and the outline
 is held at about 53% for the kit-update ECO (DR-09). The die is 345.546 x
 183.600 um, aspect 1.88. From now on an RTL change needs a reason from a
 report, a review or a failing test, recorded in `runs/`.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its design and flow are
+those of commit 09e1d7f, and its figures are those of the targets table
+above: the frozen lane R48, the frozen top R52, the lane's ECO R53 and the
+top's ECO R54, each built by make and judged by a whole `signoff run` with
+`--record` (`runs/signoff.csv`). With `--release`, the lane ends SIGNOFF
+PASS (29 passed) and the lane's ECO SIGNOFF PASS (30 passed). The frozen
+top's `--release` run had not ended when this section was written. The
+tool refuses `--release` together with `--record`, and the top ECO's
+`--release` run was not made.
+
+- Closed: both levels signed off, frozen and after the kit-update ECO,
+  with no banned instance in the ECO and every own check passing but the
+  ECO lane's utilization.
+- Open: the lane's utilization after the ECO (58.2%, `tb/pending` row
+  `check_targets_eco`); the top ECO's `--release` run; `make handoff` and
+  `make signoff` from a clean checkout, not yet run to their end; DR-25;
+  DRC on the tool's draw of windows only.
+
+`make handoff` builds the hand-off views of both levels, frozen and ECO,
+into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
+and the SDC of both modes, with the update script and its outputs, and
+`MANIFEST.sha256` and `MANIFEST.sizes`. `make signoff` rebuilds everything
+from a clean checkout, runs the four sign-off configurations and every own
+check, and ends with the count of passed and failed steps. Neither has
+been run to its end from a clean checkout yet. One `make handoff` on the
+release databases built the frozen top's views and was then stopped,
+because its `-o` options had left a grouped ECO target out of date and it
+began to route the ECO levels again, so no manifest of sizes and checksums
+is recorded. Neither result is committed.
 
 ## Build and test
 
