@@ -618,6 +618,36 @@ signoff: final-lane abstract-lane final-top eco kit-views handoff
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# FURTHER DRC DRAWS
+# Sign-off's DRC runs the deck on a draw of 10 um windows, a fifth of the die
+# and at least 36. drc-draws runs signoff run --only drc --seed N for each
+# configuration in DRC_CONFIGS and each N in DRC_SEEDS, into
+# build/signoff/drc_CONFIG_seedN (no sign-off: the verdict is PARTIAL), and
+# then drc-windows counts the distinct windows that those runs and the whole
+# run's own draw reached (checks/drc_windows.py), and stops if any of them
+# has no pass from DRC.
+DRC_CONFIGS := peq_lane peq_lane_eco peq_top peq_top_eco
+DRC_SEEDS := 1 2 3
+DRC_JOBS := 4
+.PHONY: drc-draws drc-windows
+drc-draws:
+	@for config in $(DRC_CONFIGS); do \
+	  for seed in $(DRC_SEEDS); do \
+	    echo "drc $$config seed $$seed"; \
+	    $(SIGNOFF) run signoff/$$config.toml --only drc --seed $$seed -j $(DRC_JOBS) \
+	      --out $(BUILD)/signoff/drc_$${config}_seed$$seed > $(BUILD)/signoff/drc_$${config}_seed$$seed.log 2>&1; \
+	    tail -1 $(BUILD)/signoff/drc_$${config}_seed$$seed.log; \
+	  done; \
+	done
+	@$(MAKE) --no-print-directory drc-windows
+
+drc-windows:
+	@status=0; for config in $(DRC_CONFIGS); do \
+	  echo "== $$config"; \
+	  $(PYTHON_EXE) checks/drc_windows.py $(BUILD)/signoff/$$config \
+	    $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/drc_$${config}_seed$(seed)) || status=1; \
+	done; exit $$status
+
 # Each level's ECO database and netlist against its signed-off routed
 # database (checks/kit_eco.tcl). No prerequisites, so that the check never
 # starts a rebuild: a database that isn't there fails it.
