@@ -267,10 +267,12 @@ SDC        ``peq_top.func.sdc`` and ``peq_top.shift.sdc``, and the lane's pair
 =========  ======================================================================
 
 ``make handoff`` builds these views for the frozen design and for the
-kit-update ECO design and gathers them in ``build/handoff/`` with their
-sizes and checksums. They are build results and are not committed. The
-target has not yet been run to its end on the release databases (see the
-README).
+kit-update ECO design and gathers them, with each design's routed database
+(OpenDB and DEF), the kit-update script and its outputs, in
+``build/handoff/`` with their sizes and checksums. They are build results
+and are not committed; ``runs/handoff_manifest.txt`` records the sizes and
+SHA-256 checksums of the release build's 52 files (R58,
+``make handoff-record``).
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip
 variation on cells and nets. The SRAMs have a typical view only, derated by
@@ -311,8 +313,8 @@ flip-flops are slower from clock to output than the SLVT ones they replace
 
 The ECO ran by make on both signed-off levels (R53 and R54, ``make eco``),
 and both pass sign-off under the scaled rules: the lane with +9.0 ps of
-setup and +5.5 ps of hold, the top with +17.5 ps and +6.4 ps, 48.6 ps of
-port registers' skew at SS and 2.24% and 2.21% IR drop. The figures below
+setup and +5.5 ps of hold, the top with +17.5 ps and +6.4 ps, 49.9 ps of
+port registers' skew at FF (48.6 ps at SS) and 2.24% and 2.21% IR drop. The figures below
 are the lane's flow figures with the scaled extraction rules. The lane's
 ECO views keep the frozen lane's LEF byte for byte, so the top's lane
 slots take the ECO lane unchanged.
@@ -339,8 +341,9 @@ Known limits
   within about 4 degrees of the centre. The cure needs an adder level that
   the 15-cycle loop does not have, and it stands at freeze (bench run
   ``turns``, ``tb/pending`` row ``bench_turns``).
-- The ECO top's port registers' skew is 48.6 ps at SS against 50 ps
-  (R54), its thinnest margin.
+- The ECO top's port registers' skew is 49.9 ps at FF, 49.7 ps at TT and
+  48.6 ps at SS against 50 ps (R54, judged again in R55), its thinnest
+  margin.
 - The lane's utilization after the ECO is 58.2% (R53), over the 52% to
   56% window, because the twins of six types are wider than the banned
   cells and the outline is kept (``check_targets_eco``).
@@ -357,6 +360,9 @@ Known limits
 - A frequency offset leaves a steady phase error in the first-order phase
   loop and must be removed upstream (DR-16).
 - Sign-off DRC judged 133 of the top's 665 windows (R52) and 36 of the
-  lane's 136 (R48). The others were not checked.
+  lane's 136 (R48). Further draws (R57, ``make drc-draws``) reached at
+  least 129 of the lane's windows at both lane levels, 329 of the top's
+  and 330 of the top ECO's, all with 0 violations; the others were not
+  checked.
 
 No row of ``tb/pending`` gives a tool limitation (``tool:``) as its reason.

@@ -864,6 +864,7 @@ figure                                 top, frozen (R52)   top, ECO (R54)
 setup WNS at SS                        +32.8 ps            +17.5 ps
 hold WNS at FF                         +3.1 ps             +6.4 ps
 port registers' skew at SS             43.7 ps             48.6 ps
+port registers' skew, worst corner     43.7 ps (SS)        49.9 ps (FF)
 banned instances                       18,152              0
 cells                                  38,219              39,215
 cell area                              3,694.9 um2         4,033.3 um2
@@ -875,4 +876,5 @@ power                                  175.4 mW            187.8 mW
 Flat timing of the ECO design (``make check-flat-eco``) reads +10.1 ps of
 setup at SS and +5.5 ps of hold at FF in the functional mode, and the IR
 sum is 2.71% on VDD and 2.63% on VSS. The ECO top's port registers' skew,
-48.6 ps against 50 ps, is its thinnest margin.
+49.9 ps at FF (48.6 ps at SS) against 50 ps at each corner, is its
+thinnest margin (the release build's runs, R55).

@@ -738,3 +738,55 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - router 0; 0 banned instances; SIGNOFF PASS (31 passed)
      - ``r15_top_closure_and_kit_eco.rst``
+   * - R55
+     - both
+     - 8f4964b, R48, R52, R53 and R54
+     - ``make signoff`` from a fresh checkout of d96aa1a with the build folder kept: four whole sign-off runs with ``--record`` and the own checks
+     - as R48, R52, R53, R54
+     - as R48, R52, R53, R54
+     - 53.9 and 58.2 (lane)
+     - +29.5, +9.0, +32.8, +17.5 (sign-off)
+     - 0
+     - +7.2, +5.5, +3.1, +6.4 ps (sign-off)
+     - 0
+     - four SIGNOFF PASS (28, 29, 30, 31 passed); own checks 14 passed, 1 failed (``check-targets-eco``)
+     - ``r16_release_build.rst``
+   * - R56
+     - both
+     - 8f4964b, as R55
+     - ``signoff run --release`` of the four configurations
+     - --
+     - --
+     - --
+     - as R55
+     - 0
+     - as R55
+     - --
+     - four SIGNOFF PASS (29, 30, 31, 32 passed)
+     - ``r16_release_build.rst``
+   * - R57
+     - both
+     - 8f4964b, as R55
+     - ``signoff run --only drc --seed N``: further DRC window draws
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 0 violations in every draw; at least 129 of 136 lane windows (20 seeds), 329 and 330 of 665 top windows (5 seeds)
+     - ``r16_release_build.rst``
+   * - R58
+     - both
+     - 8f4964b, as R55
+     - ``make handoff`` and ``make handoff-record`` at 8b2f732
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 52 files, 1,785,558,541 bytes (``runs/handoff_manifest.txt``)
+     - ``r16_release_build.rst``

@@ -24,7 +24,9 @@ Sign-off figures come from whole `signoff run`s with `--record` on the
 routed databases built by make: the frozen lane R48 (commit 218d026's
 flow), the frozen top R52 on R48's views (commit 09e1d7f), and the
 kit-update ECO of the lane R53 (commit 09e1d7f) under the updated
-extraction rules. The ECO of the top is in the last column. Flow figures
+extraction rules. The ECO of the top is in the last column. The release
+build (R55, R56) judged all four databases again, by `make signoff` and
+with `--release`, and gave the same figures. Flow figures
 come from the flow's own reports. Timing that touches the SRAM models rests
 on their typical-only views and is an estimate.
 
@@ -37,14 +39,14 @@ on their typical-only views and is an estimate.
 | hold at FF, lane | no violation | +7.2 ps (R48) | +5.5 ps (R53) |
 | setup and hold, top | 1.0 GHz | +32.8 ps at SS, +3.1 ps at FF, on the lane's views (R52) | +17.5 ps at SS, +6.4 ps at FF under the scaled rules, on the ECO lane's views (R54) |
 | flat timing, whole design | setup at SS, hold at FF, both modes | func +32.8 ps and +2.4 ps, shift +673.7 ps and +2.4 ps (`make check-flat`, R48 and R52) | func +10.1 ps and +5.5 ps, shift +631.6 ps and +5.5 ps (`make check-flat-eco`, R53 and R54) |
-| port registers' skew, top | at most 50 ps | 43.7 ps at SS (R52) | 48.6 ps at SS (R54) |
+| port registers' skew, top | at most 50 ps at each corner | 43.7 ps at SS, 41.9 at TT, 40.4 at FF (R52) | 48.6 ps at SS, 49.7 at TT, 49.9 at FF (R54) |
 | banned cells | none after the ECO | 32,871 in the lane, 18,152 in the top | lane 0 (R53, `make check-kit-eco`); top 0 (R54) |
 | cells | about 130,000 placed in all | lane 64,018, top 38,219; 294,291 in all (R48, R52) | lane 65,073 (R53); top 39,215; 299,507 in all (R54) |
 | die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | the same; outline, pins and pin order kept (sign-off `frozen`, R53) |
 | die aspect | about 2 (1.8 to 2.2) | 1.882 (`make check-targets`) | the same |
 | partition utilization | 54 +- 2% routed | 53.9% (R48) | 58.2% (R53), over the window: open |
 | channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | the same |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on 36 of the lane's 136 and 133 of the top's 665 windows) | lane 0 markers (R53); top 0 router markers, 0 routing and DRC markers at sign-off (R54, DRC on 133 windows) |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on 36 of the lane's 136 and 133 of the top's 665 windows; further draws, R57: at least 129 and 329, 0 violations) | lane 0 markers (R53); top 0 router markers, 0 routing and DRC markers at sign-off (R54, DRC on 133 windows; further draws, R57: at least 129 of the lane's and 330 of the top's windows, 0 violations) |
 | SLVT share | at most 35% | lane 8.1%, top 2.4%, total 7.4% (`make check-targets`, R48, R52) | lane 8.4% (R53), no SLVT sequential cell |
 | static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.47% VDD, 0.42% VSS; top 2.18%, 2.17% from the bumps; sum 2.65%, 2.59% (`make check-ir`) | lane 0.47%, 0.42%; top 2.24%, 2.21%; sum 2.71%, 2.63% (R53, R54, `make check-ir-eco`) |
 | sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R48); top SIGNOFF PASS, 30 passed (R52) | lane SIGNOFF PASS, 29 passed (R53); top SIGNOFF PASS, 31 passed (R54) |
@@ -96,16 +98,15 @@ Open (in `tb/pending` with figures):
   twins of six types are wider than the banned cells, and with every cell
   at its narrowest allowed size the lane would still stand at 56.8% in the
   kept outline (DR-44).
-- Release runs: `--release` passes at the lane and the lane's ECO; the
-  frozen top's is given in the release section, and the top ECO's was not
-  run. `make handoff` and `make signoff` have not been run to their end
-  from a clean checkout.
 - DR-25: a fast SOP turn through the angle form's singular point with the
   taps held leaves up to 15.8 LSB rms error (bench `turns`, kept out of the
   listed runs and failing). The cure, a second angle form, needs an adder
   level that the 15-cycle loop does not have. It stands at freeze.
 - The sign-off DRC checks a draw of windows (about a fifth of the die, at
-  least 36); the other windows were not checked.
+  least 36); further draws (R57, `make drc-draws`) reached at least 129 of
+  the lane's 136 windows at both lane levels and 329 of the top's 665 (330
+  at the top ECO), all with 0 violations; the other windows were not
+  checked.
 
 RTL freeze: declared at commit 8f4964b, the last commit that changed
 `rtl/` (doc/plan.rst, "RTL freeze"). At freeze the routed lane has
@@ -117,35 +118,35 @@ report, a review or a failing test, recorded in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its design and flow are
-those of commit 09e1d7f, and its figures are those of the targets table
-above: the frozen lane R48, the frozen top R52, the lane's ECO R53 and the
-top's ECO R54, each built by make and judged by a whole `signoff run` with
-`--record` (`runs/signoff.csv`). With `--release`, the lane ends SIGNOFF
-PASS (29 passed) and the lane's ECO SIGNOFF PASS (30 passed). The frozen
-top's `--release` run had not ended when this section was written. The
-tool refuses `--release` together with `--record`, and the top ECO's
-`--release` run was not made.
+Release 1.0 is the commit that adds the release build's record (R55 to
+R58, `runs/r16_release_build.rst`). Its design and flow are those of commit
+09e1d7f; later commits change only the hand-off rule, documents and run
+records. Its figures are those of the targets table above: the frozen lane
+R48, the frozen top R52, the lane's ECO R53 and the top's ECO R54.
 
-- Closed: both levels signed off, frozen and after the kit-update ECO,
-  with no banned instance in the ECO and every own check passing but the
-  ECO lane's utilization.
-- Open: the lane's utilization after the ECO (58.2%, `tb/pending` row
-  `check_targets_eco`); the top ECO's `--release` run; `make handoff` and
-  `make signoff` from a clean checkout, not yet run to their end; DR-25;
-  DRC on the tool's draw of windows only.
-
-`make handoff` builds the hand-off views of both levels, frozen and ECO,
-into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF
-and the SDC of both modes, with the update script and its outputs, and
-`MANIFEST.sha256` and `MANIFEST.sizes`. `make signoff` rebuilds everything
-from a clean checkout, runs the four sign-off configurations and every own
-check, and ends with the count of passed and failed steps. Neither has
-been run to its end from a clean checkout yet. One `make handoff` on the
-release databases built the frozen top's views and was then stopped,
-because its `-o` options had left a grouped ECO target out of date and it
-began to route the ECO levels again, so no manifest of sizes and checksums
-is recorded. Neither result is committed.
+- `make signoff` (R55), from a checkout of commit d96aa1a laid out afresh
+  with the build folder kept: make reran only the lane's global route
+  (byte for byte the same database) and the ECO levels' GDS and top views;
+  the four whole sign-off runs with `--record` end SIGNOFF PASS (28, 29, 30
+  and 31 passed), with every figure as recorded before, and the own checks
+  end 14 passed, 1 failed (`check-targets-eco`, the lane's utilization
+  after the ECO).
+- Release runs (R56), each with `--release`: SIGNOFF PASS at all four
+  (lane 29 passed, lane ECO 30, top 31, top ECO 32); in each, the `record`
+  check compared the figures with `runs/signoff.csv` and passed.
+- Hand-off (R58): `make handoff` gathers, for each level, frozen and ECO,
+  the routed database (OpenDB and DEF), GDS, LEF, Liberty at SS, TT and
+  FF, netlist, SPEF and the SDC of both modes, with the update script and
+  its outputs, into `build/handoff/` (52 files, 1.79 GB).
+  `runs/handoff_manifest.txt` holds their sizes and SHA-256 checksums,
+  written by `make handoff-record`. None of these files is committed; make
+  rebuilds them.
+- Open: the lane's utilization after the ECO (58.2% against 52% to 56%,
+  `tb/pending` row `check_targets_eco`); DR-25; DRC on drawn windows only
+  (at least 129 of the lane's 136 and 329 of the top's 665, R57).
+- Not done: a build of the whole design from an empty build folder. The
+  lane R48 was built by make from synthesis, and the top R52 by make from
+  its floorplan on R48's views, both in the working checkout.
 
 ## Build and test
 
@@ -184,8 +185,10 @@ Other targets:
 | `make eco-lane`, `make eco-abstract-lane`, `make eco-top`, `make eco` | the kit-update ECO of each signed-off level into `build/lane_kit` and `build/top_kit`: swaps, rebuilds, repair under the scaled RC, route, fill, scaled extraction, GDS, and the ECO lane's views for the top |
 | `make check-kit-eco` | no banned instance in either ECO database or netlist, and every macro, lane, pin and the outline as in the signed-off database (`KIT_ECO_FAULT=moved_macro` moves a macro and must fail it) |
 | `make check-flat-eco`, `make check-targets-eco`, `make check-ir-eco` | the flat timing, targets and IR sum of the ECO design |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, frozen and ECO, with the update script, in `build/handoff/` with sizes and checksums |
-| `make signoff` | every level to GDS, the ECOs and the hand-off views, then the four sign-off runs with `--record` and every own check; the last line counts them |
+| `make handoff` | routed database (OpenDB and DEF), GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, frozen and ECO, with the update script, in `build/handoff/` with sizes and checksums |
+| `make drc-draws`, `make drc-windows` | further sign-off DRC window draws (`signoff run --only drc --seed N`, for `DRC_CONFIGS` and `DRC_SEEDS`), and the count of distinct windows that they and the whole run reached |
+| `make handoff-record` | writes the hand-off's sizes and checksums to `runs/handoff_manifest.txt` |
+| `make signoff` | every level to GDS, the ECOs and the hand-off views and their record, then the four sign-off runs with `--record` and every own check; the last line counts them |
 
 Build results go to `build/`, which can be a link to a cache folder. Stages
 rerun when the content of their inputs changes.
