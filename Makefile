@@ -62,6 +62,12 @@ LANE_VIEWS := $(LANE)/peq_lane.lef $(foreach role,slow typical fast,$(LANE)/peq_
 VIEWS_lane :=
 VIEWS_top = $(LANE_VIEWS)
 
+# The supply via stacks' procedures (flow/stacks.tcl): the top's detailed
+# route stage keeps cells out of them through its hook, and the routed ECO
+# of both levels mends shorts to them.
+STACKS_lane :=
+STACKS_top := flow/stacks.tcl
+
 # A level's synthesis depends on all of rtl/: a list taken from the last
 # synthesis would differ from the first run's on a fresh checkout and run it
 # twice. An unchanged netlist stops the rebuild at the floorplan's hash.
@@ -117,7 +123,7 @@ $(BUILD)/$(1)/7_grt.odb: $(BUILD)/$(1)/7_grt.hash
 	$$(call run,$(OPENROAD) flow/global_route.tcl,$(1),global_route)
 	@cat $(BUILD)/$(1)/reports/7_grt.txt
 
-$(BUILD)/$(1)/8_route.hash: $(BUILD)/$(1)/7_grt.odb flow/detail_route.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)/8_route.hash: $(BUILD)/$(1)/7_grt.odb flow/detail_route.tcl flow/corners.tcl $(STACKS_$(1)) $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.hash
 	$$(call run,ROUTE_THREADS=$(ROUTE_THREADS_$(1)) $(OPENROAD) flow/detail_route.tcl,$(1),detail_route)
@@ -125,7 +131,7 @@ $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.hash
 
 # The routed ECO: a database without timing or slew misses passes unchanged
 # (flow/eco.tcl).
-$(BUILD)/$(1)/8_eco.hash: $(BUILD)/$(1)/8_route.odb flow/eco.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)/8_eco.hash: $(BUILD)/$(1)/8_route.odb flow/eco.tcl flow/stacks.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
 # A mend stopped by a pin without an access point lists the pin's net, and
 # the next session, from the routed database again, routes it too.
@@ -455,17 +461,17 @@ define kit_run
 endef
 
 define kit_rules
-$(BUILD)/$(1)_kit/kit_repair.hash: $(BUILD)/$(1)/9_final.odb flow/kit_eco.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)_kit/kit_repair.hash: $(BUILD)/$(1)/9_final.odb flow/kit_eco.tcl flow/stacks.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
 	$$(stamp)
 $(BUILD)/$(1)_kit/kit_repair.odb: $(BUILD)/$(1)_kit/kit_repair.hash
 	$$(call kit_run,repair,$(1))
-	@grep '^\(banned_before\.\|grt_\|changed_\)' $(BUILD)/$(1)_kit/reports/kit_eco.repair.txt
+	@grep '^\(banned_before\.\|grt_\|changed_\|stack_\)' $(BUILD)/$(1)_kit/reports/kit_eco.repair.txt
 
-$(BUILD)/$(1)_kit/kit_route.hash: $(BUILD)/$(1)_kit/kit_repair.odb flow/kit_eco.tcl FORCE
+$(BUILD)/$(1)_kit/kit_route.hash: $(BUILD)/$(1)_kit/kit_repair.odb flow/kit_eco.tcl flow/stacks.tcl FORCE
 	$$(stamp)
 $(BUILD)/$(1)_kit/9_final.odb $(BUILD)/$(1)_kit/9_final.def $(BUILD)/$(1)_kit/9_final.v &: $(BUILD)/$(1)_kit/kit_route.hash
 	$$(call kit_run,route,$(1))
-	@grep '^router_markers_after' $(BUILD)/$(1)_kit/reports/kit_eco.route.txt
+	@grep '^\(router_markers\|stack_\)' $(BUILD)/$(1)_kit/reports/kit_eco.route.txt
 
 $(BUILD)/$(1)_kit/kit_final.hash: $(BUILD)/$(1)_kit/9_final.odb flow/kit_eco.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
 	$$(stamp)

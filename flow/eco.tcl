@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/stacks.tcl
 set ::clock_tree_built 1
 load_corners $build/8_route.odb
 run_hooks eco
@@ -78,35 +79,6 @@ proc router_markers {report} {
   return [list $count [lsort -unique $nets]]
 }
 
-# Shorts between a signal net and a supply net in a router report: the
-# signal net's name and the marker's box in database units
-proc supply_shorts {report} {
-  global block
-  set units [$block getDbUnitsPerMicron]
-  set shorts {}
-  set type {}
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    set line [string trim $line]
-    if {[regexp {^violation type: (.*)$} $line -> type]} continue
-    if {$type ne "Short" || ![string match "srcs:*" $line]} {
-      if {[regexp {^bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x1 y1 x2 y2] && [info exists signal]} {
-        lappend shorts [list $signal {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]]
-        unset signal
-      }
-      continue
-    }
-    set sources [lmap source [lrange $line 1 end] {string map {\\ {}} [string range $source 4 end]}]
-    set supplies [lmap source $sources {expr {$source in {VDD VSS} ? $source : [continue]}}]
-    set signals [lmap source $sources {expr {$source ni {VDD VSS} ? $source : [continue]}}]
-    if {[llength $supplies] == 1 && [llength $signals] == 1} {
-      set signal [lindex $signals 0]
-    }
-  }
-  close $channel
-  return $shorts
-}
-
 if {![grt::have_routes]} {
   error "8_route.odb holds no global routes"
 }
@@ -179,53 +151,10 @@ if {$repair} {
     repair_timing -hold -hold_margin 5
   }
 
-  # SHORTS TO A SUPPLY STACK
-  # Where the router could only short a net to a supply via stack (R52:
-  # u_tracker/u_matrix/g_sum[1].u_table_sum/_0453_ across the M3 landing of
-  # an M2-to-M7 stack on the rail between its pins' rows), the cells beside
-  # the stack move out of its column. A placement blockage over the stack,
-  # one row either side, keeps them out, and they are legalized with the
-  # new cells.
-  set moved {}
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  foreach short [supply_shorts $build/reports/8_route.drc.rpt] {
-    lassign $short name x1 y1 x2 y2
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\[ \\\[ \] \\\]} $name]]
-    }
-    if {$net eq "NULL"} { error "eco: no net $name" }
-    # The stack's vias, not the rail's own via array, which runs the row's
-    # length
-    set left $x1
-    set right $x2
-    set units [$block getDbUnitsPerMicron]
-    foreach supply {VDD VSS} {
-      foreach swire [[$block findNet $supply] getSWires] {
-        foreach box [$swire getWires] {
-          if {![$box isVia] || [$box xMin] > $x2 || [$box xMax] < $x1 || [$box yMin] > $y2 || [$box yMax] < $y1} continue
-          if {[$box xMax] - [$box xMin] > 2 * $units} continue
-          set left [expr {min($left, [$box xMin])}]
-          set right [expr {max($right, [$box xMax])}]
-        }
-      }
-    }
-    set bottom [expr {$y1 - $row_height}]
-    set top [expr {$y2 + $row_height}]
-    odb::dbBlockage_create $block $left $bottom $right $top
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[$box xMin] >= $right || [$box xMax] <= $left || [$box yMin] >= $top || [$box yMax] <= $bottom} continue
-      if {[$inst getPlacementStatus] ne "PLACED"} continue
-      dict set moved [$inst getName] 1
-    }
-    puts "eco: short of $name to a supply stack at [expr {$left / 1000.0}] to [expr {$right / 1000.0}] um, [dict size $moved] cells to move"
-  }
-
-  # New, resized and moved cells; the others are locked in place meanwhile.
+  # New and resized cells are legalized; the others are locked meanwhile.
   set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $old [$inst getName]] || [dict exists $moved [$inst getName]]} continue
+    if {![dict exists $old [$inst getName]]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -235,6 +164,16 @@ if {$repair} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # SHORTS TO A SUPPLY STACK
+  # Where the router could only short a net to a supply via stack (R52:
+  # u_tracker/u_matrix/g_sum[1].u_table_sum/_0453_ across the M3 landing of
+  # an M2-to-M7 stack on the rail between its pins' rows), the cells beside
+  # the stack move out of its column, one row either side
+  # (flow/stacks.tcl). The shorted nets are among the marked nets below.
+  set stacks [short_stacks $build/reports/8_route.drc.rpt]
+  set moved [move_out_of [lmap stack $stacks {lrange $stack 1 end}]]
+  puts "eco: [llength $stacks] shorts to supply stacks, [llength $moved] cells moved out of their columns"
   check_placement -verbose
   foreach inst [$block getInsts] {
     set name [$inst getName]

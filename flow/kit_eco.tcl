@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/corners.tcl
+source flow/stacks.tcl
 set ::clock_tree_built 1
 
 # Three sessions (KIT_STEP). "repair" reads the routed database
@@ -405,6 +406,9 @@ if {$step eq "repair"} {
   }
   lap repair
 
+  # The level's own steps on the repaired design (flow/hooks)
+  run_hooks kit_repair
+
   # GLOBAL ROUTE TIMING
   set overflow 0
   if {[file exists $build/reports/kit_eco.congestion.rpt]} {
@@ -480,8 +484,63 @@ if {$step eq "route"} {
     if {[string match "violation type:*" [string trim $line]]} { incr markers }
   }
   close $channel
-  note "router_markers_after $markers"
   lap route
+
+  # ROUTED MEND
+  # Shorts to a supply via stack that the route left: the cells beside the
+  # stack move out of its columns, one row either side, and the nets on
+  # them and the shorted nets are routed again from new guides in this
+  # session, as in the frozen levels' routed ECO (flow/eco.tcl,
+  # flow/stacks.tcl). A mend that leaves more markers than the route stops
+  # the stage. Release 1.0's top ECO, built from an empty folder, ended its
+  # route with one such short (at 217.809, 78.300 um).
+  note "router_markers_route $markers"
+  set stacks [short_stacks $build/reports/kit_eco.drc.rpt]
+  note "stack_shorts [llength $stacks]"
+  if {[llength $stacks]} {
+    foreach {layer adjustment} {M2 0.65 M3 0.50 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set moved [move_out_of [lmap stack $stacks {lrange $stack 1 end}]]
+    check_placement -verbose
+    set nets {}
+    foreach stack $stacks {
+      set net [find_net_escaped [lindex $stack 0]]
+      dict set nets [$net getName] $net
+    }
+    foreach name $moved {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+      }
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $build/reports/kit_eco.congestion_mend.rpt
+    note "stack_mend_cells [llength $moved]"
+    note "stack_mend_nets [dict size $nets]"
+    tee -file $build/logs/kit_route_mend.log [list detailed_route -output_drc $build/reports/kit_eco.mend.drc.rpt \
+      -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1 \
+      -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
+    set mended 0
+    set channel [open $build/reports/kit_eco.mend.drc.rpt]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type:*" [string trim $line]]} { incr mended }
+    }
+    close $channel
+    if {$mended > $markers} {
+      error "kit eco: the mend left $mended router markers against the route's $markers"
+    }
+    set markers $mended
+    lap mend
+  }
+  note "router_markers_after $markers"
 
   # FILL
   # As in flow/finish.tcl
