@@ -101,20 +101,25 @@ $(BUILD)/$(1)/4_global.odb: $(BUILD)/$(1)/4_global.hash
 	@cat $(BUILD)/$(1)/reports/4_global.txt
 
 # REPAIR AND DETAILED PLACEMENT
-$(BUILD)/$(1)/5_place.hash: $(BUILD)/$(1)/4_global.odb flow/place.tcl $(call SETTINGS,$(1)) FORCE
+# The mirroring runs in a session of its own, here and after the tree, since
+# in the legalization's session its result varied from run to run
+# (flow/cts.tcl).
+$(BUILD)/$(1)/5_place.hash: $(BUILD)/$(1)/4_global.odb flow/place.tcl flow/place_mirror.tcl $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.hash
 	$$(call run,$(OPENROAD) flow/place.tcl,$(1),place)
+	$$(call run,$(OPENROAD) flow/place_mirror.tcl,$(1),place_mirror)
 	@cat $(BUILD)/$(1)/reports/5_place.txt
 endef
 
 # CLOCK TREE, ROUTING AND FINISH
 # Both levels go on from their placement to a routed, filled database.
 define route_rules
-$(BUILD)/$(1)/6_cts.hash: $(BUILD)/$(1)/5_place.odb flow/cts.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)/6_cts.hash: $(BUILD)/$(1)/5_place.odb flow/cts.tcl flow/cts_mirror.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.hash
 	$$(call run,$(OPENROAD) flow/cts.tcl,$(1),cts)
+	$$(call run,$(OPENROAD) flow/cts_mirror.tcl,$(1),cts_mirror)
 	@cat $(BUILD)/$(1)/reports/6_cts.txt
 
 $(BUILD)/$(1)/7_grt.hash: $(BUILD)/$(1)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE

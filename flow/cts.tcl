@@ -161,35 +161,14 @@ set hold_buffers [expr {[llength [$block getInsts]] - $before}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # DETAILED PLACEMENT
+# The mirroring and the stage's reports follow in a session of their own
+# (flow/cts_mirror.tcl): in this session, on the same database, the
+# mirroring flipped 16,911 cells of the top in one run and 16,910 in
+# another (u_tracker/_11316_ S or FS), and the runs went apart from there.
+# A new session that reads the written database flipped 16,910 in each of
+# nine runs, at one and six threads and with address randomization off.
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# REPORTS
-estimate_parasitics -placement
-report_stage 6_cts
-report_corners 6_cts
-
-lassign [::clock_arrival::measure clk] name pins means
-set channel [open $build/reports/6_cts.txt a]
-foreach corner [dict keys $means] {
-  set times {}
-  dict for {pin corners} $pins {
-    if {[dict exists $corners $corner]} { lappend times [dict get $corners $corner] }
-  }
-  set low [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  puts $channel [format "insertion_ps.%s %.1f" $corner [expr {1e12 * [dict get $means $corner]}]]
-  puts $channel [format "arrival_spread_ps.%s %.1f" $corner [expr {1e12 * ($high - $low)}]]
-}
-set clock_buffers 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} { incr clock_buffers }
-}
-puts $channel "clock_buffers $clock_buffers"
+write_db $build/6_cts_tree.odb
+set channel [open $build/reports/6_cts_tree.txt w]
 puts $channel "hold_buffers $hold_buffers"
 close $channel
-report_clock_skew -setup -digits 1 > $build/reports/6_cts.skew.txt
-report_clock_skew -hold -digits 1 >> $build/reports/6_cts.skew.txt
-puts [read [open $build/reports/6_cts.txt]]
-write_db $build/6_cts.odb

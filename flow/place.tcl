@@ -23,10 +23,9 @@ repair_design -slew_margin $place_margin -cap_margin $place_margin
 repair_timing -setup -setup_margin 20 -repair_tns 100
 
 # DETAILED PLACEMENT
+# The mirroring and the stage's report follow in a session of their own
+# (flow/place_mirror.tcl), as at the tree stage (flow/cts.tcl), whose
+# mirroring after a legalization in the same session gave one cell more or
+# less from run to run.
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-estimate_parasitics -placement
-report_stage 5_place
-write_db $build/5_place.odb
+write_db $build/5_place_legal.odb
