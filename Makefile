@@ -77,7 +77,7 @@ define level_rules
 # SYNTHESIS
 $(BUILD)/$(1)/1_synth.hash: $$(call sources,$(1)) flow/synth.tcl flow/abc.script flow/platform.tcl flow/$(1).tcl FORCE
 	$$(stamp)
-$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.hash
+$(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/synchronizers.txt &: $(BUILD)/$(1)/1_synth.hash
 	$$(call run,$(YOSYS) -c flow/synth.tcl,$(1),synth)
 	@grep -A3 "design hierarchy" $(BUILD)/$(1)/synth_stat.txt | tail -1
 
@@ -94,7 +94,8 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.hash
 	$$(call run,$(OPENROAD) flow/pdn.tcl,$(1),pdn)
 
 # GLOBAL PLACEMENT AND SCAN CHAINS
-$(BUILD)/$(1)/4_global.hash: $(BUILD)/$(1)/3_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(call SETTINGS,$(1)) FORCE
+# The scan stitch reads the synchronizers' paths that synthesis wrote.
+$(BUILD)/$(1)/4_global.hash: $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/synchronizers.txt flow/global_place.tcl flow/scan_stitch.tcl $(call SETTINGS,$(1)) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/4_global.odb: $(BUILD)/$(1)/4_global.hash
 	$$(call run,$(OPENROAD) flow/global_place.tcl,$(1),global_place)

@@ -1,14 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who took part in
-neither the plan nor the design and who read only the requirements and the
-plan. Each finding below has a failing case, and the plan and this
+Findings DR-01 to DR-12 are those of the plan's design review, made
+before design work from the requirements and the plan alone. Each finding
+below has a failing case, and the plan and this
 specification carry its fix. Findings DR-13 onward were raised while the
 specification, the model and the first synthesis were written, and were
 handled the same way. Findings DR-27 onward come from reading the first
 pass's routed databases and sign-off runs (R32 to R38), each traced to the
-flow script that caused it (``runs/r13_closure_causes.rst``).
+flow script that caused it (``runs/r13_closure_causes.rst``), and DR-45
+onward from builds of the whole design from an empty build folder
+(``runs/r17_builds_from_empty.rst``).
 
 Bench runs are those of ``tb/peq_tb.sv`` (``+test=NAME``). The state of
 each covering test or run is kept in the README's results table and in
@@ -455,3 +457,43 @@ each covering test or run is kept in the README's results table and in
      - None within the kept outline, which the requirements fix. The
        figure stands in ``tb/pending``.
      - ``make check-targets-eco`` (R53)
+   * - DR-45
+     - high
+     - Two builds of the top from an empty folder, from the same placement
+       database, gave different tree-stage databases: the mirroring after
+       the legalization, in the same session, flipped 16,911 cells in one
+       and 16,910 in the other (``u_tracker/_11316_`` S or FS), and the
+       builds ended at 38,244 and 38,219 cells. Release 1.0's top came from
+       one outcome, the build it was judged by from the other.
+     - The placement and tree stages mirror in a session of their own on
+       the written database (``flow/place_mirror.tcl``,
+       ``flow/cts_mirror.tcl``); the lane's databases are unchanged.
+     - R61: folders B and C give the same checksums through the global
+       route (``runs/r17_builds_from_empty.rst``); the detailed route and
+       later stages of two builds are not yet compared
+   * - DR-46
+     - high
+     - The top's last router markers were shorts on M3 to a rail-to-M7 via
+       stack (R49, R51, R52, and the top ECO of release 1.0 built from an
+       empty folder, which failed sign-off on it): a net with pins on both
+       sides of the stack's rail within its 0.526 um of closed M3 columns.
+       The kit-update ECO routed every net again and had no mend.
+     - Cells leave the columns of each stack that a net crosses, one row
+       either side, before the frozen top's detailed route and after the
+       kit-update ECO's repair (``flow/stacks.tcl``, top hooks); the
+       kit-update ECO's route mends a short to a stack that is left.
+     - R62 (``runs/r17_builds_from_empty.rst``)
+   * - DR-47
+     - medium
+     - Stage hashes list the inputs' paths, so a build folder with another
+       path runs every stage after synthesis again; the GDS rules go by
+       date, so a fresh checkout streams the GDS again, with new date
+       fields; two make calls in one build folder wrote the same stage
+       hash at once (``2_floorplan.hash.new``) and one of them stopped;
+       the global placement read ``synchronizers.txt`` without listing
+       it.
+     - The synchronizers' file is an input of the global placement's hash.
+       The others stand: builds of another path run from a clone whose
+       ``build`` link names its own folder, and make runs one call per
+       build folder.
+     - R59, R61

@@ -144,9 +144,44 @@ R48, the frozen top R52, the lane's ECO R53 and the top's ECO R54.
 - Open: the lane's utilization after the ECO (58.2% against 52% to 56%,
   `tb/pending` row `check_targets_eco`); DR-25; DRC on drawn windows only
   (at least 129 of the lane's 136 and 329 of the top's 665, R57).
-- Not done: a build of the whole design from an empty build folder. The
-  lane R48 was built by make from synthesis, and the top R52 by make from
-  its floorplan on R48's views, both in the working checkout.
+- Not done at release 1.0: a build of the whole design from an empty build
+  folder. The lane R48 was built by make from synthesis, and the top R52 by
+  make from its floorplan on R48's views, both in the working checkout
+  (see "Builds from an empty folder" below).
+
+## Builds from an empty folder
+
+Release 1.0 was built with its build folder kept (R55). Built from an empty
+folder, its commit gives the same lane and a different top:
+
+- A build of commit d86cd5d from an empty folder (`make signoff`, run
+  sequentially) ended `signoff: 13 passed, 2 failed`: the lane and its ECO
+  and the frozen top ended SIGNOFF PASS, the top ECO SIGNOFF FAIL (29
+  passed) on one M3 short between VDD and
+  `u_tracker/u_coefficients.u_table_2psi/_0369_` at 217.809, 78.300 um,
+  and `check-targets-eco` failed as listed. Its top held 38,244 cells and
+  3,697.4 um2 against R52's 38,219 and 3,694.9 um2, so its top netlist,
+  DEF and database differ from release 1.0's. That build is not among this
+  repository's runs; R60 gives its stage figures again.
+- The lane, built from an empty folder (R59), is identical to release
+  1.0's in its database, DEF, netlist, LEF and Liberty views, frozen and
+  ECO; its GDS and SPEF differ only in their date fields.
+- The top's builds part at the tree stage, whose mirroring after the
+  legalization gave 16,911 or 16,910 flipped cells from the same database
+  (R61, DR-45). The placement and tree stages now mirror in a session of
+  their own; two builds from empty folders (B and C) then give the same
+  checksums through the global route, and the same tree and global route
+  as R52.
+- The short is the kind of the top's earlier last markers: a net with pins
+  on both sides of a rail within the M3 columns that a rail-to-M7 via
+  stack closes. The top now keeps cells out of those spots before the
+  frozen route and after the kit-update ECO's repair, and the ECO's route
+  mends a short that is left (R62, DR-46).
+- Not yet done: release 1.0.1, that is `make signoff` from an empty folder
+  of one commit with every level rebuilt, `--release` at all four
+  configurations and the hand-off, and a second top build compared beyond
+  the global route. The top and the top ECO of this flow are not yet
+  signed off.
 
 ## Build and test
 
