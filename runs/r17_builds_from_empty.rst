@@ -114,7 +114,8 @@ global placement in the Makefile.
 R62: the supply stacks
 ----------------------
 
-The shorts that were the top's last router markers (R49: two; R51:
+The shorts that were among the top's last router markers (R49: two, which
+its later passes removed; R51:
 ``u_tracker/u_matrix/g_sum[2].u_table_sum/_0626_``; R52:
 ``g_sum[1].u_table_sum/_0453_`` at 126.117, 89.100 um; the top ECO of the
 build that release 1.0 was judged by: ``u_table_2psi/_0369_`` at 217.809,
@@ -155,4 +156,48 @@ against R34's 14,524 after the first) to free the memory for the route
 below. On the lane's global route the same procedure found landings of
 0.100 um and 238 crossings; it does not run there.
 
-ROUTE_RESULTS
+R63: folder C's top, routed with the keep-out
+---------------------------------------------
+
+``make final-top`` in folder C (commit 3f5c60a) on its global route (the
+same database as B's). The hook found 1,267 crossings and moved 4,213
+cells in three rounds, leaving 3. The detailed route (14 threads, about
+90 minutes while other runs shared the machine) went 15,066, 3,626, 2,971,
+193, 59, 16 to 2 markers and ended with 1: a short on M3 between
+``u_tracker/u_matrix/g_sum[0].u_table_sum/_0240_`` and VDD at 126.036,
+97.723 um, in the same strap's stack column as R52's (125.952 to
+126.496 um). Flow figures of the route: setup +42.0 ps at SS, hold +8.2 ps
+at FF (estimated); extracted before the routed ECO, +34.9 ps and +5.2 ps.
+
+The keep-out missed this net. Its pins across the rail at y 97.740 um are
+``_1267_/C`` below (x 126.189 to 126.288 um, within the landing's columns,
+125.962 to 126.488 um) and ``_1259_/Y`` above (125.919 to 126.072 um),
+which reaches 43 nm out of the columns, so the rule, which asks for both
+pins wholly within them, did not count the pair. Counted by overlap
+instead, the same global route holds 2,173 crossings (1,267 by
+containment); that rule was not run through a route.
+
+The routed ECO stage's mend then moved 8 cells out of the stack's column
+and routed 28 nets again (``flow/eco.tcl`` with ``flow/stacks.tcl``).
+Its first session stopped on a pin without an access point (DRT-1231,
+``u_tracker/u_matrix/_14461_/SE``, the pin that stopped R51's mend too),
+listed the pin's net, and the second session was still routing when these
+records were written. Its result, the final stage, the sign-off of this
+top, its kit-update ECO (with the keep-out after the repair and the
+route's mend) and the detailed route of folder B, to compare with C's,
+have not been run.
+
+R60 to R63 judged
+-----------------
+
+- The lane repeats from an empty folder to the byte, at both levels.
+- The top's builds parted at the tree stage's mirroring. With the
+  mirroring in a session of its own, two builds give the same databases
+  through the global route; whether the detailed route and the routed ECO
+  repeat at 14 threads is not yet shown for the top (the lane's do: R47
+  and R48, R59).
+- The stack keep-out as drawn (both pins wholly within a landing's
+  columns) moves about 4,200 of the top's 38,219 cells and did not remove
+  the short at the end of the route; the routed ECO's mend is still what
+  removes it in the frozen flow. The kit-update ECO's route now has the
+  same mend, not yet exercised.

@@ -790,3 +790,55 @@ DRC figures come only from routed runs; the lane's first detailed route
      - --
      - 52 files, 1,785,558,541 bytes (``runs/handoff_manifest.txt``)
      - ``r16_release_build.rst``
+   * - R59
+     - lane
+     - 8f4964b, commits d86cd5d and dc46990
+     - from an empty build folder: synthesis to views, and the kit-update ECO
+     - 64,018; ECO 65,073
+     - 5,848.6; ECO 6,354.8
+     - 53.9; ECO 58.2
+     - +24.6 (flow), as R48; ECO +5.4
+     - 0
+     - +3.4 ps (flow); ECO +4.7 ps
+     - 0
+     - router 0; database, DEF, netlist, LEF, Liberty identical to release 1.0's
+     - ``r17_builds_from_empty.rst``
+   * - R60
+     - top
+     - 8f4964b, commit dc46990 (release 1.0's stages to global route), on R59's views
+     - from an empty build folder, synthesis to global route (folder A)
+     - 38,244
+     - 3,697.4
+     - 81.8
+     - +20.1
+     - 0
+     - +10.1 ps
+     - 0
+     - --; tree mirrored 16,911 cells; its detailed route with the stack keep-out stopped after two passes
+     - ``r17_builds_from_empty.rst``
+   * - R61
+     - top
+     - 8f4964b, commits dc46990 and 3f5c60a, on R59's views
+     - from empty build folders, synthesis to global route (folders B and C)
+     - 38,219
+     - 3,694.9
+     - 81.8
+     - +20.0
+     - 0
+     - +10.1 ps
+     - 0
+     - --; dc46990: tree as R60's but one orientation (16,910 mirrored); 3f5c60a: B and C the same checksums through global route
+     - ``r17_builds_from_empty.rst``
+   * - R63
+     - top
+     - 8f4964b, commit 3f5c60a, on R59's views
+     - folder C: stack keep-out (1,267 crossings, 4,213 cells moved), detailed route (14 threads), routed ECO
+     - 38,219
+     - 3,694.9
+     - 81.8
+     - +42.0 (flow), +34.9 (extracted)
+     - 0
+     - +8.2 ps (flow), +5.2 ps (extracted)
+     - 0
+     - router 1 (M3 short to VDD at a stack); routed ECO mend: 8 cells, 28 nets
+     - ``r17_builds_from_empty.rst``

@@ -176,7 +176,11 @@ folder, its commit gives the same lane and a different top:
   on both sides of a rail within the M3 columns that a rail-to-M7 via
   stack closes. The top now keeps cells out of those spots before the
   frozen route and after the kit-update ECO's repair, and the ECO's route
-  mends a short that is left (R62, DR-46).
+  mends a short that is left (R62, DR-46). That is not yet enough: the
+  frozen top of folder C (R63) still ended its route with one such short,
+  on a net whose pin reaches 43 nm out of the stack's columns, which the
+  keep-out's rule (both pins wholly within the columns) does not count;
+  the routed ECO's mend moved 8 cells and routed 28 nets again.
 - Not yet done: release 1.0.1, that is `make signoff` from an empty folder
   of one commit with every level rebuilt, `--release` at all four
   configurations and the hand-off, and a second top build compared beyond
