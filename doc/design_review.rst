@@ -482,7 +482,9 @@ each covering test or run is kept in the README's results table and in
        either side, before the frozen top's detailed route and after the
        kit-update ECO's repair (``flow/stacks.tcl``, top hooks); the
        kit-update ECO's route mends a short to a stack that is left.
-     - R62 (``runs/r17_builds_from_empty.rst``)
+     - R62, R63 (``runs/r17_builds_from_empty.rst``): R63's route still
+       ended with one such short, on a pin 43 nm out of the columns, which
+       the keep-out's rule did not count; listed, not yet met
    * - DR-47
      - medium
      - Stage hashes list the inputs' paths, so a build folder with another

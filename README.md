@@ -93,7 +93,7 @@ Closed:
   lane's. `make check-kit-eco`, `check-flat-eco` and `check-ir-eco`
   (2.71% VDD, 2.63% VSS) pass.
 
-Open (in `tb/pending` with figures):
+Open (the first two in `tb/pending` with figures):
 - The lane's utilization after the ECO, 58.2% against 52% to 56%. The
   twins of six types are wider than the banned cells, and with every cell
   at its narrowest allowed size the lane would still stand at 56.8% in the
@@ -102,6 +102,10 @@ Open (in `tb/pending` with figures):
   taps held leaves up to 15.8 LSB rms error (bench `turns`, kept out of the
   listed runs and failing). The cure, a second angle form, needs an adder
   level that the 15-cycle loop does not have. It stands at freeze.
+- The top built from an empty folder (R60 to R63): the detailed route
+  still leaves a short to a supply via stack that the keep-out does not
+  count (DR-46), and two top builds are compared only through the global
+  route (DR-45). Release 1.0.1 is not built.
 - The sign-off DRC checks a draw of windows (about a fifth of the die, at
   least 36); further draws (R57, `make drc-draws`) reached at least 129 of
   the lane's 136 windows at both lane levels and 329 of the top's 665 (330
