@@ -62,11 +62,14 @@ LANE_VIEWS := $(LANE)/peq_lane.lef $(foreach role,slow typical fast,$(LANE)/peq_
 VIEWS_lane :=
 VIEWS_top = $(LANE_VIEWS)
 
-# The supply via stacks' procedures (flow/stacks.tcl): the top's detailed
-# route stage keeps cells out of them through its hook, and the routed ECO
-# of both levels mends shorts to them.
+# The supply via stacks' procedures: the routed ECO and the kit-update
+# ECO's route of both levels mend shorts to them (flow/stacks.tcl), and the
+# top's detailed route stage and kit-update repair keep cells out of them
+# through their hooks (flow/stack_keepout.tcl, which reads flow/stacks.tcl).
+KEEPOUT_lane :=
+KEEPOUT_top := flow/stack_keepout.tcl
 STACKS_lane :=
-STACKS_top := flow/stacks.tcl
+STACKS_top := flow/stacks.tcl $(KEEPOUT_top)
 
 # A level's synthesis depends on all of rtl/: a list taken from the last
 # synthesis would differ from the first run's on a fresh checkout and run it
@@ -467,7 +470,7 @@ define kit_run
 endef
 
 define kit_rules
-$(BUILD)/$(1)_kit/kit_repair.hash: $(BUILD)/$(1)/9_final.odb flow/kit_eco.tcl flow/stacks.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)_kit/kit_repair.hash: $(BUILD)/$(1)/9_final.odb flow/kit_eco.tcl flow/stacks.tcl $(KEEPOUT_$(1)) flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
 	$$(stamp)
 $(BUILD)/$(1)_kit/kit_repair.odb: $(BUILD)/$(1)_kit/kit_repair.hash
 	$$(call kit_run,repair,$(1))
