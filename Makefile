@@ -56,8 +56,10 @@ endef
 
 # Every stage after synthesis reads the level's settings and, at the top, the
 # lane's views: a stage whose own input database is unchanged still reruns
-# when a lane view changes.
-SETTINGS = flow/platform.tcl flow/common.tcl flow/$(1).tcl constraints/peq_$(1).func.sdc $(wildcard flow/hooks/$(1).*.tcl) $(VIEWS_$(1))
+# when a lane view changes. A stage's hash lists only the hook that its
+# script runs (the second argument, flow/hooks/LEVEL.POINT.tcl), so that a
+# change to a later stage's hook leaves the earlier stages as they are.
+SETTINGS = flow/platform.tcl flow/common.tcl flow/$(1).tcl constraints/peq_$(1).func.sdc $(wildcard flow/hooks/$(1).$(2).tcl) $(VIEWS_$(1))
 LANE_VIEWS := $(LANE)/peq_lane.lef $(foreach role,slow typical fast,$(LANE)/peq_lane_$(role).lib)
 VIEWS_lane :=
 VIEWS_top = $(LANE_VIEWS)
@@ -85,7 +87,7 @@ $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/synchronizers.txt &: $(BUILD)/$(1)/1_synth
 	@grep -A3 "design hierarchy" $(BUILD)/$(1)/synth_stat.txt | tail -1
 
 # FLOORPLAN
-$(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(call SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)/2_floorplan.hash: $(BUILD)/$(1)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl $(call SETTINGS,$(1),floorplan) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.hash
 	$$(call run,$(OPENROAD) flow/floorplan.tcl,$(1),floorplan)
@@ -98,7 +100,7 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/3_pdn.hash
 
 # GLOBAL PLACEMENT AND SCAN CHAINS
 # The scan stitch reads the synchronizers' paths that synthesis wrote.
-$(BUILD)/$(1)/4_global.hash: $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/synchronizers.txt flow/global_place.tcl flow/scan_stitch.tcl $(call SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)/4_global.hash: $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/synchronizers.txt flow/global_place.tcl flow/scan_stitch.tcl $(call SETTINGS,$(1),global_place) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/4_global.odb: $(BUILD)/$(1)/4_global.hash
 	$$(call run,$(OPENROAD) flow/global_place.tcl,$(1),global_place)
@@ -108,7 +110,7 @@ $(BUILD)/$(1)/4_global.odb: $(BUILD)/$(1)/4_global.hash
 # The mirroring runs in a session of its own, here and after the tree, since
 # in the legalization's session its result varied from run to run
 # (flow/cts.tcl).
-$(BUILD)/$(1)/5_place.hash: $(BUILD)/$(1)/4_global.odb flow/place.tcl flow/place_mirror.tcl $(call SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)/5_place.hash: $(BUILD)/$(1)/4_global.odb flow/place.tcl flow/place_mirror.tcl $(call SETTINGS,$(1),place) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/5_place.odb: $(BUILD)/$(1)/5_place.hash
 	$$(call run,$(OPENROAD) flow/place.tcl,$(1),place)
@@ -119,20 +121,20 @@ endef
 # CLOCK TREE, ROUTING AND FINISH
 # Both levels go on from their placement to a routed, filled database.
 define route_rules
-$(BUILD)/$(1)/6_cts.hash: $(BUILD)/$(1)/5_place.odb flow/cts.tcl flow/cts_mirror.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)/6_cts.hash: $(BUILD)/$(1)/5_place.odb flow/cts.tcl flow/cts_mirror.tcl flow/corners.tcl $(call SETTINGS,$(1),cts) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/6_cts.hash
 	$$(call run,$(OPENROAD) flow/cts.tcl,$(1),cts)
 	$$(call run,$(OPENROAD) flow/cts_mirror.tcl,$(1),cts_mirror)
 	@cat $(BUILD)/$(1)/reports/6_cts.txt
 
-$(BUILD)/$(1)/7_grt.hash: $(BUILD)/$(1)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)/7_grt.hash: $(BUILD)/$(1)/6_cts.odb flow/global_route.tcl flow/corners.tcl $(call SETTINGS,$(1),global_route) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/7_grt.odb: $(BUILD)/$(1)/7_grt.hash
 	$$(call run,$(OPENROAD) flow/global_route.tcl,$(1),global_route)
 	@cat $(BUILD)/$(1)/reports/7_grt.txt
 
-$(BUILD)/$(1)/8_route.hash: $(BUILD)/$(1)/7_grt.odb flow/detail_route.tcl flow/corners.tcl $(STACKS_$(1)) $(call SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)/8_route.hash: $(BUILD)/$(1)/7_grt.odb flow/detail_route.tcl flow/corners.tcl $(STACKS_$(1)) $(call SETTINGS,$(1),detail_route) FORCE
 	$$(stamp)
 $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.hash
 	$$(call run,ROUTE_THREADS=$(ROUTE_THREADS_$(1)) $(OPENROAD) flow/detail_route.tcl,$(1),detail_route)
@@ -140,7 +142,7 @@ $(BUILD)/$(1)/8_route.odb: $(BUILD)/$(1)/8_route.hash
 
 # The routed ECO: a database without timing or slew misses passes unchanged
 # (flow/eco.tcl).
-$(BUILD)/$(1)/8_eco.hash: $(BUILD)/$(1)/8_route.odb flow/eco.tcl flow/stacks.tcl flow/corners.tcl $(call SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)/8_eco.hash: $(BUILD)/$(1)/8_route.odb flow/eco.tcl flow/stacks.tcl flow/corners.tcl $(call SETTINGS,$(1),eco) FORCE
 	$$(stamp)
 # A mend stopped by a pin without an access point lists the pin's net, and
 # the next session, from the routed database again, routes it too.
@@ -450,7 +452,7 @@ LANE_KIT_VIEWS := $(LANE_KIT)/peq_lane.lef $(foreach role,slow typical fast,$(LA
 KIT_VIEWS_lane :=
 KIT_VIEWS_top := $(LANE_KIT_VIEWS)
 KIT_SETTINGS = flow/platform.tcl flow/common.tcl flow/$(1).tcl constraints/peq_$(1).func.sdc \
-  $(wildcard flow/hooks/$(1).*.tcl) $(KIT_VIEWS_$(1))
+  $(wildcard flow/hooks/$(1).$(2).tcl) $(KIT_VIEWS_$(1))
 
 .PHONY: eco-lane eco-abstract-lane eco-top eco
 
@@ -470,7 +472,7 @@ define kit_run
 endef
 
 define kit_rules
-$(BUILD)/$(1)_kit/kit_repair.hash: $(BUILD)/$(1)/9_final.odb flow/kit_eco.tcl flow/stacks.tcl $(KEEPOUT_$(1)) flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
+$(BUILD)/$(1)_kit/kit_repair.hash: $(BUILD)/$(1)/9_final.odb flow/kit_eco.tcl flow/stacks.tcl $(KEEPOUT_$(1)) flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1),kit_repair) FORCE
 	$$(stamp)
 $(BUILD)/$(1)_kit/kit_repair.odb: $(BUILD)/$(1)_kit/kit_repair.hash
 	$$(call kit_run,repair,$(1))
