@@ -10,7 +10,7 @@ handled the same way. Findings DR-27 onward come from reading the first
 pass's routed databases and sign-off runs (R32 to R38), each traced to the
 flow script that caused it (``runs/r13_closure_causes.rst``), and DR-45
 onward from builds of the whole design from an empty build folder
-(``runs/r17_builds_from_empty.rst``).
+(``runs/r17_builds_from_empty.rst``, ``runs/r18_release_1_0_1.rst``).
 
 Bench runs are those of ``tb/peq_tb.sv`` (``+test=NAME``). The state of
 each covering test or run is kept in the README's results table and in
@@ -469,8 +469,10 @@ each covering test or run is kept in the README's results table and in
        the written database (``flow/place_mirror.tcl``,
        ``flow/cts_mirror.tcl``); the lane's databases are unchanged.
      - R61: folders B and C give the same checksums through the global
-       route (``runs/r17_builds_from_empty.rst``); the detailed route and
-       later stages of two builds are not yet compared
+       route (``runs/r17_builds_from_empty.rst``); R66: two builds of
+       commit 1d93021 from empty folders give the same top netlist, DEF
+       and database through the final stage, their SPEF and GDS differing
+       only in date fields (``runs/r18_release_1_0_1.rst``)
    * - DR-46
      - high
      - The top's last router markers were shorts on M3 to a rail-to-M7 via
@@ -484,7 +486,11 @@ each covering test or run is kept in the README's results table and in
        kit-update ECO's route mends a short to a stack that is left.
      - R62, R63 (``runs/r17_builds_from_empty.rst``): R63's route still
        ended with one such short, on a pin 43 nm out of the columns, which
-       the keep-out's rule did not count; listed, not yet met
+       the keep-out's rule did not count (DR-48); R65
+       (``runs/r18_release_1_0_1.rst``): with the rule of DR-48 and DR-49,
+       the frozen top's route and the top ECO's route ended with 0 markers and
+       no short, and neither reached a mend; the top ECO's sign-off fails
+       on another item (DR-52)
    * - DR-47
      - medium
      - Stage hashes list the inputs' paths, so a build folder with another
@@ -499,3 +505,59 @@ each covering test or run is kept in the README's results table and in
        ``build`` link names its own folder, and make runs one call per
        build folder.
      - R59, R61
+   * - DR-48
+     - high
+     - The keep-out counted a stack crossing only where both pins lay
+       wholly within the landing's columns. R63's short came from an
+       output pin that reached 43 nm out of them: counted by overlap, the
+       same global route holds 2,173 crossings, not 1,267.
+     - A pin counts where its extent overlaps the columns
+       (``stack_crossings`` in ``flow/stack_keepout.tcl``).
+     - R64 (``runs/r17_builds_from_empty.rst``): the rule counts R63's
+       short net; R65 and R66: 2,178 crossings on the top's global route,
+       0 after the keep-out, and a detailed route with 0 markers
+   * - DR-49
+     - medium
+     - The keep-out moved every cell of a crossed landing's zones and let
+       them land anywhere, also under other landings: by the overlap rule
+       2,178 crossings left 499, 105 and 35 after three rounds, with 6,524
+       cells moved and setup at SS -7.7 ps after a full global route.
+     - Only the cells on one side of each crossing (the side with fewer)
+       move, and their legalization has blockages over every landing's
+       zones (``stack_keepout``).
+     - R64: 0 crossings after one round, 1,804 cells moved, setup +6.5 ps
+       at SS after a full global route (+9.7 ps without the keep-out);
+       R65: the same counts through make
+   * - DR-50
+     - medium
+     - Each top stage's hash listed every top hook, so that an edit to the
+       detailed route's hook ran the floorplan, placement and tree again.
+     - A stage's hash lists only the hook that its own script runs (the
+       second argument of ``SETTINGS`` and ``KIT_SETTINGS`` in the
+       Makefile); the lane's hashes keep their content.
+     - Makefile, commit 1d93021; the lane's stages of R65 equal R59's
+   * - DR-51
+     - medium
+     - The kit-update ECO's route mends a short to a stack in the same
+       session as the route; a pin without an access point (DRT-1231)
+       stops such a route, as it stopped the frozen top's mend in R51 and
+       R63, and the kit-update ECO has no next-session fallback as the
+       frozen top's routed ECO has.
+     - None yet: listed. With the keep-out, the mend is not reached when
+       the route leaves no short.
+     - Not covered: no run has reached the kit-update ECO's mend (R65:
+       0 shorts in both routes); listed
+   * - DR-52
+     - high
+     - The kit-update ECO routes every net again, the clock tree's nets
+       too. In R65 one leaf net that clocks port registers
+       (``clknet_leaf_5_u_input_stage.sample_clk``) came out 103.5 um long
+       against the frozen top's 59.7 um, and with the scaled rules the
+       port registers' skew at SS rose from 40.8 ps to 53.0 ps against
+       50 ps (``_7129_``); release 1.0's top ECO (R54) had stood at
+       49.9 ps at FF.
+     - None yet: the ECO should keep the frozen clock nets' wires where
+       the tree's pins did not change, so that only the scaled rules act
+       on the tree. Not made; the top ECO stays SIGNOFF FAIL.
+     - R65 (``runs/r18_release_1_0_1.rst``): sign-off ``clocks``,
+       port_skew/func/SS/clk; open

@@ -7,16 +7,19 @@ levels. Four copies of the lane partition ``peq_lane`` (166.752 x 71.280 um)
 stand in the quadrants, and the top's logic fills the 40.5 um band
 between them and the 12 um column that splits them. The die is
 345.546 x 183.600 um (63,442 um2, aspect 1.882) with 294,291 cells in all
-(R48 and R52). It runs on the core clock ``clk`` at 1.0 GHz and the
+(R48 and R52; R65 has the same cell counts). It runs on the core clock ``clk`` at 1.0 GHz and the
 configuration link clock ``cfg_clk`` at 400 MHz, and both shift at 100 MHz
 in the test mode. Signals route on M2 to M7, and M8 and M9 carry the supply
 mesh over the whole die, so the chip has no routing layer over the block
 below the kit's Pad layer.
 
-Both levels are signed off: the lane in R48 and the top in R52, on R48's
-lane views, and flat timing of the whole design passes in both modes
-(``make check-flat``). The kit-update ECO is signed off at both levels
-(lane R53, top R54).
+Both levels are signed off: the lane in R48 and the top in R65 (commit
+1d93021 built from an empty folder), on R48's lane views, and flat timing
+of the whole design passes in both modes (``make check-flat``). The
+kit-update ECO is signed off at the lane (R53); the top's ECO on R65's top
+is not (port registers' skew 53.0 ps at SS against 50 ps). Release 1.0's
+top (R52) and top ECO (R54) were signed off, but a build from an empty
+folder does not give release 1.0's top again.
 
 We give here the physical and timing facts that the chip needs. The port
 functions, the transfers and the register map are in the interface notes
@@ -114,7 +117,10 @@ lane clock pin to its 3,035 registers, mean (R48)    235.9            170.5     
 
 R52's sign-off reads the port registers' skew at 43.7 ps at SS, 41.9 ps at
 TT and 40.4 ps at FF against 50 ps, and the worst clock slew at 39.8 ps at
-TT against 60 ps.
+TT against 60 ps. R65's top has the same tree with 1,804 cells moved by the
+supply stacks' keep-out; the table above was not read again on it. Its
+sign-off gives the port registers' mean arrival at SS as 460.7 ps (R52:
+460.3 ps) and their skew at 40.8 ps at SS, 39.5 ps at TT and 37.9 ps at FF.
 
 Resets
 ------

@@ -859,22 +859,27 @@ power                                  38.2 mW             41.1 mW
 =====================================  ==================  ==================
 
 =====================================  ==================  ==================
-figure                                 top, frozen (R52)   top, ECO (R54)
+figure                                 top, frozen (R65)   top, ECO (R65)
 =====================================  ==================  ==================
-setup WNS at SS                        +32.8 ps            +17.5 ps
-hold WNS at FF                         +3.1 ps             +6.4 ps
-port registers' skew at SS             43.7 ps             48.6 ps
-port registers' skew, worst corner     43.7 ps (SS)        49.9 ps (FF)
+setup WNS at SS                        +31.0 ps            +12.1 ps
+hold WNS at FF                         +6.2 ps             +2.8 ps
+port registers' skew at SS             40.8 ps             53.0 ps (over)
+port registers' skew, worst corner     40.8 ps (SS)        53.0 ps (SS)
 banned instances                       18,152              0
-cells                                  38,219              39,215
-cell area                              3,694.9 um2         4,033.3 um2
-utilization                            81.8%               82.3%
+cells                                  38,219              39,247
+cell area                              3,694.9 um2         4,036.4 um2
+utilization                            81.8%               82.4%
 IR drop, VDD and VSS                   2.18%, 2.17%        2.24%, 2.21%
-power                                  175.4 mW            187.8 mW
+power                                  175.4 mW            187.9 mW
 =====================================  ==================  ==================
 
-Flat timing of the ECO design (``make check-flat-eco``) reads +10.1 ps of
-setup at SS and +5.5 ps of hold at FF in the functional mode, and the IR
-sum is 2.71% on VDD and 2.63% on VSS. The ECO top's port registers' skew,
-49.9 ps at FF (48.6 ps at SS) against 50 ps at each corner, is its
-thinnest margin (the release build's runs, R55).
+R65 is commit 1d93021 built from an empty folder, with the supply stacks'
+keep-out in both top flows. Its frozen top is signed off; its top ECO is
+not: the port registers' skew at SS, 53.0 ps against 50 ps, comes from one
+leaf clock net that the ECO's route of every net laid 43.8 um longer than
+the frozen top's (``runs/r18_release_1_0_1.rst``). Release 1.0's top and
+top ECO (R52, R54) stood at +32.8 ps and +17.5 ps of setup, +3.1 ps and
++6.4 ps of hold, and 43.7 ps and 49.9 ps (FF) of port registers' skew.
+Flat timing of R65's ECO design (``make check-flat-eco``) reads +10.1 ps
+of setup at SS and +3.6 ps of hold at FF in the functional mode, and the
+IR sum is 2.71% on VDD and 2.63% on VSS.

@@ -187,6 +187,48 @@ top, its kit-update ECO (with the keep-out after the repair and the
 route's mend) and the detailed route of folder B, to compare with C's,
 have not been run.
 
+R64: the keep-out counted by overlap, fenced outside every landing
+------------------------------------------------------------------
+
+Trial on folder C's global route (R61's database), outside make, four
+threads, with the procedures of ``flow/stack_keepout.tcl`` as committed in
+1172917 loaded by trial scripts that were not committed. The rule now
+counts a pin whose extent overlaps a landing's columns; on R63's routed
+database it finds 743 crossings, among them R63's short net at the rail of
+97.740 um (``_1267_/C`` below, ``_1259_/Y`` above), which the containment
+rule had not counted.
+
+======================================  ============  ============  ==========
+keep-out on C's global route            crossings     cells moved   seconds
+                                        left
+======================================  ============  ============  ==========
+overlap rule, R62's moving (all cells   499, 105, 35  6,524         215
+of a crossed landing's zones, landing   after rounds
+anywhere), 2,178 crossings              1 to 3
+overlap rule, one side of each          0 after one   1,804         23
+crossing, landing outside every         round
+landing's zones (committed)
+======================================  ============  ============  ==========
+
+The committed keep-out's cells moved 2,305 um in all and 15.1 um at most.
+Timing after a full global route in a new session (setup at SS, setup TNS,
+hold at FF, hold at SS; the global route stage's own report on the same
+database, with its incremental repairs, gives +20.0 ps and +10.1 ps):
+
+=============================================  =======  ========  =======  =======
+database                                       setup    TNS       hold FF  hold SS
+=============================================  =======  ========  =======  =======
+C's global route, no keep-out                  +9.7 ps  0         +0.4 ps  +16.8 ps
+committed keep-out                             +6.5 ps  0         +2.2 ps  +15.8 ps
+R62's moving by the overlap rule, 3 rounds     -7.7 ps  -22.8 ps  +3.2 ps  +7.6 ps
+=============================================  =======  ========  =======  =======
+
+Runs of this keep-out through make (folder C's detailed route with the
+hook, folder B's top for comparison) and the second session of R63's mend
+were under way when the machine they ran on was shut down; their results
+were lost with its build folders and are not recorded. Builds from R65 on
+start from empty folders again.
+
 R60 to R63 judged
 -----------------
 

@@ -842,3 +842,42 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - router 1 (M3 short to VDD at a stack); routed ECO mend: 8 cells, 28 nets
      - ``r17_builds_from_empty.rst``
+   * - R64
+     - top
+     - 8f4964b, commit 1172917's keep-out, on folder C's global route
+     - stack keep-out trial outside make: crossings counted by overlap, one side moved, landing outside every stack's zones
+     - 38,219
+     - 3,694.9
+     - 81.8
+     - +6.5 (full global route, new session)
+     - 0
+     - +2.2 ps at FF
+     - 0
+     - --; 2,178 crossings to 0 in one round, 1,804 cells moved (R62's moving: 35 left, 6,524 moved)
+     - ``r17_builds_from_empty.rst``
+   * - R65
+     - all
+     - 8f4964b, commit 1d93021, from an empty build folder (folder R)
+     - ``make signoff``: lane, lane ECO, top with keep-out, top ECO, sign-off of all four, own checks
+     - top 38,219; top ECO 39,247
+     - top 3,694.9; top ECO 4,036.4
+     - 81.8; 82.4
+     - top +31.0, top ECO +12.1 (sign-off)
+     - 0
+     - top +6.2 ps, top ECO +2.8 ps at FF (sign-off)
+     - 0
+     - 0 router and DRC markers at all four; peq_top_eco SIGNOFF FAIL on port registers' skew 53.0 ps at SS
+     - ``r18_release_1_0_1.rst``
+   * - R66
+     - lane, top
+     - 8f4964b, commit 1d93021, from an empty build folder (folder S)
+     - second build to the top's final stage, and the lane's ECO
+     - 38,219
+     - 3,694.9
+     - 81.8
+     - as R65
+     - 0
+     - as R65
+     - 0
+     - 0; every netlist, DEF and database checksum equal to R65's; top ECO route killed for memory, not built
+     - ``r18_release_1_0_1.rst``

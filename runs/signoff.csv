@@ -37,27 +37,27 @@ peq_top,core_area_um2,63255.7
 peq_top,die_area_um2,63442.2
 peq_top,excepted_endpoints,336
 peq_top,exceptions,14
-peq_top,hold_slack_ns,0.003088
+peq_top,hold_slack_ns,0.006189
 peq_top,max_delays_ns,1
 peq_top,period_ns,1
-peq_top,power_mw,175.389
-peq_top,setup_slack_ns,0.032835
+peq_top,power_mw,175.427
+peq_top,setup_slack_ns,0.030975
 peq_top,synth_cells,34898
 peq_top,timed_endpoints,12294
-peq_top,wire_length_um,279706
+peq_top,wire_length_um,283859
 peq_top_eco,bench_latency_cycles,12
 peq_top_eco,bench_symbols_per_cycle,4
 peq_top_eco,bench_tracker_loop_cycles,15
-peq_top_eco,cell_area_um2,4033.25
+peq_top_eco,cell_area_um2,4036.44
 peq_top_eco,core_area_um2,63255.7
 peq_top_eco,die_area_um2,63442.2
 peq_top_eco,excepted_endpoints,336
 peq_top_eco,exceptions,14
-peq_top_eco,hold_slack_ns,0.006363
+peq_top_eco,hold_slack_ns,0.002819
 peq_top_eco,max_delays_ns,1
 peq_top_eco,period_ns,1
-peq_top_eco,power_mw,187.788
-peq_top_eco,setup_slack_ns,0.017546
+peq_top_eco,power_mw,187.854
+peq_top_eco,setup_slack_ns,0.012128
 peq_top_eco,synth_cells,34898
 peq_top_eco,timed_endpoints,12294
-peq_top_eco,wire_length_um,282257
+peq_top_eco,wire_length_um,287128

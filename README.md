@@ -11,7 +11,7 @@ tap gradients. The top (`peq_top`) closes the tracking loop, integrates the
 FIR taps, sequences the pilots that resolve phase ambiguity, and decodes
 configuration packets from a 400 MHz link.
 
-![routed top level, R52: four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
+![routed top level, R65 (commit 1d93021, built from an empty folder): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -22,11 +22,12 @@ with the tests that cover them in [doc/design_review.rst](doc/design_review.rst)
 Figures are from the run named beside each; `runs/runs.rst` lists the runs.
 Sign-off figures come from whole `signoff run`s with `--record` on the
 routed databases built by make: the frozen lane R48 (commit 218d026's
-flow), the frozen top R52 on R48's views (commit 09e1d7f), and the
-kit-update ECO of the lane R53 (commit 09e1d7f) under the updated
-extraction rules. The ECO of the top is in the last column. The release
-build (R55, R56) judged all four databases again, by `make signoff` and
-with `--release`, and gave the same figures. Flow figures
+flow) and the kit-update ECO of the lane R53 (commit 09e1d7f) under the
+updated extraction rules, which the build of commit 1d93021 from an empty
+folder (R65) gave again byte for byte, and the frozen top and its ECO of
+that build (R65), whose top cells stand out of the supply stacks' columns
+(release 1.0's top, R52 and R54, did not). The ECO of the top is in the
+last column; it is not signed off (port registers' skew, below). Flow figures
 come from the flow's own reports. Timing that touches the SRAM models rests
 on their typical-only views and is an estimate.
 
@@ -37,19 +38,19 @@ on their typical-only views and is an estimate.
 | mutants | 26 of 30 and 14 of 20 per level | lane 28/30, 19/20; top 29/30, 20/20 (R48, R52) | passed (R53) |
 | setup at SS, lane | 1.0 GHz, WNS >= 0 | +29.5 ps, both modes (R48) | +9.0 ps (R53) |
 | hold at FF, lane | no violation | +7.2 ps (R48) | +5.5 ps (R53) |
-| setup and hold, top | 1.0 GHz | +32.8 ps at SS, +3.1 ps at FF, on the lane's views (R52) | +17.5 ps at SS, +6.4 ps at FF under the scaled rules, on the ECO lane's views (R54) |
-| flat timing, whole design | setup at SS, hold at FF, both modes | func +32.8 ps and +2.4 ps, shift +673.7 ps and +2.4 ps (`make check-flat`, R48 and R52) | func +10.1 ps and +5.5 ps, shift +631.6 ps and +5.5 ps (`make check-flat-eco`, R53 and R54) |
-| port registers' skew, top | at most 50 ps at each corner | 43.7 ps at SS, 41.9 at TT, 40.4 at FF (R52) | 48.6 ps at SS, 49.7 at TT, 49.9 at FF (R54) |
-| banned cells | none after the ECO | 32,871 in the lane, 18,152 in the top | lane 0 (R53, `make check-kit-eco`); top 0 (R54) |
-| cells | about 130,000 placed in all | lane 64,018, top 38,219; 294,291 in all (R48, R52) | lane 65,073 (R53); top 39,215; 299,507 in all (R54) |
+| setup and hold, top | 1.0 GHz | +31.0 ps at SS, +6.2 ps at FF, on the lane's views (R65) | +12.1 ps at SS, +2.8 ps at FF under the scaled rules, on the ECO lane's views (R65) |
+| flat timing, whole design | setup at SS, hold at FF, both modes | func +31.0 ps and +4.9 ps, shift +675.0 ps and +4.9 ps (`make check-flat`, R48 and R65) | func +10.1 ps and +3.6 ps, shift +629.2 ps and +3.6 ps (`make check-flat-eco`, R53 and R65) |
+| port registers' skew, top | at most 50 ps at each corner | 40.8 ps at SS, 39.5 at TT, 37.9 at FF (R65) | 53.0 ps at SS, 49.5 at TT, 47.2 at FF (R65): over at SS, open |
+| banned cells | none after the ECO | 32,871 in the lane, 18,152 in the top | lane 0 (R53, `make check-kit-eco`); top 0 (R65) |
+| cells | about 130,000 placed in all | lane 64,018, top 38,219; 294,291 in all (R48, R65) | lane 65,073 (R53); top 39,247; 299,539 in all (R65) |
 | die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | the same; outline, pins and pin order kept (sign-off `frozen`, R53) |
 | die aspect | about 2 (1.8 to 2.2) | 1.882 (`make check-targets`) | the same |
 | partition utilization | 54 +- 2% routed | 53.9% (R48) | 58.2% (R53), over the window: open |
 | channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | the same |
 | routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on 36 of the lane's 136 and 133 of the top's 665 windows; further draws, R57: at least 129 and 329, 0 violations) | lane 0 markers (R53); top 0 router markers, 0 routing and DRC markers at sign-off (R54, DRC on 133 windows; further draws, R57: at least 129 of the lane's and 330 of the top's windows, 0 violations) |
-| SLVT share | at most 35% | lane 8.1%, top 2.4%, total 7.4% (`make check-targets`, R48, R52) | lane 8.4% (R53), no SLVT sequential cell |
-| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.47% VDD, 0.42% VSS; top 2.18%, 2.17% from the bumps; sum 2.65%, 2.59% (`make check-ir`) | lane 0.47%, 0.42%; top 2.24%, 2.21%; sum 2.71%, 2.63% (R53, R54, `make check-ir-eco`) |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R48); top SIGNOFF PASS, 30 passed (R52) | lane SIGNOFF PASS, 29 passed (R53); top SIGNOFF PASS, 31 passed (R54) |
+| SLVT share | at most 35% | lane 8.1%, top 2.4%, total 7.4% (`make check-targets`, R48, R52) | lane 8.4% (R53), top 3.0%, total 7.7% (R65), no SLVT sequential cell |
+| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.47% VDD, 0.42% VSS; top 2.18%, 2.17% from the bumps; sum 2.65%, 2.59% (`make check-ir`) | lane 0.47%, 0.42%; top 2.24%, 2.21%; sum 2.71%, 2.63% (R53, R65, `make check-ir-eco`) |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R48, R65); top SIGNOFF PASS, 30 passed (R65) | lane SIGNOFF PASS, 29 passed (R53, R65); top SIGNOFF FAIL, 30 passed, `clocks` failed (R65): open |
 
 The lane is far above the 28,000 cells that the plan first estimated: its
 92 multipliers dominate, and one `TAPS` step is worth about 12,000 cells.
@@ -59,11 +60,16 @@ planned size is corrected to the measured one.
 ## Status
 
 The frozen design is signed off: `signoff run` ends SIGNOFF PASS at the
-lane (R48) and at the top (R52), and the own checks pass on them
+lane (R48, and again in R65) and at the top (R65, built from an empty
+folder with the supply stacks' keep-out), and the own checks pass on them
 (`make check-flat`, `check-ir`, `check-targets`, `check-scan-lane`,
-`check-scan-top`, `check-reset`). The kit-update ECO is signed off at both
-levels (lane R53, top R54), with no banned instance and the outlines, pins
-and macros kept.
+`check-scan-top`, `check-reset`). The lane's kit-update ECO is signed off
+(R53, and again in R65), with no banned instance and the outline, pins
+and macros kept. The top's kit-update ECO on R65's top is not signed off:
+SIGNOFF FAIL, 30 passed, on the port registers' skew at SS (53.0 ps
+against 50 ps; DR-52). Release 1.0's top ECO (R54) was signed off on
+release 1.0's top, which a build from an empty folder does not give
+again.
 
 Closed:
 - Specification, register map and review table; bit-exact SystemVerilog
@@ -102,10 +108,14 @@ Open (the first two in `tb/pending` with figures):
   taps held leaves up to 15.8 LSB rms error (bench `turns`, kept out of the
   listed runs and failing). The cure, a second angle form, needs an adder
   level that the 15-cycle loop does not have. It stands at freeze.
-- The top built from an empty folder (R60 to R63): the detailed route
-  still leaves a short to a supply via stack that the keep-out does not
-  count (DR-46), and two top builds are compared only through the global
-  route (DR-45). Release 1.0.1 is not built.
+- The top's kit-update ECO (R65): port registers' skew 53.0 ps at SS
+  against 50 ps, from one leaf clock net that the ECO's route of every net
+  laid 43.8 um longer than the frozen top's (DR-52). The fix, keeping the
+  frozen clock wiring where the tree's pins did not change, is not yet
+  made. Release 1.0.1 is therefore not released.
+- The kit-update ECO's route mends a short to a supply stack in the same
+  session, with no next session after a pin without an access point
+  (DR-51); with the keep-out no route of R65 reached the mend.
 - The sign-off DRC checks a draw of windows (about a fifth of the die, at
   least 36); further draws (R57, `make drc-draws`) reached at least 129 of
   the lane's 136 windows at both lane levels and 329 of the top's 665 (330
@@ -125,8 +135,9 @@ report, a review or a failing test, recorded in `runs/`.
 Release 1.0 is the commit that adds the release build's record (R55 to
 R58, `runs/r16_release_build.rst`). Its design and flow are those of commit
 09e1d7f; later commits change only the hand-off rule, documents and run
-records. Its figures are those of the targets table above: the frozen lane
-R48, the frozen top R52, the lane's ECO R53 and the top's ECO R54.
+records. Its figures were the frozen lane R48, the frozen top R52, the
+lane's ECO R53 and the top's ECO R54 (`runs/r15_top_closure_and_kit_eco.rst`);
+the targets table now gives the top's figures of R65.
 
 - `make signoff` (R55), from a checkout of commit d96aa1a laid out afresh
   with the build folder kept: make reran only the lane's global route
@@ -178,18 +189,43 @@ folder, its commit gives the same lane and a different top:
   as R52.
 - The short is the kind of the top's earlier last markers: a net with pins
   on both sides of a rail within the M3 columns that a rail-to-M7 via
-  stack closes. The top now keeps cells out of those spots before the
-  frozen route and after the kit-update ECO's repair, and the ECO's route
-  mends a short that is left (R62, DR-46). That is not yet enough: the
-  frozen top of folder C (R63) still ended its route with one such short,
-  on a net whose pin reaches 43 nm out of the stack's columns, which the
-  keep-out's rule (both pins wholly within the columns) does not count;
-  the routed ECO's mend moved 8 cells and routed 28 nets again.
-- Not yet done: release 1.0.1, that is `make signoff` from an empty folder
-  of one commit with every level rebuilt, `--release` at all four
-  configurations and the hand-off, and a second top build compared beyond
-  the global route. The top and the top ECO of this flow are not yet
-  signed off.
+  stack closes. The top keeps cells out of those spots before the frozen
+  route and after the kit-update ECO's repair (R62, DR-46). Its first rule
+  (both pins wholly within the columns) missed R63's short, on a pin that
+  reaches 43 nm out of them; the rule now counts a pin that overlaps the
+  columns, and moves the cells of one side of each crossing to places
+  outside every stack's zones (R64, DR-48, DR-49). With it, the top's
+  global route of R65 holds 2,178 crossings, 0 after one round with 1,804
+  cells moved, and both detailed routes of R65, frozen and ECO, end with
+  0 markers and no short.
+- Two builds of commit 1d93021 from empty folders (R65, R66) give the same
+  top netlist, DEF and database at every stage to the final one; their
+  SPEF and GDS differ only in date fields.
+
+## Release 1.0.1 (not released)
+
+Release 1.0.1 was to be commit 1d93021 built from an empty folder. That
+build (R65, `runs/r18_release_1_0_1.rst`: a fresh clone, `build` linked to
+a new empty folder, `make signoff`) ended `signoff: 13 passed, 2 failed` (4 h 44 min wall clock, with a
+30-minute hold described in the record; peak resident memory 35.6 GB):
+
+- SIGNOFF PASS at the lane (28 passed), the lane ECO (29) and the frozen
+  top (30: setup +31.0 ps at SS, hold +6.2 ps at FF, port registers' skew
+  40.8 ps at SS); SIGNOFF FAIL at the top ECO (30 passed; `clocks` fails
+  on the port registers' skew, 53.0 ps at SS against 50 ps, DR-52).
+- Own checks: of the 11, ten pass and `check-targets-eco` fails as
+  listed (lane utilization 58.2% after the ECO, DR-44); the failed pair is
+  that check and the top ECO's sign-off.
+- The lane's files, frozen and ECO, are identical to release 1.0's but for
+  the date fields of GDS and SPEF; the frozen top's netlist, LEF and SDC
+  are identical to release 1.0's, and its database, DEF, GDS, SPEF and
+  Liberty differ by the keep-out's moved cells; the top ECO's files differ.
+- Not run, since the top ECO fails: `signoff run --release` at the four
+  configurations. `runs/handoff_manifest.txt` stays release 1.0's.
+
+Release 1.0 (commit d86cd5d) built from an empty folder gave 13 passed and
+2 failed: the top ECO (an M3 short to a supply stack) and
+`check-targets-eco`, with top databases different from R52's (see above).
 
 ## Build and test
 
