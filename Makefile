@@ -476,7 +476,7 @@ $(BUILD)/$(1)_kit/kit_repair.hash: $(BUILD)/$(1)/9_final.odb flow/kit_eco.tcl fl
 	$$(stamp)
 $(BUILD)/$(1)_kit/kit_repair.odb: $(BUILD)/$(1)_kit/kit_repair.hash
 	$$(call kit_run,repair,$(1))
-	@grep '^\(banned_before\.\|grt_\|changed_\|stack_\)' $(BUILD)/$(1)_kit/reports/kit_eco.repair.txt
+	@grep '^\(banned_before\.\|grt_\|changed_\|stack_\|clock_\)' $(BUILD)/$(1)_kit/reports/kit_eco.repair.txt
 
 $(BUILD)/$(1)_kit/kit_route.hash: $(BUILD)/$(1)_kit/kit_repair.odb flow/kit_eco.tcl flow/stacks.tcl FORCE
 	$$(stamp)
