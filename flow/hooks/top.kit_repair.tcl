@@ -1,3 +1,38 @@
+# THE SAMPLE CLOCK'S BRANCH
+# With the kit's scaled rules the 216 registers behind the sample clock's
+# gate (u_input_stage.u_sample_gate.u_icg), the port registers of smp_*
+# among them, arrive 45 to 50 ps after the mean of the clock's 2,193
+# registers at SS, against the limit of 50 ps for port registers: the
+# frozen top's sign-off read 40.8 ps, and its tree runs the branch through
+# five balancing buffers (delaybuf_11_clk to delaybuf_15_clk) ahead of the
+# gate. Here the gate takes its clock from the input of the last of them,
+# the balancing buffer keeps its other load, and hold is repaired on the
+# moved branch. Read on R67's routed top ECO (OpenSTA, its SPEF): the
+# branch 29.7 ps earlier at SS and 18.0 ps at FF, _7129_ from 50.3 ps to
+# about 23.5 ps after the mean at SS, setup unchanged, and the worst hold
+# at SS from +23.4 ps to +3.3 ps (a scan path out of the branch).
+set gate [$block findInst u_input_stage.u_sample_gate.u_icg]
+if {$gate eq "NULL"} { error "no sample clock gate u_input_stage.u_sample_gate.u_icg" }
+set gate_clock [$gate findITerm CLK]
+set balancing ""
+foreach iterm [[$gate_clock getNet] getITerms] {
+  if {[$iterm isOutputSignal]} { set balancing [$iterm getInst] }
+}
+if {$balancing eq "" || ![string match delaybuf_*_clk [$balancing getName]]} {
+  error "the sample clock gate's clock does not come from a balancing buffer"
+}
+set balancing_input [[$balancing findITerm A] getNet]
+global_route -start_incremental
+$gate_clock disconnect
+$gate_clock connect $balancing_input
+note "sample_gate_clock_from [$balancing_input getName] (was [$balancing getName] output)"
+repair_timing -hold -hold_margin $margin
+legalize
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build/reports/kit_eco.congestion_sample_gate.rpt
+estimate_parasitics -global_routing
+note "sample_gate_repaired setup [slack_ps SS max] hold [slack_ps FF min] hold_SS [slack_ps SS min]"
+
 # SUPPLY STACKS
 # After the repair, cells leave the columns of every rail-to-M7 stack whose
 # rail a net would cross under the stack's M3 landing, as before the frozen
