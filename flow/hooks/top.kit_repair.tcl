@@ -6,11 +6,11 @@
 # frozen top's sign-off read 40.8 ps, and its tree runs the branch through
 # five balancing buffers (delaybuf_11_clk to delaybuf_15_clk) ahead of the
 # gate. Here the gate takes its clock from the input of the last of them,
-# the balancing buffer keeps its other load, and hold is repaired on the
-# moved branch. Read on R67's routed top ECO (OpenSTA, its SPEF): the
-# branch 29.7 ps earlier at SS and 18.0 ps at FF, _7129_ from 50.3 ps to
-# about 23.5 ps after the mean at SS, setup unchanged, and the worst hold
-# at SS from +23.4 ps to +3.3 ps (a scan path out of the branch).
+# and the balancing buffer keeps its other load. Read on R67's routed top
+# ECO (OpenSTA, its SPEF): the branch 29.7 ps earlier at SS and 18.0 ps at
+# FF, _7129_ from 50.3 ps to about 23.5 ps after the mean at SS, setup
+# unchanged, and the worst hold at SS from +23.4 ps to +3.3 ps, on a scan
+# path out of the branch (_6961_ to u_tracker/u_matrix/_14412_/SI).
 set gate [$block findInst u_input_stage.u_sample_gate.u_icg]
 if {$gate eq "NULL"} { error "no sample clock gate u_input_stage.u_sample_gate.u_icg" }
 set gate_clock [$gate findITerm CLK]
@@ -22,15 +22,68 @@ if {$balancing eq "" || ![string match delaybuf_*_clk [$balancing getName]]} {
   error "the sample clock gate's clock does not come from a balancing buffer"
 }
 set balancing_input [[$balancing findITerm A] getNet]
+# The estimator records the nets of an edit made outside the resizer while
+# it watches the database, and the next repair then stops (EST-0104). It
+# stops watching at the end of a repair and starts again at the next
+# estimate: the edit goes between the two, after a hold repair that finds
+# nothing left by the rounds above.
+repair_timing -hold -hold_margin $margin
 global_route -start_incremental
 $gate_clock disconnect
 $gate_clock connect $balancing_input
-note "sample_gate_clock_from [$balancing_input getName] (was [$balancing getName] output)"
-repair_timing -hold -hold_margin $margin
-legalize
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build/reports/kit_eco.congestion_sample_gate.rpt
 estimate_parasitics -global_routing
+note "sample_gate_clock_from [$balancing_input getName] (was [$balancing getName] output)"
+note "sample_gate_moved setup [slack_ps SS max] hold [slack_ps FF min] hold_SS [slack_ps SS min]"
+
+# Hold on the moved branch. The estimate reads less hold lost than the
+# extracted database did (above), so each endpoint that a register of the
+# branch reaches with less than 15 ps of hold at either corner, and that
+# has 100 ps of setup to spare, gets a delay cell, as in the repair's hold
+# delays (flow/kit_eco.tcl); the design then gets a full global route.
+proc branch_registers {net registers} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      dict set registers [$inst getName] 1
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set registers [branch_registers [$output getNet] $registers]
+      }
+    }
+  }
+  return $registers
+}
+set branch [branch_registers [[$gate findITerm GCLK] getNet] {}]
+note "sample_gate_branch_registers [dict size $branch]"
+set delays 0
+# The path ends are read before any other query, which may free them.
+set ends {}
+foreach path [find_timing_paths -path_delay min -slack_max 15 -group_path_count 1000 -endpoint_path_count 1] {
+  lappend ends [list [get_property $path startpoint] [get_property $path endpoint] [get_property $path slack]]
+}
+foreach end $ends {
+  lassign $end start_pin pin hold
+  set start [get_cells -quiet -of_objects $start_pin]
+  if {$start eq "" || ![dict exists $branch [get_full_name $start]]} continue
+  set setup [get_property $pin slack_max]
+  puts "sample gate branch: [get_full_name $pin] hold $hold setup $setup"
+  if {![string is double -strict $setup] || $setup < 100} continue
+  incr delays
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
+    -buffer_name kit_branch_delay_$delays -net_name kit_branch_delay_net_$delays
+}
+note "sample_gate_delay_cells $delays"
+if {$delays} {
+  legalize
+  global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $build/reports/kit_eco.congestion_sample_gate.rpt
+  estimate_parasitics -global_routing
+}
 note "sample_gate_repaired setup [slack_ps SS max] hold [slack_ps FF min] hold_SS [slack_ps SS min]"
 
 # SUPPLY STACKS
