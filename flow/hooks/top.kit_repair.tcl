@@ -1,3 +1,6 @@
+# This hook runs at the global level of flow/kit_eco.tcl: its names stay
+# clear of the script's own (start, times, delays, report and the rest).
+
 # THE SAMPLE CLOCK'S BRANCH
 # With the kit's scaled rules the 216 registers behind the sample clock's
 # gate (u_input_stage.u_sample_gate.u_icg), the port registers of smp_*
@@ -60,25 +63,25 @@ proc branch_registers {net registers} {
 }
 set branch [branch_registers [[$gate findITerm GCLK] getNet] {}]
 note "sample_gate_branch_registers [dict size $branch]"
-set delays 0
+set branch_delays 0
 # The path ends are read before any other query, which may free them.
 set ends {}
 foreach path [find_timing_paths -path_delay min -slack_max 15 -group_path_count 1000 -endpoint_path_count 1] {
   lappend ends [list [get_property $path startpoint] [get_property $path endpoint] [get_property $path slack]]
 }
-foreach end $ends {
-  lassign $end start_pin pin hold
-  set start [get_cells -quiet -of_objects $start_pin]
-  if {$start eq "" || ![dict exists $branch [get_full_name $start]]} continue
-  set setup [get_property $pin slack_max]
-  puts "sample gate branch: [get_full_name $pin] hold $hold setup $setup"
-  if {![string is double -strict $setup] || $setup < 100} continue
-  incr delays
+foreach branch_end $ends {
+  lassign $branch_end start_pin pin hold
+  set start_cell [get_cells -quiet -of_objects $start_pin]
+  if {$start_cell eq "" || ![dict exists $branch [get_full_name $start_cell]]} continue
+  set end_setup [get_property $pin slack_max]
+  puts "sample gate branch: [get_full_name $pin] hold $hold setup $end_setup"
+  if {![string is double -strict $end_setup] || $end_setup < 100} continue
+  incr branch_delays
   insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
-    -buffer_name kit_branch_delay_$delays -net_name kit_branch_delay_net_$delays
+    -buffer_name kit_branch_delay_$branch_delays -net_name kit_branch_delay_net_$branch_delays
 }
-note "sample_gate_delay_cells $delays"
-if {$delays} {
+note "sample_gate_delay_cells $branch_delays"
+if {$branch_delays} {
   legalize
   global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $build/reports/kit_eco.congestion_sample_gate.rpt
@@ -114,7 +117,7 @@ note "stack_crossings_after $stack_after"
 set routed_db [odb::dbDatabase_create]
 odb::read_db $routed_db $::env(KIT_DATABASE)
 set routed_block [[$routed_db getChip] getBlock]
-set tech [[ord::get_db] getTech]
+set guide_tech [[ord::get_db] getTech]
 set clock_restored 0
 set clock_new 0
 foreach net [$block getNets] {
@@ -132,10 +135,10 @@ foreach net [$block getNets] {
     odb::dbGuide_destroy $guide
   }
   foreach guide [$routed_net getGuides] {
-    set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
-      [$tech findLayer [[$guide getViaLayer] getName]] [$guide getBox] [$guide isCongested]]
-    $copy setIsJumper [$guide isJumper]
-    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    set guide_copy [odb::dbGuide_create $net [$guide_tech findLayer [[$guide getLayer] getName]] \
+      [$guide_tech findLayer [[$guide getViaLayer] getName]] [$guide getBox] [$guide isCongested]]
+    $guide_copy setIsJumper [$guide isJumper]
+    $guide_copy setIsConnectedToTerm [$guide isConnectedToTerm]
   }
   incr clock_restored
 }
