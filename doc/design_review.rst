@@ -10,7 +10,8 @@ handled the same way. Findings DR-27 onward come from reading the first
 pass's routed databases and sign-off runs (R32 to R38), each traced to the
 flow script that caused it (``runs/r13_closure_causes.rst``), and DR-45
 onward from builds of the whole design from an empty build folder
-(``runs/r17_builds_from_empty.rst``, ``runs/r18_release_1_0_1.rst``).
+(``runs/r17_builds_from_empty.rst``, ``runs/r18_release_1_0_1.rst``,
+``runs/r19_release_1_0_1_build.rst``).
 
 Bench runs are those of ``tb/peq_tb.sv`` (``+test=NAME``). The state of
 each covering test or run is kept in the README's results table and in
@@ -545,8 +546,8 @@ each covering test or run is kept in the README's results table and in
        frozen top's routed ECO has.
      - None yet: listed. With the keep-out, the mend is not reached when
        the route leaves no short.
-     - Not covered: no run has reached the kit-update ECO's mend (R65:
-       0 shorts in both routes); listed
+     - Not covered: no run has reached the kit-update ECO's mend (R65,
+       R67, R68, R69: 0 shorts in every route); listed
    * - DR-52
      - high
      - The kit-update ECO routes every net again, the clock tree's nets
@@ -556,8 +557,47 @@ each covering test or run is kept in the README's results table and in
        port registers' skew at SS rose from 40.8 ps to 53.0 ps against
        50 ps (``_7129_``); release 1.0's top ECO (R54) had stood at
        49.9 ps at FF.
-     - None yet: the ECO should keep the frozen clock nets' wires where
-       the tree's pins did not change, so that only the scaled rules act
-       on the tree. Not made; the top ECO stays SIGNOFF FAIL.
-     - R65 (``runs/r18_release_1_0_1.rst``): sign-off ``clocks``,
-       port_skew/func/SS/clk; open
+     - The top's kit-repair hook (``flow/hooks/top.kit_repair.tcl``)
+       gives each clock net whose pins, masters and places are unchanged
+       its routed database's guides back (371 of 416 nets, R67): the leaf
+       net then loads 16.7 fF against R65's 22.9 fF, and the skew reads
+       50.3 ps at SS. The rest is the scaled rules on a branch that stood
+       40.8 ps late in the frozen top: the 216 registers behind the sample
+       clock's gate. The hook takes that gate's clock from the input of
+       the last of its five balancing buffers (R68: 39.7 ps at SS,
+       33.9 ps at TT, 34.2 ps at FF).
+     - R67 and R68 (``runs/r19_release_1_0_1_build.rst``), sign-off
+       ``clocks`` and ``slack`` on each; R69, the whole sign-off of the
+       release build
+   * - DR-53
+     - medium
+     - The delay cells for hold misses that repair leaves
+       (``insert_hold_delays`` in ``flow/global_route.tcl``, HOLD DELAYS in
+       ``flow/kit_eco.tcl``) skip an endpoint with under 100 ps of setup,
+       but compare the slack, which OpenSTA reports in ps, with
+       ``100e-12``: the rule admits any endpoint with positive setup. Seen
+       in the top ECO's hook, whose own rule reads 858 ps of setup on
+       ``_6916_/SI``.
+     - None: listed. No build of R65 to R69 inserted a delay cell there
+       (``hold delay cells 0`` and ``hold_delay_cells 0`` in every log),
+       so no result rests on the rule; the correction
+       changes the hash of every routed stage of both levels and was not
+       made for release 1.0.1.
+     - Not covered: no test makes the rule act; listed
+   * - DR-54
+     - medium
+     - The top ECO's hook moves the sample clock's branch and gives delay
+       cells only where the global route's estimate reads under 15 ps of
+       hold. That estimate read the branch's scan paths above 15 ps, and
+       the extracted database gives the top ECO's worst hold on one of
+       them: +1.7 ps at FF, +3.0 ps at SS (``_6961_/QN`` to
+       ``u_tracker/u_matrix/_14412_/SI``), and +1.1 ps at FF in flat
+       timing (``make check-flat-eco``, R69). The edit also rests on the
+       estimator's state: made while it watches the database, it stops
+       the next repair (EST-0104), so the hook edits between a repair and
+       the next estimate; a tool that changes this stops the stage rather
+       than passing it.
+     - None beyond the hook's rule: listed, with the hold figure of each
+       sign-off run.
+     - R68 and R69 (``runs/r19_release_1_0_1_build.rst``): sign-off
+       ``slack``, hold/func/FF

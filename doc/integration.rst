@@ -13,13 +13,13 @@ in the test mode. Signals route on M2 to M7, and M8 and M9 carry the supply
 mesh over the whole die, so the chip has no routing layer over the block
 below the kit's Pad layer.
 
-Both levels are signed off: the lane in R48 and the top in R65 (commit
-1d93021 built from an empty folder), on R48's lane views, and flat timing
-of the whole design passes in both modes (``make check-flat``). The
-kit-update ECO is signed off at the lane (R53); the top's ECO on R65's top
-is not (port registers' skew 53.0 ps at SS against 50 ps). Release 1.0's
-top (R52) and top ECO (R54) were signed off, but a build from an empty
-folder does not give release 1.0's top again.
+Both levels are signed off: the lane in R48 and the top in R65 and R69
+(release 1.0.1's build from an empty folder, commit 74498de), on R48's
+lane views, and flat timing of the whole design passes in both modes
+(``make check-flat``). The kit-update ECO is signed off at the lane (R53,
+and again in R69) and at the top (R69). Release 1.0's top (R52) and top
+ECO (R54) were signed off, but a build from an empty folder does not give
+release 1.0's top again.
 
 We give here the physical and timing facts that the chip needs. The port
 functions, the transfers and the register map are in the interface notes
@@ -121,6 +121,12 @@ TT against 60 ps. R65's top has the same tree with 1,804 cells moved by the
 supply stacks' keep-out; the table above was not read again on it. Its
 sign-off gives the port registers' mean arrival at SS as 460.7 ps (R52:
 460.3 ps) and their skew at 40.8 ps at SS, 39.5 ps at TT and 37.9 ps at FF.
+The top ECO (R69) keeps the tree but for the sample clock's gate, which
+takes its clock one balancing buffer earlier than in the frozen top: the
+216 registers behind it, the ``smp_*`` port registers among them, arrive
+earlier by about 20 to 30 ps (an OpenSTA estimate on R67), and sign-off
+reads the port registers' mean arrival at SS as 469.2 ps and their skew at
+39.7 ps at SS, 33.9 ps at TT and 34.2 ps at FF.
 
 Resets
 ------
@@ -317,10 +323,12 @@ again from its ECO before the top's ECO can be timed. The LVT scan
 flip-flops are slower from clock to output than the SLVT ones they replace
 (R39 reads 70.1 ps against 57.1 ps for SDFHx1 at SS).
 
-The ECO ran by make on both signed-off levels (R53 and R54, ``make eco``),
-and both pass sign-off under the scaled rules: the lane with +9.0 ps of
-setup and +5.5 ps of hold, the top with +17.5 ps and +6.4 ps, 49.9 ps of
-port registers' skew at FF (48.6 ps at SS) and 2.24% and 2.21% IR drop. The figures below
+The ECO runs by make on both signed-off levels (``make eco``). In
+release 1.0.1's build (R69) both pass sign-off under the scaled rules: the
+lane with +9.0 ps of setup and +5.5 ps of hold (as R53), the top with
++11.9 ps and +1.7 ps, 39.7 ps of port registers' skew at SS (34.2 ps at
+FF) and 2.24% and 2.21% IR drop. Release 1.0's top ECO (R54) read +17.5 ps,
++6.4 ps and 49.9 ps of skew at FF on release 1.0's top. The figures below
 are the lane's flow figures with the scaled extraction rules. The lane's
 ECO views keep the frozen lane's LEF byte for byte, so the top's lane
 slots take the ECO lane unchanged.
@@ -347,9 +355,11 @@ Known limits
   within about 4 degrees of the centre. The cure needs an adder level that
   the 15-cycle loop does not have, and it stands at freeze (bench run
   ``turns``, ``tb/pending`` row ``bench_turns``).
-- The ECO top's port registers' skew is 49.9 ps at FF, 49.7 ps at TT and
-  48.6 ps at SS against 50 ps (R54, judged again in R55), its thinnest
-  margin.
+- Hold is the ECO top's thinnest margin: +1.7 ps at FF, +4.9 ps at TT
+  and +3.0 ps at SS (R69), on the scan path from ``_6961_`` into
+  ``u_tracker/u_matrix/_14412_/SI``, out of the sample clock's branch that
+  the ECO takes one balancing buffer earlier (DR-54); flat timing
+  (``make check-flat-eco``) reads +1.1 ps there.
 - The lane's utilization after the ECO is 58.2% (R53), over the 52% to
   56% window, because the twins of six types are wider than the banned
   cells and the outline is kept (``check_targets_eco``).

@@ -859,27 +859,28 @@ power                                  38.2 mW             41.1 mW
 =====================================  ==================  ==================
 
 =====================================  ==================  ==================
-figure                                 top, frozen (R65)   top, ECO (R65)
+figure                                 top, frozen (R69)   top, ECO (R69)
 =====================================  ==================  ==================
-setup WNS at SS                        +31.0 ps            +12.1 ps
-hold WNS at FF                         +6.2 ps             +2.8 ps
-port registers' skew at SS             40.8 ps             53.0 ps (over)
-port registers' skew, worst corner     40.8 ps (SS)        53.0 ps (SS)
+setup WNS at SS                        +31.0 ps            +11.9 ps
+hold WNS at FF                         +6.2 ps             +1.7 ps
+port registers' skew at SS             40.8 ps             39.7 ps
+port registers' skew, worst corner     40.8 ps (SS)        39.7 ps (SS)
 banned instances                       18,152              0
-cells                                  38,219              39,247
-cell area                              3,694.9 um2         4,036.4 um2
+cells                                  38,219              39,249
+cell area                              3,694.9 um2         4,036.6 um2
 utilization                            81.8%               82.4%
 IR drop, VDD and VSS                   2.18%, 2.17%        2.24%, 2.21%
 power                                  175.4 mW            187.9 mW
 =====================================  ==================  ==================
 
-R65 is commit 1d93021 built from an empty folder, with the supply stacks'
-keep-out in both top flows. Its frozen top is signed off; its top ECO is
-not: the port registers' skew at SS, 53.0 ps against 50 ps, comes from one
-leaf clock net that the ECO's route of every net laid 43.8 um longer than
-the frozen top's (``runs/r18_release_1_0_1.rst``). Release 1.0's top and
-top ECO (R52, R54) stood at +32.8 ps and +17.5 ps of setup, +3.1 ps and
-+6.4 ps of hold, and 43.7 ps and 49.9 ps (FF) of port registers' skew.
-Flat timing of R65's ECO design (``make check-flat-eco``) reads +10.1 ps
-of setup at SS and +3.6 ps of hold at FF in the functional mode, and the
-IR sum is 2.71% on VDD and 2.63% on VSS.
+R69 is release 1.0.1's build from an empty folder (commit 74498de), with
+the supply stacks' keep-out in both top flows; its frozen top is R65's
+byte for byte. The top ECO's repair gives the clock nets whose pins did
+not change their routed guides back and takes the sample clock's gate one
+balancing buffer earlier, with hold delay cells on the moved branch
+(``runs/r19_release_1_0_1_build.rst``): R65's ECO, without them, read
+53.0 ps of port registers' skew at SS. Release 1.0's top and top ECO (R52,
+R54) stood at +32.8 ps and +17.5 ps of setup, +3.1 ps and +6.4 ps of hold,
+and 43.7 ps and 49.9 ps (FF) of port registers' skew. Flat timing of R69's
+ECO design (``make check-flat-eco``) reads +10.1 ps of setup at SS and +1.1 ps of hold at FF in the functional mode, and the IR sum is
+2.71% on VDD and 2.63% on VSS.

@@ -881,3 +881,56 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - 0; every netlist, DEF and database checksum equal to R65's; top ECO route killed for memory, not built
      - ``r18_release_1_0_1.rst``
+
+   * - R67
+     - top ECO
+     - 8f4964b, commit c71323e, folder R (R65's frozen top and lane ECO)
+     - ``make eco-top``: the clock nets with unchanged pins keep the routed database's guides (371 of 416)
+     - 39,247
+     - 4,036.4
+     - 82.4
+     - +10.7 (flow)
+     - 0
+     - +1.9 ps at FF (flow)
+     - 0
+     - 0 router markers; sign-off ``clocks`` only: port registers' skew 50.26 ps at SS, fails
+     - ``r19_release_1_0_1_build.rst``
+   * - R68
+     - top ECO
+     - 8f4964b, commit 74498de, folder R
+     - ``make eco-top``: as R67, and the sample clock's gate one balancing buffer earlier, 2 delay cells
+     - 39,249
+     - 4,036.6
+     - 82.4
+     - +11.9 (sign-off, ``slack`` only)
+     - 0
+     - +1.7 ps at FF (sign-off, ``slack`` only)
+     - 0
+     - 0 router markers; ``clocks`` and ``slack`` pass: port registers' skew 39.7 ps at SS, 33.9 at TT, 34.2 at FF
+     - ``r19_release_1_0_1_build.rst``
+   * - R69
+     - all
+     - 8f4964b, commit 74498de (clone of c71323e, checkout moved before the top ECO), from an empty build folder (folder T)
+     - ``make signoff``: lane, lane ECO, top with keep-out, top ECO, sign-off of all four with ``--record``, own checks
+     - top 38,219; top ECO 39,249
+     - top 3,694.9; top ECO 4,036.6
+     - 81.8; 82.4
+     - top +31.0, top ECO +11.9 (sign-off)
+     - 0
+     - top +6.2 ps, top ECO +1.7 ps at FF (sign-off)
+     - 0
+     - 0 router and DRC markers at all four; SIGNOFF PASS at all four (28, 29, 30, 31); every netlist, DEF and database equal to folder R's (R65, R68)
+     - ``r19_release_1_0_1_build.rst``
+   * - R70
+     - all
+     - 8f4964b, commit 74498de, folder T
+     - ``signoff run --release`` at the four configurations; ``make handoff handoff-record``
+     - as R69
+     - as R69
+     - as R69
+     - as R69
+     - 0
+     - as R69
+     - 0
+     - SIGNOFF PASS at all four (29, 30, 31, 32 passed), ``record`` passing
+     - ``r19_release_1_0_1_build.rst``

@@ -48,16 +48,16 @@ peq_top,wire_length_um,283859
 peq_top_eco,bench_latency_cycles,12
 peq_top_eco,bench_symbols_per_cycle,4
 peq_top_eco,bench_tracker_loop_cycles,15
-peq_top_eco,cell_area_um2,4036.44
+peq_top_eco,cell_area_um2,4036.65
 peq_top_eco,core_area_um2,63255.7
 peq_top_eco,die_area_um2,63442.2
 peq_top_eco,excepted_endpoints,336
 peq_top_eco,exceptions,14
-peq_top_eco,hold_slack_ns,0.002819
+peq_top_eco,hold_slack_ns,0.001715
 peq_top_eco,max_delays_ns,1
 peq_top_eco,period_ns,1
-peq_top_eco,power_mw,187.854
-peq_top_eco,setup_slack_ns,0.012128
+peq_top_eco,power_mw,187.863
+peq_top_eco,setup_slack_ns,0.0119
 peq_top_eco,synth_cells,34898
 peq_top_eco,timed_endpoints,12294
-peq_top_eco,wire_length_um,287128
+peq_top_eco,wire_length_um,287446

@@ -11,7 +11,7 @@ tap gradients. The top (`peq_top`) closes the tracking loop, integrates the
 FIR taps, sequences the pilots that resolve phase ambiguity, and decodes
 configuration packets from a 400 MHz link.
 
-![routed top level, R65 (commit 1d93021, built from an empty folder): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
+![routed top level, R69 (release 1.0.1, built from an empty folder; the same database as R65): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -23,11 +23,11 @@ Figures are from the run named beside each; `runs/runs.rst` lists the runs.
 Sign-off figures come from whole `signoff run`s with `--record` on the
 routed databases built by make: the frozen lane R48 (commit 218d026's
 flow) and the kit-update ECO of the lane R53 (commit 09e1d7f) under the
-updated extraction rules, which the build of commit 1d93021 from an empty
-folder (R65) gave again byte for byte, and the frozen top and its ECO of
-that build (R65), whose top cells stand out of the supply stacks' columns
-(release 1.0's top, R52 and R54, did not). The ECO of the top is in the
-last column; it is not signed off (port registers' skew, below). Flow figures
+updated extraction rules, which the builds from empty folders (R65, R69)
+gave again byte for byte, and the frozen top (R65, and R69 byte for byte)
+and the top's ECO of release 1.0.1's build (R69, commit 74498de), whose
+top cells stand out of the supply stacks' columns (release 1.0's top, R52
+and R54, did not). The ECO of the top is in the last column. Flow figures
 come from the flow's own reports. Timing that touches the SRAM models rests
 on their typical-only views and is an estimate.
 
@@ -38,19 +38,19 @@ on their typical-only views and is an estimate.
 | mutants | 26 of 30 and 14 of 20 per level | lane 28/30, 19/20; top 29/30, 20/20 (R48, R52) | passed (R53) |
 | setup at SS, lane | 1.0 GHz, WNS >= 0 | +29.5 ps, both modes (R48) | +9.0 ps (R53) |
 | hold at FF, lane | no violation | +7.2 ps (R48) | +5.5 ps (R53) |
-| setup and hold, top | 1.0 GHz | +31.0 ps at SS, +6.2 ps at FF, on the lane's views (R65) | +12.1 ps at SS, +2.8 ps at FF under the scaled rules, on the ECO lane's views (R65) |
-| flat timing, whole design | setup at SS, hold at FF, both modes | func +31.0 ps and +4.9 ps, shift +675.0 ps and +4.9 ps (`make check-flat`, R48 and R65) | func +10.1 ps and +3.6 ps, shift +629.2 ps and +3.6 ps (`make check-flat-eco`, R53 and R65) |
-| port registers' skew, top | at most 50 ps at each corner | 40.8 ps at SS, 39.5 at TT, 37.9 at FF (R65) | 53.0 ps at SS, 49.5 at TT, 47.2 at FF (R65): over at SS, open |
-| banned cells | none after the ECO | 32,871 in the lane, 18,152 in the top | lane 0 (R53, `make check-kit-eco`); top 0 (R65) |
-| cells | about 130,000 placed in all | lane 64,018, top 38,219; 294,291 in all (R48, R65) | lane 65,073 (R53); top 39,247; 299,539 in all (R65) |
+| setup and hold, top | 1.0 GHz | +31.0 ps at SS, +6.2 ps at FF, on the lane's views (R65, R69) | +11.9 ps at SS, +1.7 ps at FF under the scaled rules, on the ECO lane's views (R69) |
+| flat timing, whole design | setup at SS, hold at FF, both modes | func +31.0 ps and +4.9 ps, shift +675.0 ps and +4.9 ps (`make check-flat`, R48 with R65 and R69) | func +10.1 ps and +1.1 ps, shift +624.8 ps and +1.1 ps (`make check-flat-eco`, R53 with R69) |
+| port registers' skew, top | at most 50 ps at each corner | 40.8 ps at SS, 39.5 at TT, 37.9 at FF (R65, R69) | 39.7 ps at SS, 33.9 at TT, 34.2 at FF (R69; R65's ECO read 53.0 ps at SS, DR-52) |
+| banned cells | none after the ECO | 32,871 in the lane, 18,152 in the top | lane 0 (R53, `make check-kit-eco`); top 0 (R69) |
+| cells | about 130,000 placed in all | lane 64,018, top 38,219; 294,291 in all (R48, R65) | lane 65,073 (R53); top 39,249; 299,541 in all (R69) |
 | die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | the same; outline, pins and pin order kept (sign-off `frozen`, R53) |
 | die aspect | about 2 (1.8 to 2.2) | 1.882 (`make check-targets`) | the same |
 | partition utilization | 54 +- 2% routed | 53.9% (R48) | 58.2% (R53), over the window: open |
 | channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | the same |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on 36 of the lane's 136 and 133 of the top's 665 windows; further draws, R57: at least 129 and 329, 0 violations) | lane 0 markers (R53); top 0 router markers, 0 routing and DRC markers at sign-off (R54, DRC on 133 windows; further draws, R57: at least 129 of the lane's and 330 of the top's windows, 0 violations) |
-| SLVT share | at most 35% | lane 8.1%, top 2.4%, total 7.4% (`make check-targets`, R48, R52) | lane 8.4% (R53), top 3.0%, total 7.7% (R65), no SLVT sequential cell |
-| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.47% VDD, 0.42% VSS; top 2.18%, 2.17% from the bumps; sum 2.65%, 2.59% (`make check-ir`) | lane 0.47%, 0.42%; top 2.24%, 2.21%; sum 2.71%, 2.63% (R53, R65, `make check-ir-eco`) |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R48, R65); top SIGNOFF PASS, 30 passed (R65) | lane SIGNOFF PASS, 29 passed (R53, R65); top SIGNOFF FAIL, 30 passed, `clocks` failed (R65): open |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on 36 of the lane's 136 and 133 of the top's 665 windows; further draws, R57: at least 129 and 329, 0 violations) | lane 0 markers (R53); top 0 router markers, 0 routing and DRC markers at sign-off (R69, DRC on 133 windows); further draws on release 1.0's ECO (R57): at least 129 of the lane's and 330 of the top's windows, 0 violations |
+| SLVT share | at most 35% | lane 8.1%, top 2.4%, total 7.4% (`make check-targets`, R48, R52) | lane 8.4% (R53), top 3.0%, total 7.7% (R69), no SLVT sequential cell |
+| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.47% VDD, 0.42% VSS; top 2.18%, 2.17% from the bumps; sum 2.65%, 2.59% (`make check-ir`) | lane 0.47%, 0.42%; top 2.24%, 2.21%; sum 2.71%, 2.63% (R53, R69, `make check-ir-eco`) |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R48, R65, R69); top SIGNOFF PASS, 30 passed (R65, R69) | lane SIGNOFF PASS, 29 passed (R53, R65, R69); top SIGNOFF PASS, 31 passed (R69) |
 
 The lane is far above the 28,000 cells that the plan first estimated: its
 92 multipliers dominate, and one `TAPS` step is worth about 12,000 cells.
@@ -59,17 +59,16 @@ planned size is corrected to the measured one.
 
 ## Status
 
-The frozen design is signed off: `signoff run` ends SIGNOFF PASS at the
-lane (R48, and again in R65) and at the top (R65, built from an empty
-folder with the supply stacks' keep-out), and the own checks pass on them
-(`make check-flat`, `check-ir`, `check-targets`, `check-scan-lane`,
-`check-scan-top`, `check-reset`). The lane's kit-update ECO is signed off
-(R53, and again in R65), with no banned instance and the outline, pins
-and macros kept. The top's kit-update ECO on R65's top is not signed off:
-SIGNOFF FAIL, 30 passed, on the port registers' skew at SS (53.0 ps
-against 50 ps; DR-52). Release 1.0's top ECO (R54) was signed off on
-release 1.0's top, which a build from an empty folder does not give
-again.
+The frozen design and its kit-update ECO are signed off, both built from
+an empty folder for release 1.0.1 (R69, commit 74498de): `signoff run`
+ends SIGNOFF PASS at the lane (28 passed), the lane ECO (29), the frozen
+top (30) and the top ECO (31), with `--record`, and again with
+`--release` at all four (R70). The own checks pass on them except the
+listed `check-targets-eco` (`make check-flat`, `check-ir`,
+`check-targets`, `check-scan-lane`, `check-scan-top`, `check-kit-update`,
+`check-kit-views`, `check-flat-eco`, `check-ir-eco`, `check-kit-eco`;
+`check-reset` runs in `make ci`). The ECOs leave no banned instance and
+keep the outline, pins and macros.
 
 Closed:
 - Specification, register map and review table; bit-exact SystemVerilog
@@ -98,6 +97,13 @@ Closed:
   synthesis netlists). The ECO lane's LEF is byte for byte the frozen
   lane's. `make check-kit-eco`, `check-flat-eco` and `check-ir-eco`
   (2.71% VDD, 2.63% VSS) pass.
+- The top ECO's port registers' skew (DR-52): R65's ECO read 53.0 ps at
+  SS against 50 ps. The top's kit-update repair now gives the clock nets
+  whose pins did not change their routed guides back (R67: 50.3 ps), and
+  takes the sample clock's gate one balancing buffer earlier, with hold
+  delay cells on the moved branch where the estimate reads under 15 ps
+  (R68, R69: 39.7 ps at SS, 33.9 at TT, 34.2 at FF;
+  `runs/r19_release_1_0_1_build.rst`).
 
 Open (the first two in `tb/pending` with figures):
 - The lane's utilization after the ECO, 58.2% against 52% to 56%. The
@@ -108,14 +114,17 @@ Open (the first two in `tb/pending` with figures):
   taps held leaves up to 15.8 LSB rms error (bench `turns`, kept out of the
   listed runs and failing). The cure, a second angle form, needs an adder
   level that the 15-cycle loop does not have. It stands at freeze.
-- The top's kit-update ECO (R65): port registers' skew 53.0 ps at SS
-  against 50 ps, from one leaf clock net that the ECO's route of every net
-  laid 43.8 um longer than the frozen top's (DR-52). The fix, keeping the
-  frozen clock wiring where the tree's pins did not change, is not yet
-  made. Release 1.0.1 is therefore not released.
+- The top ECO's worst hold is +1.7 ps at FF (R69), on a scan path out of
+  the sample clock's branch that the ECO moves earlier; the estimate that
+  places its delay cells read that path above 15 ps (DR-54). Flat
+  timing of the ECO design reads +1.1 ps on it (`make check-flat-eco`).
+- The delay-cell rule for hold misses that repair leaves reads setup in ps
+  against 100e-12 (`flow/global_route.tcl`, `flow/kit_eco.tcl`), so its
+  100 ps setup condition does not act; no build of R65 to R69 inserted a
+  cell by it (DR-53).
 - The kit-update ECO's route mends a short to a supply stack in the same
   session, with no next session after a pin without an access point
-  (DR-51); with the keep-out no route of R65 reached the mend.
+  (DR-51); with the keep-out no route of R65 to R69 reached the mend.
 - The sign-off DRC checks a draw of windows (about a fifth of the die, at
   least 36); further draws (R57, `make drc-draws`) reached at least 129 of
   the lane's 136 windows at both lane levels and 329 of the top's 665 (330
@@ -137,7 +146,7 @@ R58, `runs/r16_release_build.rst`). Its design and flow are those of commit
 09e1d7f; later commits change only the hand-off rule, documents and run
 records. Its figures were the frozen lane R48, the frozen top R52, the
 lane's ECO R53 and the top's ECO R54 (`runs/r15_top_closure_and_kit_eco.rst`);
-the targets table now gives the top's figures of R65.
+the targets table now gives the top's figures of R65 and R69.
 
 - `make signoff` (R55), from a checkout of commit d96aa1a laid out afresh
   with the build folder kept: make reran only the lane's global route
@@ -201,31 +210,57 @@ folder, its commit gives the same lane and a different top:
 - Two builds of commit 1d93021 from empty folders (R65, R66) give the same
   top netlist, DEF and database at every stage to the final one; their
   SPEF and GDS differ only in date fields.
+- Release 1.0.1's build from an empty folder (R69, folder T, commit
+  74498de) gives R65's lane, frozen top and lane ECO again at every stage,
+  and a top ECO equal to the one that folder R built on R65's databases
+  with the same commit (R68): netlist, DEF and database alike.
 
-## Release 1.0.1 (not released)
+## Release 1.0.1
 
-Release 1.0.1 was to be commit 1d93021 built from an empty folder. That
-build (R65, `runs/r18_release_1_0_1.rst`: a fresh clone, `build` linked to
-a new empty folder, `make signoff`) ended `signoff: 13 passed, 2 failed` (4 h 44 min wall clock, with a
-30-minute hold described in the record; peak resident memory 35.6 GB):
+Release 1.0.1 is the commit that adds this section and the record of its
+build (R69, R70, `runs/r19_release_1_0_1_build.rst`). Its design and flow
+are those of commit 74498de; later commits change only documents and run
+records.
 
-- SIGNOFF PASS at the lane (28 passed), the lane ECO (29) and the frozen
-  top (30: setup +31.0 ps at SS, hold +6.2 ps at FF, port registers' skew
-  40.8 ps at SS); SIGNOFF FAIL at the top ECO (30 passed; `clocks` fails
-  on the port registers' skew, 53.0 ps at SS against 50 ps, DR-52).
-- Own checks: of the 11, ten pass and `check-targets-eco` fails as
-  listed (lane utilization 58.2% after the ECO, DR-44); the failed pair is
-  that check and the top ECO's sign-off.
-- The lane's files, frozen and ECO, are identical to release 1.0's but for
-  the date fields of GDS and SPEF; the frozen top's netlist, LEF and SDC
-  are identical to release 1.0's, and its database, DEF, GDS, SPEF and
-  Liberty differ by the keep-out's moved cells; the top ECO's files differ.
-- Not run, since the top ECO fails: `signoff run --release` at the four
-  configurations. `runs/handoff_manifest.txt` stays release 1.0's.
+- Build from an empty folder (R69): a fresh clone with `build` linked to a
+  new, empty folder, `make signoff` run sequentially from 03:19 to 07:47
+  (4 h 27 min; peak resident memory 32.1 GB in one process). The clone was made at commit
+  c71323e and its checkout moved to 74498de (by way of f060149) before the
+  make reached the top ECO's repair; these commits differ only in that
+  stage's hook
+  (`flow/hooks/top.kit_repair.tcl`), which no other stage's hash lists.
+  The last line: `signoff: 14 passed, 1 failed`.
+- SIGNOFF PASS with `--record` at the lane (28 passed: setup +29.5 ps at
+  SS, hold +7.2 ps at FF), the lane ECO (29: +9.0 ps, +5.5 ps), the
+  frozen top (30: +31.0 ps, +6.2 ps, port registers' skew 40.8 ps at SS)
+  and the top ECO (31: +11.9 ps, +1.7 ps, skew 39.7 ps at SS).
+- Own checks: of the 11, ten pass and `check-targets-eco` fails as listed
+  (lane utilization 58.2% after the ECO, DR-44).
+- Release runs (R70), `signoff run --release` at each configuration with
+  its own `--out`: SIGNOFF PASS at all four (lane 29 passed, lane ECO 30,
+  top 31, top ECO 32), the `record` check passing on the figures
+  that R69 wrote to `runs/signoff.csv`.
+- Hand-off (R70): `make handoff handoff-record`; `runs/handoff_manifest.txt`
+  holds the 52 files' sizes and checksums. Against release 1.0's: the
+  lane's files, frozen and ECO, are identical but for the date fields of
+  GDS and SPEF; the frozen top's netlist, LEF and both SDC files are
+  identical, and its database, DEF, GDS, SPEF and Liberty differ by the
+  keep-out's moved cells; the top ECO's LEF and SDC files are identical
+  and its other files differ (keep-out, clock guides, the sample clock's
+  gate); the kit update's files are identical.
+- Reproducibility: folder R (R65 for the lane, the frozen top and the lane
+  ECO; R68 for the top ECO) and folder T give the same netlist, DEF and
+  database at every stage of every level, and SPEF files that differ only
+  in the `*DATE` line; R66 gave the frozen top's again.
 
 Release 1.0 (commit d86cd5d) built from an empty folder gave 13 passed and
 2 failed: the top ECO (an M3 short to a supply stack) and
-`check-targets-eco`, with top databases different from R52's (see above).
+`check-targets-eco`, with top databases different from R52's (see "Builds
+from an empty folder").
+A first build of release 1.0.1 from an empty folder, commit 1d93021 (R65,
+`runs/r18_release_1_0_1.rst`), also ended 13 passed and 2 failed: the top
+ECO on the port registers' skew (53.0 ps at SS, DR-52) and
+`check-targets-eco`; it was not released.
 
 ## Build and test
 
