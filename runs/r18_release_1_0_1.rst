@@ -125,7 +125,8 @@ by 17 ps at SS, and ``_7129_``'s by 30 ps. Release 1.0's top ECO (R54)
 stood at 48.6 ps at SS and 49.9 ps at FF, within 0.1 ps of the limit.
 The fix belongs to the tree's wiring: the ECO should keep the signed-off
 clock nets' wires where their pins did not change, so that only the
-scaled rules act on the tree. That change has not been made or run.
+scaled rules act on the tree. That change was not made in this build; R67 and R68
+(``runs/r19_release_1_0_1_build.rst``) make it.
 
 ``runs/signoff.csv`` holds the figures that these runs' ``--record``
 wrote: at the lanes the same as before, at the top and the top ECO those
