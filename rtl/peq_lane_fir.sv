@@ -13,8 +13,11 @@ module peq_lane_fir #(
 
   localparam int WORDS = 4*TAPS;
 
-  // A complex product component is at most 32736 in magnitude
-  localparam int BRANCH_WIDTH = (TAPS <= 2) ? 17 : 18;
+  // A complex product component lies in -32736 .. 32768: the imaginary part
+  // reaches +32768 with tap and sample both at (-512, -512) and (-32, -32).
+  // It takes 17 bits, a branch sum of TAPS of them $clog2(TAPS) more.
+  localparam int PRODUCT_WIDTH = 17;
+  localparam int BRANCH_WIDTH = PRODUCT_WIDTH + $clog2(TAPS);
   localparam int POLARIZATION_WIDTH = BRANCH_WIDTH + 1;
   localparam int SUM_WIDTH = POLARIZATION_WIDTH + 1;
   localparam int ROUNDED_WIDTH = SUM_WIDTH - 4;
@@ -28,8 +31,8 @@ module peq_lane_fir #(
   logic signed [15:0]                   product_ii [WORDS];
   logic signed [15:0]                   product_ri [WORDS];
   logic signed [15:0]                   product_ir [WORDS];
-  logic signed [15:0]                   complex_real [WORDS];
-  logic signed [15:0]                   complex_imag [WORDS];
+  logic signed [PRODUCT_WIDTH-1:0]      complex_real [WORDS];
+  logic signed [PRODUCT_WIDTH-1:0]      complex_imag [WORDS];
   logic signed [BRANCH_WIDTH-1:0]       branch_real_sum [4];
   logic signed [BRANCH_WIDTH-1:0]       branch_imag_sum [4];
   logic signed [BRANCH_WIDTH-1:0]       branch_real [4];
@@ -77,8 +80,8 @@ module peq_lane_fir #(
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < WORDS; w++) begin
-      complex_real[w] <= product_rr[w] - product_ii[w];
-      complex_imag[w] <= product_ri[w] + product_ir[w];
+      complex_real[w] <= PRODUCT_WIDTH'(product_rr[w]) - PRODUCT_WIDTH'(product_ii[w]);
+      complex_imag[w] <= PRODUCT_WIDTH'(product_ri[w]) + PRODUCT_WIDTH'(product_ir[w]);
     end
   end
 
