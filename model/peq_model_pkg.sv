@@ -7,6 +7,8 @@ package peq_model_pkg;
   localparam int THETA_CENTRE = 1 << 21;
   localparam int QUARTER_TURN = 1 << 22;
   localparam int EIGHTH_TURN = 1 << 21;
+  localparam int ACQUISITION_PILOTS = 256;
+  localparam int ACQUISITION_STEP = 1;
 
   // round_k: add half, arithmetic shift
   function automatic int round_shift(int value, int shift);
@@ -135,6 +137,12 @@ package peq_model_pkg;
     int quarter_steps;
     int swap_steps;
 
+    // ACQUISITION
+    int acquisition_count;               // pilot symbols left
+    bit last_enabled;                    // the last valid group was tested with pilots enabled
+    bit acquiring;                       // the last valid group was an acquisition group
+    bit acquiring_history[16];           // acquiring after slot s, at s mod 16
+
     // TAP ENGINE
 
     int integrator[16][2];
@@ -201,6 +209,11 @@ package peq_model_pkg;
       swap_run = 0;
       quarter_steps = 0;
       swap_steps = 0;
+      acquisition_count = 0;
+      last_enabled = 1'b0;
+      acquiring = 1'b0;
+      foreach (acquiring_history[s])
+        acquiring_history[s] = 1'b0;
 
       for (int w = 0; w < 16; w++) begin
         for (int c = 0; c < 2; c++) begin
@@ -232,20 +245,37 @@ package peq_model_pkg;
 
     function void step(input bit valid, input logic [191:0] data, output bit sym_valid, output logic [127:0] sym_data);
       int projection[4];
+      int pilot_projection[4];
+      bit pilot_present;
       int report;
+      int left;
+      bit group_acquire;
 
       load_tap_registers();
       visit_tap_word();
       add_delayed_terms();
 
       projection = '{0, 0, 0, 0};
+      pilot_projection = '{0, 0, 0, 0};
+      pilot_present = 1'b0;
       report = 0;
-      if (valid)
-        process_group(data, projection, report);
+      group_acquire = 1'b0;
+      if (valid) begin
+        process_group(data, projection, pilot_projection, pilot_present, report);
+
+        // acquisition: from the first group tested with pilots enabled, for
+        // ACQUISITION_PILOTS pilot symbols
+        left = last_enabled ? acquisition_count : ACQUISITION_PILOTS;
+        group_acquire = control[1] && left != 0;
+        acquisition_count = control[1] ? left - ((group_acquire && pilot_present) ? 1 : 0) : 0;
+        last_enabled = control[1];
+        acquiring = group_acquire;
+      end
 
       if (valid && control[3])
-        update_angles(projection, report);
+        update_angles(group_acquire ? pilot_projection : projection, report, group_acquire);
 
+      acquiring_history[slot & 15] = acquiring;
       angle_history[slot & 15] = angles;
       slot++;
 
@@ -290,7 +320,7 @@ package peq_model_pkg;
         void'(pending_word.pop_front());
         void'(pending_value.pop_front());
       end
-      else if (control[2]) begin
+      else if (control[2] && !acquiring_history[(slot - 12) & 15]) begin
         for (int c = 0; c < 2; c++)
           integrator[word][c] = saturate(integrator[word][c] - ((sum[c] * 16) >>> tap_shift), 23);
       end
@@ -350,7 +380,8 @@ package peq_model_pkg;
 
     // LANES
 
-    local function void process_group(input logic [191:0] data, inout int projection[4], inout int report);
+    local function void process_group(input logic [191:0] data, inout int projection[4], inout int pilot_projection[4],
+                                      inout bit pilot_present, inout int report);
       int samples[16][2][2];             // history 0 to 7, this group 8 to 15
       int matrix[4][2];
       int terms[16][2];
@@ -389,6 +420,7 @@ package peq_model_pkg;
         int offset;                      // symbols since pilot word 0, modulo 8192
         int pilot[2][2];
         int p_sum[4];
+        bit is_pilot;
 
         for (int j = 0; j < tap_count; j++) begin
           for (int q = 0; q < 2; q++) begin
@@ -439,7 +471,8 @@ package peq_model_pkg;
 
         // pilot
         offset = (symbols + l - pilot_phase) & 'h1FFF;
-        if (control[1] && (offset % 32) == 0) begin
+        is_pilot = control[1] && (offset % 32) == 0;
+        if (is_pilot) begin
           int unsigned pilot_word;
           pilot_word = pilot_table[offset / 32];
           for (int p = 0; p < 2; p++) begin
@@ -464,8 +497,13 @@ package peq_model_pkg;
         p_sum[1] = (f[0][0] * y[1][1] - f[0][1] * y[1][0]) + (f[1][0] * y[0][1] - f[1][1] * y[0][0]);
         p_sum[2] = (f[1][0] * y[0][0] + f[1][1] * y[0][1]) - (f[0][0] * y[1][0] + f[0][1] * y[1][1]);
         p_sum[3] = (f[0][0] * y[0][1] - f[0][1] * y[0][0]) - (f[1][0] * y[1][1] - f[1][1] * y[1][0]);
-        for (int m = 0; m < 4; m++)
+        for (int m = 0; m < 4; m++) begin
           projection[m] += saturate(p_sum[m] >>> 4, 12);
+          if (is_pilot)
+            pilot_projection[m] = saturate(p_sum[m] >>> 4, 12);
+        end
+        if (is_pilot)
+          pilot_present = 1'b1;
 
         // back rotation, conj(M)^T f
         for (int p = 0; p < 2; p++) begin
@@ -553,7 +591,9 @@ package peq_model_pkg;
       return sign_extend(angle - angle_centre, 24) >>> leak_shift;
     endfunction
 
-    local function void update_angles(int projection[4], int report);
+    // An acquisition update takes the fixed step shift, no leak and no
+    // ambiguity report.
+    local function void update_angles(int projection[4], int report, bit acquire);
       int coefficient_angles[4];
       int sin_2psi;
       int cos_2psi;
@@ -581,12 +621,20 @@ package peq_model_pkg;
 
       // integrators and leak
       old = angles;
-      angles[0] = wrap_angle(old[0] + round_shift(jacobian[0], step_shift[0]));
-      angles[1] = wrap_angle(old[1] - round_shift(jacobian[1], step_shift[1]) - leak(old[1], THETA_CENTRE));
-      angles[2] = wrap_angle(old[2] + round_shift(jacobian[2], step_shift[2]) - leak(old[2], 0));
-      angles[3] = wrap_angle(old[3] + round_shift(jacobian[3], step_shift[3]) - leak(old[3], 0));
+      if (acquire) begin
+        angles[0] = wrap_angle(old[0] + round_shift(jacobian[0], ACQUISITION_STEP));
+        angles[1] = wrap_angle(old[1] - round_shift(jacobian[1], ACQUISITION_STEP));
+        angles[2] = wrap_angle(old[2] + round_shift(jacobian[2], ACQUISITION_STEP));
+        angles[3] = wrap_angle(old[3] + round_shift(jacobian[3], ACQUISITION_STEP));
+      end
+      else begin
+        angles[0] = wrap_angle(old[0] + round_shift(jacobian[0], step_shift[0]));
+        angles[1] = wrap_angle(old[1] - round_shift(jacobian[1], step_shift[1]) - leak(old[1], THETA_CENTRE));
+        angles[2] = wrap_angle(old[2] + round_shift(jacobian[2], step_shift[2]) - leak(old[2], 0));
+        angles[3] = wrap_angle(old[3] + round_shift(jacobian[3], step_shift[3]) - leak(old[3], 0));
+      end
 
-      if (report[10] && amb_count != 0)
+      if (report[10] && amb_count != 0 && !acquire)
         resolve_ambiguity(report);
 
       // psi or chi outside [-pi/2, pi/2) before the update comes back by pi,

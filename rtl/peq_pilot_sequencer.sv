@@ -8,6 +8,7 @@ module peq_pilot_sequencer (
   input  logic [12:0] pilot_phase,
   output logic [3:0]  plt_valid,
   output logic [31:0] plt_symbol,
+  output logic        plt_enabled,     // the group was tested with pilots enabled, with plt_valid
   input  logic        pilot_request,
   input  logic        pilot_write,
   input  logic [7:0]  pilot_index,
@@ -20,6 +21,8 @@ module peq_pilot_sequencer (
   logic [10:0] group_count;
   logic [10:0] table_offset;     // groups since table word 0, modulo 2048
   logic        pilot_read;       // RAM takes it at t+6
+  logic        enabled_read;     // pilot_enable as the test at t+5 took it
+  logic        enabled_return;
   logic [7:0]  pilot_address;
   logic [1:0]  pilot_lane;
   logic [3:0]  returning_lanes;
@@ -52,9 +55,11 @@ module peq_pilot_sequencer (
     if (reset) begin
       group_count <= '0;
       pilot_read <= 1'b0;
+      enabled_read <= 1'b0;
     end else begin
       group_count <= group_count + 11'(valid_delay[4]);
       pilot_read <= valid_delay[4] && pilot_enable && (table_offset[2:0] == 3'd0);
+      enabled_read <= pilot_enable;
     end
   end
 
@@ -84,13 +89,17 @@ module peq_pilot_sequencer (
   always_ff @(posedge clk) begin
     if (reset) begin
       returning_lanes <= '0;
+      enabled_return <= 1'b0;
       config_pending <= 1'b0;
       plt_valid <= '0;
+      plt_enabled <= 1'b0;
       pilot_done <= 1'b0;
     end else begin
       returning_lanes <= pilot_read ? 4'b0001 << pilot_lane : 4'b0000;
+      enabled_return <= enabled_read;
       config_pending <= config_issue;
       plt_valid <= returning_lanes;
+      plt_enabled <= enabled_return;
       pilot_done <= config_pending;
     end
   end

@@ -45,6 +45,7 @@ module peq_top #(
   logic [23:0]              angle_chi;
   logic [15:0]              quarter_steps;
   logic [14:0]              swap_steps;
+  logic                     acquiring;
 
   // Taps
   logic [3:0][27:0]         lane_tap_acc;
@@ -57,6 +58,7 @@ module peq_top #(
   // Pilots
   logic [3:0]               pilot_valid;
   logic [31:0]              pilot_symbol;
+  logic                     pilot_enabled;
 
   // Configuration
   logic                     decoder_reset;
@@ -237,6 +239,8 @@ module peq_top #(
     .lane_valid    (lane_trk_valid),
     .lane_proj     (lane_trk_proj),
     .lane_report   (lane_trk_report),
+    .pilot_lanes   (pilot_valid),
+    .pilot_enabled (pilot_enabled),
     .track_enable  (control[3]),
     .step_phase    (step_phase),
     .step_theta    (step_theta),
@@ -250,7 +254,8 @@ module peq_top #(
     .angle_psi     (angle_psi),
     .angle_chi     (angle_chi),
     .quarter_steps (quarter_steps),
-    .swap_steps    (swap_steps)
+    .swap_steps    (swap_steps),
+    .acquiring     (acquiring)
   );
 
   // TAP ENGINE
@@ -259,7 +264,7 @@ module peq_top #(
   ) u_tap_engine (
     .clk             (clk),
     .reset           (reset),
-    .adapt           (control[2]),
+    .adapt           (control[2] && !acquiring),
     .tap_shift       (tap_shift),
     .lane_acc        (lane_tap_acc),
     .collect         (tap_collect),
@@ -285,6 +290,7 @@ module peq_top #(
     .pilot_phase      (pilot_phase),
     .plt_valid        (pilot_valid),
     .plt_symbol       (pilot_symbol),
+    .plt_enabled      (pilot_enabled),
     .pilot_request    (pilot_request),
     .pilot_write      (pilot_write),
     .pilot_index      (pilot_index),

@@ -7,6 +7,8 @@ module peq_tracker (
   // verilator lint_on UNUSEDSIGNAL
   input  logic [191:0] lane_proj,
   input  logic [39:0]  lane_report,
+  input  logic [3:0]   pilot_lanes,   // from the pilot sequencer, t+7
+  input  logic         pilot_enabled,
   input  logic         track_enable,
   input  logic [4:0]   step_phase,
   input  logic [4:0]   step_theta,
@@ -20,12 +22,14 @@ module peq_tracker (
   output logic [23:0]  angle_psi,
   output logic [23:0]  angle_chi,
   output logic [15:0]  quarter_steps,
-  output logic [14:0]  swap_steps
+  output logic [14:0]  swap_steps,
+  output logic         acquiring      // holds the taps (doc/plan.rst, Acquisition)
 );
 
   // INPUT REGISTER AND LANE SUM
 
   logic               group_valid;
+  logic               group_acquire;
   logic signed [13:0] projection_sum [4];
   logic [9:0]         report;
   logic               update_request;
@@ -36,7 +40,11 @@ module peq_tracker (
     .lane_valid     (lane_valid[0]),
     .lane_proj      (lane_proj),
     .lane_report    (lane_report),
+    .pilot_lanes    (pilot_lanes),
+    .pilot_enabled  (pilot_enabled),
     .group_valid    (group_valid),
+    .group_acquire  (group_acquire),
+    .acquiring      (acquiring),
     .projection_sum (projection_sum),
     .report         (report)
   );
@@ -47,6 +55,7 @@ module peq_tracker (
   // JACOBIAN AND STEP SHIFT
 
   logic               update;
+  logic               update_acquire;
   logic [23:0]        increment_phase;
   logic [23:0]        increment_theta;
   logic [23:0]        increment_psi;
@@ -65,6 +74,7 @@ module peq_tracker (
     .clk             (clk),
     .reset           (reset),
     .update_request  (update_request),
+    .acquire         (group_acquire),
     .projection_sum  (projection_sum),
     .sin_2psi        (sin_2psi),
     .cos_2psi        (cos_2psi),
@@ -76,6 +86,7 @@ module peq_tracker (
     .step_psi        (step_psi),
     .step_chi        (step_chi),
     .update          (update),
+    .update_acquire  (update_acquire),
     .increment_phase (increment_phase),
     .increment_theta (increment_theta),
     .increment_psi   (increment_psi),
@@ -87,6 +98,7 @@ module peq_tracker (
   );
 
   // AMBIGUITY
+  // Acquisition groups count no report and take no step.
 
   logic       step_swap;
   logic [2:0] phase_offset;
@@ -95,7 +107,7 @@ module peq_tracker (
   peq_tracker_ambiguity u_ambiguity (
     .clk            (clk),
     .reset          (reset),
-    .update_request (update_request),
+    .update_request (update_request && !group_acquire),
     .report         (report),
     .amb_count      (amb_count),
     .step_swap      (step_swap),
@@ -122,7 +134,7 @@ module peq_tracker (
     .step_swap       (step_swap),
     .phase_offset    (phase_offset),
     .psi_offset      (psi_offset),
-    .leak_shift      (leak_shift),
+    .leak_shift      (update_acquire ? 5'd0 : leak_shift),
     .angle_phase     (angle_phase),
     .angle_theta     (angle_theta),
     .angle_psi       (angle_psi),

@@ -3,6 +3,7 @@ module peq_tracker_jacobian (
   input  logic               clk,
   input  logic               reset,
   input  logic               update_request,     // valid group with tracking on
+  input  logic               acquire,            // an acquisition group, with update_request
   input  logic signed [13:0] projection_sum [4],
   input  logic signed [9:0]  sin_2psi,
   input  logic signed [9:0]  cos_2psi,
@@ -14,6 +15,7 @@ module peq_tracker_jacobian (
   input  logic [4:0]         step_psi,
   input  logic [4:0]         step_chi,
   output logic               update,
+  output logic               update_acquire,     // the update takes no leak
   output logic [23:0]        increment_phase,
   output logic [23:0]        increment_theta,
   output logic [23:0]        increment_psi,
@@ -38,6 +40,7 @@ module peq_tracker_jacobian (
   // PRODUCTS
 
   logic               product_update;
+  logic               product_acquire;
   logic signed [13:0] phase_projection;
   logic signed [13:0] psi_projection;
   logic signed [22:0] theta_term1;
@@ -50,6 +53,7 @@ module peq_tracker_jacobian (
   always_ff @(posedge clk) begin
     if (reset) begin
       product_update <= 1'b0;
+      product_acquire <= 1'b0;
       phase_projection <= '0;
       psi_projection <= '0;
       theta_term1 <= '0;
@@ -59,6 +63,7 @@ module peq_tracker_jacobian (
       chi_term3 <= '0;
     end else begin
       product_update <= update_request;
+      product_acquire <= acquire;
       phase_projection <= projection_sum[0];
       psi_projection <= projection_sum[3];
       theta_term1 <= 23'(sin_2psi) * 23'(projection_sum[1]);
@@ -81,20 +86,35 @@ module peq_tracker_jacobian (
   assign jacobian_psi = 25'(psi_projection) <<< 9;
   assign jacobian_chi = 25'(chi_term1) + 25'(chi_term2) - 25'(chi_term3);
 
+  // Acquisition groups take the fixed acquisition step in place of the settings.
+  localparam logic [4:0] ACQUISITION_STEP = 5'd1;
+
+  logic [4:0] shift_phase;
+  logic [4:0] shift_theta;
+  logic [4:0] shift_psi;
+  logic [4:0] shift_chi;
+
+  assign shift_phase = product_acquire ? ACQUISITION_STEP : step_phase;
+  assign shift_theta = product_acquire ? ACQUISITION_STEP : step_theta;
+  assign shift_psi = product_acquire ? ACQUISITION_STEP : step_psi;
+  assign shift_chi = product_acquire ? ACQUISITION_STEP : step_chi;
+
   // theta update subtracts its step, so it is negated here
   always_ff @(posedge clk) begin
     if (reset) begin
       update <= 1'b0;
+      update_acquire <= 1'b0;
       {increment_phase, round_up_phase} <= '0;
       {increment_theta, round_up_theta} <= '0;
       {increment_psi, round_up_psi} <= '0;
       {increment_chi, round_up_chi} <= '0;
     end else begin
       update <= product_update;
-      {increment_phase, round_up_phase} <= step_round(jacobian_phase, step_phase, 1'b0);
-      {increment_theta, round_up_theta} <= step_round(jacobian_theta, step_theta, 1'b1);
-      {increment_psi, round_up_psi} <= step_round(jacobian_psi, step_psi, 1'b0);
-      {increment_chi, round_up_chi} <= step_round(jacobian_chi, step_chi, 1'b0);
+      update_acquire <= product_acquire;
+      {increment_phase, round_up_phase} <= step_round(jacobian_phase, shift_phase, 1'b0);
+      {increment_theta, round_up_theta} <= step_round(jacobian_theta, shift_theta, 1'b1);
+      {increment_psi, round_up_psi} <= step_round(jacobian_psi, shift_psi, 1'b0);
+      {increment_chi, round_up_chi} <= step_round(jacobian_chi, shift_chi, 1'b0);
     end
   end
 
