@@ -267,9 +267,12 @@ each covering test or run is kept in the README's results table and in
        gradient to any SOP angle, while the leak is slower than the FIR.
      - Still open. With the taps adapting, the FIR takes the turn at the
        required rate and ``theta`` stays within about 4 degrees of the
-       centre. With the taps held, the tracker alone passes the singular
-       point with up to 15.8 LSB rms error (31 LSB at 1e-4 rad per cycle)
-       and no symbol error. The cure is a second angle form with its own
+       centre. With the taps held (``CONTROL`` = 0xA) and ``LEAK_SHIFT`` =
+       0, the tracker alone passes the singular point with up to 15.8 LSB
+       rms error (31 LSB at 1e-4 rad per cycle) and no symbol error, with
+       0.5 LSB rms of noise and the rms taken in windows of 2,182 cycles;
+       with the leak at its reset value and the taps held, the error grows
+       with the turn. The cure is a second angle form with its own
        singular points and a switch that keeps the matrix. Its matrix
        builder needs one more adder level in the loop, whose 15 cycles
        are the requirements' limit, so it is not built.
@@ -601,3 +604,37 @@ each covering test or run is kept in the README's results table and in
        sign-off run.
      - R68 and R69 (``runs/r19_release_1_0_1_build.rst``): sign-off
        ``slack``, hold/func/FF
+   * - DR-55
+     - high
+     - The FIR's registers were sized from a complex product component of
+       at most 32736, which holds for the real part only: the imaginary
+       part of (-512-512j)(-32-32j) is +32768. It wrapped to -32768 in the
+       16-bit product register, and the branch sums were one bit short
+       with every term at that corner, so ``y_X`` read (0, -128) where
+       (0, 127) is due.
+     - Fixed: products take 17 bits and branch sums
+       ``17 + clog2(TAPS)`` (``rtl/peq_lane_fir.sv``); the model's FIR is
+       exact integer arithmetic and had no such sizing.
+     - bench run ``fullscale``: case A (the XX centre tap alone at
+       (-512, -512) on samples (-32, -32)) and case B (every tap and
+       sample at the corner), each checked against the expected symbols;
+       both fail on the RTL before the fix
+   * - DR-56
+     - high
+     - DP-QPSK through a static state of polarization far from the
+       identity was often never acquired from reset: the tracker and the
+       taps adapt on decisions from the first symbol, most decisions start
+       wrong, and both settle where the decisions agree with a wrong
+       matrix; one pilot in 32 cannot pull them out, and the ambiguity
+       steps undo only quarter turns and swaps. 8 of 24 random states
+       failed in 40,000 cycles.
+     - Fixed: enabling pilots starts an acquisition of 256 pilot symbols
+       in which the tracker takes the pilot lane's projections alone with
+       a step shift of 1 and no leak, the ambiguity detector rests and the
+       taps hold (plan, Acquisition); the decision-directed loops take
+       over after it.
+     - bench run ``pilots``: 15 static states, among them the three that
+       failed and three reflections, each with no symbol error in the
+       6,000 cycles after its acquisition; the same states fail on the RTL
+       before the fix. Held for 40,000 cycles with
+       ``+acquisition_hold=40000`` outside the listed runs (R71)

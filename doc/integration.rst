@@ -92,7 +92,9 @@ clock        pin                       ``func``             ``shift``           
 ends of the FIFOs and the link reset synchronizer. The two are
 asynchronous and meet only at the first stages of the link's
 synchronizers, whose paths are bounded to 1000 ps with no hold check, so
-the chip may run them from unrelated sources. ``clk`` runs up the column's
+the chip may run them from unrelated sources. Outside a reset ``cfg_clk``
+may stop: the data path runs on, and the link resumes when it restarts.
+``clk`` runs up the column's
 south arm to the band's centre, where its tree is balanced to the four lane
 clock pins and the top's registers. The clock gates take their test enable
 from ``scan_en``.
@@ -131,11 +133,11 @@ reads the port registers' mean arrival at SS as 469.2 ps and their skew at
 Resets
 ------
 
-Both resets are active low, asserted asynchronously at the pin and released
-through a two-flip-flop synchronizer in their own domain, because the kit's
-scan flip-flops have no asynchronous reset. A reset takes effect however
-short it is, as long as it spans a rising edge of its own clock, so both
-clocks must run during reset. The edges are given in the design plan
+Both resets are active low. Each pin is sampled on its own clock by a
+two-flip-flop synchronizer and applied and released synchronously, because
+the kit's scan flip-flops have no asynchronous reset. A reset pin must be
+held low for at least two cycles of its own clock, and both clocks must
+run during reset. The edges are given in the design plan
 (section "Resets") and the interface notes (section "Transfers").
 
 At power-up the chip must:
@@ -152,6 +154,10 @@ At power-up the chip must:
    ten ``cfg_clk`` cycles after both resets have ended. A tap access made
    during the tap engine's initial writes waits until its round robin
    starts, at most ``34 + 4*TAPS`` cycles.
+5. Write the pilot table and ``PILOT_PHASE``, then ``CONTROL`` with
+   ``pilot`` and ``track`` set in one write. DP-QPSK is then acquired
+   within 2,100 cycles for any static state of polarization and carrier
+   phase (plan, Acquisition).
 
 Later resets act on one domain. A core reset keeps both link FIFOs, and a
 link reset keeps the data path, the taps and the settings. A sender that is
@@ -292,6 +298,13 @@ variation on cells and nets. The SRAMs have a typical view only, derated by
 source the sign-off tool's ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``. A chip flow without that file must supply the
 procedure or give the port delays against the mean insertion above.
+``at_mean_arrival`` references the budgets to the register nearest the mean
+clock arrival of the registers that the session sees, and the budgets were
+signed off against the top's own registers. Read flat, with the lanes'
+registers in view, the reference moves up to 40 ps earlier at SS, so a
+chip session must read the SDC with the lanes' registers out of view, as
+``make check-flat`` does, or set the port delays against the mean insertion
+delay of the Clocks section.
 
 Kit-update ECO
 --------------
@@ -350,8 +363,12 @@ Known limits
 ------------
 
 - DR-25: a fast SOP turn through the angle form's singular point with the
-  taps held leaves up to 15.8 LSB rms error at 2e-5 rad per cycle (31 LSB
-  at 1e-4) and no symbol error. With the taps adapting, ``theta`` stays
+  taps held (``CONTROL`` = 0xA) and ``LEAK_SHIFT`` = 0 leaves up to 15.8 LSB
+  rms error at 2e-5 rad per cycle (31 LSB at 1e-4) and no symbol error,
+  with 0.5 LSB rms of noise and the rms taken in windows of 2,182 cycles,
+  a twentieth of the turn (bench run ``turns``). With the leak at its reset value and the taps
+  held, the error grows with the turn, since the leak pulls the angles to
+  the centre and nothing takes the rotation over. With the taps adapting, ``theta`` stays
   within about 4 degrees of the centre. The cure needs an adder level that
   the 15-cycle loop does not have, and it stands at freeze (bench run
   ``turns``, ``tb/pending`` row ``bench_turns``).

@@ -116,7 +116,10 @@ address         name          type  reset   fields
 ==============  ============  ====  ======  ===========================================
 0x000           CONTROL       RW    0x00C   [0] format: 0 DP-QPSK, 1 DP-16QAM;
                                             [1] pilot: substitution and ambiguity
-                                            reports on; [2] adapt: tap adaptation on;
+                                            reports on, and from 0 to 1 an
+                                            acquisition (plan, Acquisition);
+                                            [2] adapt: tap adaptation on, with
+                                            ``LEAK_SHIFT`` 0 while it is off;
                                             [3] track: tracker updates on
 0x001           PILOT_PHASE   RW    0       [12:0] symbol count, modulo 8192, at which
                                             pilot table word 0 is received
@@ -151,7 +154,9 @@ of a word never written returns what the RAM holds.
 A pilot is written as two words, X half then Y half. The X half is held
 in a staging register, and the 32-bit RAM word (X in bits 15:0, Y in bits
 31:16) is written when the Y half arrives. A Y half written alone is paired
-with the last X half written. The staging register is cleared by the core
+with the last X half written. A ``PILOT`` read returns the RAM word, never
+the staging register, so a read of an X half that is only staged returns
+the old RAM half. The staging register is cleared by the core
 reset and kept by a link reset.
 
 Where requests meet

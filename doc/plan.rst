@@ -218,12 +218,18 @@ immaterial to the gradient.
 
 The leak ``L(a) = D(a) >>> LEAK_SHIFT`` pulls each SOP angle toward the
 centre, where ``D(a)`` is ``a - a_c`` as a signed 24-bit number. A
-``LEAK_SHIFT`` of 0 turns the leak off. The carrier phase wraps and has no
+``LEAK_SHIFT`` of 0 turns the leak off. The leak hands the rotation to the
+FIR (see Why the leak), so software sets ``LEAK_SHIFT`` to 0 while
+``CONTROL.adapt`` is 0: with the taps held it only drags the angles away
+from the channel. The carrier phase wraps and has no
 leak.
 
 When a cycle is invalid, or ``CONTROL.track`` is 0, the update is skipped
-and the angles hold (no gradient, no leak). Ambiguity steps, below, are
-applied in the same update.
+and the angles hold (no gradient, no leak). The ambiguity detector then
+counts no report and takes no step, even one that falls due, and its run
+counters and last reports hold. Ambiguity steps, below, are applied in the
+same update. Groups of an acquisition update differently (see
+Acquisition).
 
 Adding ``pi`` to ``psi`` or to ``chi`` together with ``pi`` to ``phi``
 changes no matrix entry and no Jacobian coefficient. Each update uses this
@@ -238,7 +244,8 @@ one recovery took longer than the bound.
 Why the leak
 ~~~~~~~~~~~~
 
-Once the tracker has cancelled a static rotation, the error is noise, and
+The leak is there to hand the rotation to the FIR. Once the tracker has
+cancelled a static rotation, the error is noise, and
 nothing moves the rotation into the FIR, since splitting it between the FIR
 and the matrix does not change the output. Later drift could then carry the
 angles to a singular point. The leak pulls the SOP angles back toward the
@@ -264,8 +271,9 @@ generators have unit norm), and their reset value 10 gives a time constant
 of about 1300 updates. The tracking requirement that the bench holds the
 design to is a phase ramp of 5e-4 rad per cycle and an SOP rotation of
 2e-5 rad per cycle (a Jones rotation angle, half the angle on the Poincare
-sphere), under which the steady phase lag is ``5e-4 / g`` = 2.3
-degrees at the reset step sizes. A frequency offset ``f_o`` (rad per cycle) leaves a
+sphere), under which the steady phase lag is at most ``5e-4 / g`` = 2.3
+degrees at the reset step sizes (the first-order loop's figure; with the
+taps adapting, the FIR takes part of the ramp). A frequency offset ``f_o`` (rad per cycle) leaves a
 steady phase error ``f_o / g`` in this first-order loop. The FIR sees it as
 a constant gradient and slowly turns its taps with it, so a frequency
 offset is expected to be removed upstream of this block.
@@ -316,13 +324,15 @@ each kind and two run counters. On each report, with ``AMB_COUNT`` nonzero:
    report). A pilot whose two reports are both invalid is not counted:
    both counters and the last reports hold, because the lane's report
    port shows such a pilot as no pilot.
-3. When the direct counter reaches ``AMB_COUNT``, the update subtracts
+3. When the direct counter reaches or exceeds ``AMB_COUNT``, the update subtracts
    ``(kX + kY) * 2^21`` from ``phi`` and ``(kX - kY) * 2^21`` from ``psi``.
-   Otherwise, when the swap counter reaches it, the update applies the same
-   correction with ``kX'`` and ``kY'`` and then swaps the polarizations:
-   ``phi += 2^22``, ``psi = -psi``, ``theta = 2^22 - theta``,
-   ``chi -= 2^22``. Either step clears both counters and adds one to its
-   count in ``AMB_STEPS``.
+   Otherwise, when the swap counter reaches or exceeds it, the update
+   applies the same correction with ``kX'`` and ``kY'`` and then swaps the
+   polarizations: ``phi += 2^22``, ``psi = -psi``, ``theta = 2^22 - theta``,
+   ``chi -= 2^22``. The swap acts on the angles after that update's
+   gradient, leak and correction. Either step clears both counters and adds
+   one to its count in ``AMB_STEPS``. A count already above a newly written
+   ``AMB_COUNT`` steps at the next counted report that repeats the last one.
 
 The counted reports of a correct lock are always ``(0, 0)``, so a swap is
 never stepped from a correct lock. Under a quarter-turn slip the direct
@@ -332,6 +342,57 @@ old ambiguity, so ``AMB_COUNT`` must be 3 or more (8 after reset).
 Substitution alone cannot leave a false lock, since 31 decisions outweigh
 one pilot. With random DP-QPSK pilots, the chance that a correct lock sees
 the same non-identity swap report eight times in a row is zero by rule 1.
+
+Acquisition
+~~~~~~~~~~~
+
+From reset, DP-QPSK is acquired for any static state of polarization and
+carrier phase within 2,100 cycles of the ``CONTROL`` write that enables
+pilots, with traffic in every cycle, and every symbol is right from then
+on. Software writes the pilot table and ``PILOT_PHASE`` first, and then
+``CONTROL`` with ``pilot`` and ``track`` set in one write (``adapt`` as
+wanted, the other settings at any value). With gaps in the traffic the
+acquisition takes 2,048 valid cycles.
+
+Decision-directed tracking needs most decisions right. Through a mixed and
+turned state, most decisions are wrong at first, and the tracker and the
+taps can settle together where the decisions agree with a wrong matrix;
+one pilot in 32 cannot pull them out. Enabling pilots therefore starts an
+acquisition that uses the pilots alone:
+
+- It starts with the first valid group whose pilot test (see Slicer, pilots
+  and error) has ``CONTROL.pilot`` = 1, when the valid group before it had
+  ``CONTROL.pilot`` = 0 or there was none since the core reset. It lasts
+  for 256 pilot symbols, one period of the pilot sequence (2,048 valid
+  groups), and a valid group tested with ``CONTROL.pilot`` = 0 ends it.
+- For a group of the acquisition the tracker sums the projections of the
+  pilot lane only (a group without a pilot adds zero), every angle takes
+  the step shift 1 in place of ``STEP_PHASE`` to ``STEP_CHI``, the leak is
+  off, and the ambiguity detector counts no report and takes no step. The
+  fold of ``psi`` and ``chi`` applies as in every update.
+- The tap engine updates no integrator at a visit that collects at edge
+  ``K`` when the last valid group taken at or before edge ``K-12`` was one
+  of an acquisition: the taps hold, and the visit collects and clears the
+  accumulators as when ``CONTROL.adapt`` is 0.
+
+With known symbols the cost is ``E|U w - d|^2 / 2`` over the pilots, whose
+gradient on the unitary matrices vanishes only at the channel's inverse
+(the minimum) and where the matrix differs from it by a reflection (saddle
+points, from which any noise moves it away). A pilot moves each angle by
+``g = 0.196 * 2^-1 = 0.098`` of its error (one symbol's share of the
+formula in Step sizes), and its correction first reaches the pilot two
+pilots later; that loop is stable below ``g = 1``, and 256 pilots are
+about 25 of its time constants. After the acquisition the decisions are
+right, the decision-directed loops and the taps take over, and the leak
+hands the rotation to the FIR.
+
+The bench's ``pilots`` run acquires 15 static states in this way (the
+angle form's centre is not among them): three mixed states, three
+reflections of the identity, and nine drawn at random, with 0.6 LSB rms of
+noise, and counts no symbol error in the 6,000 cycles that follow each
+acquisition. Its claim rests on these states and on the reasoning above.
+A state at a reflection, with no noise at all, would keep the gradient at
+zero; no bench run has that case.
 
 Tap adaptation
 --------------
@@ -475,9 +536,12 @@ collected at ``K = R + 34``, word ``w`` of round ``r`` at
 Resets
 ------
 
-Both resets are active low and asynchronous at the pin. Each is
-synchronized in its own domain by two flip-flops and used synchronously,
-because the kit's scan flip-flops have no asynchronous reset.
+Both resets are active low. Each pin is sampled on its own clock by a
+two-flip-flop synchronizer, and the reset is applied and released
+synchronously, because the kit's scan flip-flops have no asynchronous
+reset. A reset pin must be held low for at least two cycles of its own
+clock: a shorter pulse can fall within the first stage's setup and hold
+and be missed.
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -539,8 +603,8 @@ jump and replays stale words as commands.
 Only a link reset initializes the FIFO pointers, so ``cfg_rst_n`` must be
 applied at power-up, together with ``rst_n`` or on its own. A core reset
 alone leaves the link unknown after power-up. A reset of either domain
-takes effect however short it is, as long as it spans a rising edge of its
-own clock.
+takes effect when its pin is held low for at least two cycles of its own
+clock.
 
 Configuration
 -------------

@@ -69,14 +69,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync.first_stage"]
 modes = ["func"]
-reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+reason = "core reset pin, sampled on clk by its two-flip-flop synchronizer, which applies and releases the reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_link.u_link_pin_sync.first_stage"]
 modes = ["func"]
-reason = "link reset pin, asserted asynchronously and released through its synchronizer"
+reason = "link reset pin, sampled on cfg_clk by its two-flip-flop synchronizer, which applies and releases the reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -111,8 +111,11 @@ Open (the first two in `tb/pending` with figures):
   at its narrowest allowed size the lane would still stand at 56.8% in the
   kept outline (DR-44).
 - DR-25: a fast SOP turn through the angle form's singular point with the
-  taps held leaves up to 15.8 LSB rms error (bench `turns`, kept out of the
-  listed runs and failing). The cure, a second angle form, needs an adder
+  taps held (`CONTROL` = 0xA) and `LEAK_SHIFT` = 0 leaves up to 15.8 LSB
+  rms error at 2e-5 rad per cycle, with 0.5 LSB rms of noise and the rms
+  taken in windows of 2,182 cycles (bench `turns`, kept out of the listed
+  runs and failing); with the leak at its reset value the error grows with
+  the turn. The cure, a second angle form, needs an adder
   level that the 15-cycle loop does not have. It stands at freeze.
 - The top ECO's worst hold is +1.7 ps at FF (R69), on a scan path out of
   the sample clock's branch that the ECO moves earlier; the estimate that
