@@ -39,32 +39,28 @@ estimate_parasitics -placement
 # The tree builder moves each clock gate to the centre of its output net.
 # In the lane that took the window gate 30 um from the logic of its enable,
 # which comes from the win_valid port within the port budget and must meet
-# the gating check at a gate clocked about 130 ps before the registers'
-# mean (R71: -114 ps at the tree, -52.5 ps at global route, out of repair's
-# reach). A level that sets $keep_clock_gates puts its gates back where the
-# placer put them, beside their enable logic.
-set gate_places {}
+# the gating check at a gate clocked about 130 ps early (R72: -114 ps at
+# the tree, -52.5 ps at global route, out of repair's reach). Put back
+# after the build, the gates drove their subtrees over long wires (R73:
+# port registers 76.6 ps from the mean at SS, 80.8 ps of clock slew at TT).
+# A level that sets $keep_clock_gates holds its gates FIRM through the
+# build instead, so that the builder leaves them beside their enable logic
+# and builds their subtrees from there.
+set held_gates {}
 if {[info exists keep_clock_gates] && $keep_clock_gates} {
   foreach inst [$block getInsts] {
-    if {[string match ICGx* [[$inst getMaster] getName]]} {
-      lappend gate_places [list $inst {*}[$inst getLocation]]
+    if {[string match ICGx* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held_gates $inst
     }
   }
 }
-
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-set gates_back 0
-foreach entry $gate_places {
-  lassign $entry inst x y
-  lassign [$inst getLocation] now_x now_y
-  if {$now_x != $x || $now_y != $y} {
-    $inst setLocation $x $y
-    incr gates_back
-    puts "clock gate [$inst getName] back at placement, [format %.1f [expr {double(abs($now_x - $x) + abs($now_y - $y)) / [$block getDbUnitsPerMicron]}]] um"
-  }
+foreach inst $held_gates {
+  $inst setPlacementStatus PLACED
 }
-puts "clock gates put back: $gates_back of [llength $gate_places]"
+puts "clock gates held in place: [llength $held_gates]"
 detailed_placement
 
 # A buffer that drives only sinks stands at their centre. The builder puts

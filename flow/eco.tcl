@@ -147,7 +147,11 @@ if {$repair} {
   if {$before_setup < 0} {
     repair_timing -setup -setup_margin 5 -repair_tns 100
   }
-  if {$before_hold < 0 || $before_hold_ss < 0} {
+  # The setup repair can remove hold buffers, so hold is repaired after it
+  # too: on the lane of R73 it removed 16 buffers on win_data paths, hold
+  # at FF went from +5.3 ps to +1.9 ps by this stage's extraction, and
+  # sign-off read -0.23 ps on win_data[28] to _0805_/D.
+  if {$before_hold < 0 || $before_hold_ss < 0 || $before_setup < 0} {
     repair_timing -hold -hold_margin 5
   }
 
