@@ -49,7 +49,8 @@ proc insert_hold_delays {} {
     set pins [lmap path $paths {$path pin}]
     foreach pin $pins {
       set setup [get_property $pin slack_max]
-      if {![string is double -strict $setup] || $setup < 100e-12} continue
+      # slack_max is in the SDC's unit, ps
+      if {![string is double -strict $setup] || $setup < 100} continue
       incr count
       insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
         -buffer_name hold_delay_$count -net_name hold_delay_net_$count

@@ -389,7 +389,8 @@ if {$step eq "repair"} {
     if {![llength $paths]} break
     foreach pin [lmap path $paths {$path pin}] {
       set setup [get_property $pin slack_max]
-      if {![string is double -strict $setup] || $setup < 100e-12} continue
+      # slack_max is in the SDC's unit, ps
+      if {![string is double -strict $setup] || $setup < 100} continue
       incr delays
       insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
         -buffer_name kit_hold_delay_$delays -net_name kit_hold_delay_net_$delays
