@@ -769,7 +769,11 @@ column wide and two lanes and the 40.5 um band tall, is 345.546 x 183.600
 um, aspect 1.88.
 
 From freeze on, an RTL change needs a reason from a report, a review or a
-failing test, recorded in ``runs/``. Known at freeze and not changed:
+failing test, recorded in ``runs/``. The freeze was reopened once, for two
+failing tests: the FIR's sums at the positive corner (DR-55) and DP-QPSK
+acquisition from reset (DR-56), in commits 1188929 and af42225
+(``runs/r20_fir_and_acquisition.rst``); the figures above are those of the
+first freeze. Known at freeze and not changed:
 DR-25 (a fast SOP turn through the angle form's singular point with the
 taps held), whose cure needs an adder level that the 15-cycle loop does
 not have.
@@ -794,7 +798,9 @@ launch, and the port budgets are set against the tree's mean arrival
 Register banks that load rarely (tap registers, settings, the symbol and
 window registers in invalid cycles) are clock-gated. Each gate is the kit's
 ICG cell behind the ``peq_clock_gate`` wrapper, with its test enable on
-``scan_en``. The wrapper holds the gate open while its domain is in reset,
+``scan_en``. In the lane the gates stay where the placer put them, beside
+their enable logic, rather than where the tree builder would move them: the
+window gate's enable comes from the ``win_valid`` port. The wrapper holds the gate open while its domain is in reset,
 so gated banks see their synchronous reset.
 
 Test

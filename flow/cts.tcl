@@ -34,33 +34,8 @@ puts "memory clock pins held out: [llength $macro_clocks]"
 # has no physical cell behind it (CTS-0118).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 estimate_parasitics -placement
-
-# CLOCK GATES
-# The tree builder moves each clock gate to the centre of its output net.
-# In the lane that took the window gate 30 um from the logic of its enable,
-# which comes from the win_valid port within the port budget and must meet
-# the gating check at a gate clocked about 130 ps early (R72: -114 ps at
-# the tree, -52.5 ps at global route, out of repair's reach). Put back
-# after the build, the gates drove their subtrees over long wires (R73:
-# port registers 76.6 ps from the mean at SS, 80.8 ps of clock slew at TT).
-# A level that sets $keep_clock_gates holds its gates FIRM through the
-# build instead, so that the builder leaves them beside their enable logic
-# and builds their subtrees from there.
-set held_gates {}
-if {[info exists keep_clock_gates] && $keep_clock_gates} {
-  foreach inst [$block getInsts] {
-    if {[string match ICGx* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend held_gates $inst
-    }
-  }
-}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-foreach inst $held_gates {
-  $inst setPlacementStatus PLACED
-}
-puts "clock gates held in place: [llength $held_gates]"
 detailed_placement
 
 # A buffer that drives only sinks stands at their centre. The builder puts
