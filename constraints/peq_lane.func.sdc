@@ -25,6 +25,12 @@ set data_inputs [all_inputs -no_clocks]
 # side of it (its register, wire and buffers) takes 700 ps, the lane's 300.
 set_input_delay {*}$core -max 700 $data_inputs
 set_input_delay {*}$core -min 0 $data_inputs
+# win_valid has no register behind it: it is the window clock gate's
+# enable, which the gate latches on a clock about 130 ps ahead of the
+# registers' mean, with about 55 ps of setup at SS. The lane takes 400 ps of
+# this crossing and the top 600 (R72: at 700 ps the check read -52.5 ps
+# at global route, with the enable logic at its shortest).
+set_input_delay {*}$core -max 600 [get_ports win_valid]
 set_output_delay {*}$core -max 700 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
 

@@ -581,12 +581,13 @@ each covering test or run is kept in the README's results table and in
        ``100e-12``: the rule admits any endpoint with positive setup. Seen
        in the top ECO's hook, whose own rule reads 858 ps of setup on
        ``_6916_/SI``.
-     - None: listed. No build of R65 to R69 inserted a delay cell there
-       (``hold delay cells 0`` and ``hold_delay_cells 0`` in every log),
-       so no result rests on the rule; the correction
-       changes the hash of every routed stage of both levels and was not
-       made for release 1.0.1.
-     - Not covered: no test makes the rule act; listed
+     - Fixed (commit e20cab7): both rules compare with 100 ps. No build
+       of R65 to R69 inserted a delay cell there (``hold delay cells 0``
+       and ``hold_delay_cells 0`` in every log); the lane's global route
+       of R74 did, and read setup -151.6 ps before the fix.
+     - R74 (``runs/r20_fir_and_acquisition.rst``): the lane's global
+       route at 7183e65 and at e20cab7 (6 cells, each on an endpoint with
+       100 ps of setup or more)
    * - DR-54
      - medium
      - The top ECO's hook moves the sample clock's branch and gives delay
@@ -638,3 +639,18 @@ each covering test or run is kept in the README's results table and in
        6,000 cycles after its acquisition; the same states fail on the RTL
        before the fix. Held for 40,000 cycles with
        ``+acquisition_hold=40000`` outside the listed runs (R71)
+   * - DR-57
+     - high
+     - The tree builder moves each clock gate to the centre of its output
+       net. In the lane laid out for the RTL of DR-55 and DR-56, that took
+       the window gate 30 um from its enable logic, whose input is the
+       ``win_valid`` port under the 700 ps port budget, and the gating
+       check at a gate clocked about 130 ps before the registers' mean
+       read -52.5 ps at global route (R72), out of repair's reach. Gates
+       put back after the build made the gated branches late (R73: port
+       registers 76.6 ps from the mean at SS), and gates held in place
+       through the build left the window gate's branch about 150 ps late
+       at FF (R74).
+     - Open. The lane of the current RTL is not signed off.
+     - R72 to R74 (``runs/r20_fir_and_acquisition.rst``); no fix is
+       covered

@@ -738,10 +738,13 @@ Sizing
   (``runs/r07_top_band_and_clocks.rst``).
 - Die: two lanes and the 12.0 um column wide, two lanes, the band and one
   row at each edge tall: 345.546 x 183.600 um, aspect 1.88.
-- Lane port budgets: every lane port has a register right behind it, so
-  each crossing is one 1.0 ns register-to-register cycle in the top. The
-  lane keeps 300 ps of it, and its SDC sets 700 ps of input and output delay
-  against the mean clock arrival at its registers. The top's 700 ps cover
+- Lane port budgets: every lane port but ``win_valid`` has a register
+  right behind it, so each crossing is one 1.0 ns register-to-register
+  cycle in the top. The lane keeps 300 ps of it, and its SDC sets 700 ps of
+  input and output delay against the mean clock arrival at its registers.
+  ``win_valid`` is the window clock gate's enable, which the gate latches
+  on a clock about 130 ps ahead of the registers' mean: the lane keeps
+  400 ps of that crossing and the SDC sets 600 ps (R72). The top's 700 ps cover
   its register's clock-to-output (about 60 ps at SS), the buffered wire to
   the farthest lane pin (about 150 um, under 200 ps), the 30 ps setup
   uncertainty and the skew between the top's tree and the lane's.
@@ -798,9 +801,7 @@ launch, and the port budgets are set against the tree's mean arrival
 Register banks that load rarely (tap registers, settings, the symbol and
 window registers in invalid cycles) are clock-gated. Each gate is the kit's
 ICG cell behind the ``peq_clock_gate`` wrapper, with its test enable on
-``scan_en``. In the lane the gates stay where the placer put them, beside
-their enable logic, rather than where the tree builder would move them: the
-window gate's enable comes from the ``win_valid`` port. The wrapper holds the gate open while its domain is in reset,
+``scan_en``. The wrapper holds the gate open while its domain is in reset,
 so gated banks see their synchronous reset.
 
 Test

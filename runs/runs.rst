@@ -934,3 +934,55 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - SIGNOFF PASS at all four (29, 30, 31, 32 passed), ``record`` passing
      - ``r19_release_1_0_1_build.rst``
+   * - R71
+     - both
+     - af42225 (before: 7bb0628)
+     - bench runs ``fullscale`` (FIR cases A and B) and ``pilots`` (15 static states), 40,000-cycle holds; function checks of both levels
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``r20_fir_and_acquisition.rst``
+   * - R72
+     - lane
+     - af42225 (lane RTL of 1188929)
+     - ``make final-lane abstract-lane`` to global route, gates moved by the tree builder; stopped in detailed route
+     - 62,792
+     - 5,784.0
+     - 53.4
+     - -52.5 at global route (window gate's enable check)
+     - -0.058
+     - +10.0 ps at FF (global route)
+     - 0
+     - --
+     - ``r20_fir_and_acquisition.rst``
+   * - R73
+     - lane
+     - af42225, flow afeec81
+     - ``make final-lane abstract-lane``, gates put back after the tree; ``signoff run --record`` (not recorded: FAIL)
+     - 63,025
+     - 5,807.6 (sign-off)
+     - 53.6
+     - +8.7 (sign-off)
+     - 0
+     - -0.23 ps at FF (sign-off)
+     - 0
+     - 0 router markers; SIGNOFF FAIL, 26 passed: slack (hold), clocks (port skew 76.6 ps at SS, slew 80.8 ps at TT)
+     - ``r20_fir_and_acquisition.rst``
+   * - R74
+     - lane
+     - af42225, flow 7183e65 and e20cab7
+     - ``make final-lane abstract-lane`` from the tree stage, gates held FIRM; stopped in detailed route
+     - 63,167
+     - --
+     - 53.7
+     - -60.6 at global route (-185.1 before e20cab7)
+     - --
+     - -32.6 ps at FF (global route)
+     - 0
+     - --
+     - ``r20_fir_and_acquisition.rst``

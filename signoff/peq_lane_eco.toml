@@ -52,7 +52,16 @@ name = "shift"
 sdc = ["constraints/peq_lane.shift.sdc"]
 
 # Port budgets of the partition, from its register-to-register crossings
-# (doc/plan.rst, Sizing): the top's side takes 700 ps of each 1000 ps cycle.
+# (doc/plan.rst, Sizing): the top's side takes 700 ps of each 1000 ps cycle,
+# and 600 ps of win_valid's, which ends on the window gate's enable (the
+# first matching entry binds).
+[[timing.port]]
+name = "win_valid"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
