@@ -651,6 +651,22 @@ each covering test or run is kept in the README's results table and in
        registers 76.6 ps from the mean at SS), and gates held in place
        through the build left the window gate's branch about 150 ps late
        at FF (R74).
-     - Open. The lane of the current RTL is not signed off.
-     - R72 to R74 (``runs/r20_fir_and_acquisition.rst``); no fix is
-       covered
+     - Fixed (commit 148a8f6): ``win_valid`` is the only lane input
+       without a register behind it, and its partition budget is 600 ps on
+       the top's side and 400 ps in the lane (``constraints/peq_lane.func.sdc``,
+       the lane's sign-off port entries); the top times the whole crossing
+       against the lane's views. The tree stage is as before.
+     - R75: the lane's global route +12.1 ps, sign-off setup +35.5 ps and
+       ``clocks`` passing (``runs/r20_fir_and_acquisition.rst``)
+   * - DR-58
+     - high
+     - The lane's kit-update ECO of R75 routed
+       ``u_window_delay.read_address[5]`` into a short with VSS and the
+       register file ``u_window_delay.u_ram_y`` on M4 at (51.88, 56.93) um,
+       at the macro's pin edge (2 markers after 8 iterations). The mend,
+       which treats a short to a supply as a short to a supply stack,
+       ended with 4 and the stage stopped. The frozen lane's route of the
+       same net ended clean.
+     - Open: no mend for a short at a macro's pin.
+     - R76 (``runs/r20_fir_and_acquisition.rst``); the lane ECO, the top
+       ECO and their sign-offs are not built

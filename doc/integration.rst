@@ -13,7 +13,10 @@ in the test mode. Signals route on M2 to M7, and M8 and M9 carry the supply
 mesh over the whole die, so the chip has no routing layer over the block
 below the kit's Pad layer.
 
-Both levels are signed off: the lane in R48 and the top in R65 and R69
+The physical figures in these notes are those of release 1.0.1, whose
+RTL predates the fixes of DR-55 and DR-56; the current RTL's lane is
+signed off (R75), and its top and kit-update ECO are not (README,
+Status). For release 1.0.1, both levels are signed off: the lane in R48 and the top in R65 and R69
 (release 1.0.1's build from an empty folder, commit 74498de), on R48's
 lane views, and flat timing of the whole design passes in both modes
 (``make check-flat``). The kit-update ECO is signed off at the lane (R53,

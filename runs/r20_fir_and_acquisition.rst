@@ -158,3 +158,41 @@ stopped in detailed route.
 Commit 10fe4aa returns the tree stage to its form before afeec81. The
 window gate's enable check after the tree's move (R72, -52.5 ps at global
 route) is open (DR-57).
+
+R75: the lane signed off, and the frozen top
+--------------------------------------------
+
+``make final-lane abstract-lane`` at commit 148a8f6 (the tree stage as
+before afeec81, DR-53's fix, the routed ECO's hold repair and the
+``win_valid`` budget), 19:21 to 20:04, from the floorplan (synthesis
+unchanged). Global route: round 1 setup -5.4 ps and hold +6.3 ps at FF,
+round 2 +12.1 ps and +10.0 ps, no delay cell; 62,782 cells, 53.3%.
+Detailed route with 12 threads, 0 markers; the routed ECO stage measured
+setup +30.1 ps at SS and hold +3.3 ps at FF and passed the database on
+unchanged.
+
+``signoff run signoff/peq_lane.toml -j 3 --record`` (beside the top's
+build): SIGNOFF PASS peq_lane, 28 passed. Setup +35.5 ps, hold +0.39 ps
+(both modes), cell area 5,779.5 um2, 37.5 mW; ``clocks``, DRC (drawn
+windows), IR, LVS, equiv, gatesim (24 of 24), coverage and mutants pass.
+Its figures replace the lane's rows of ``runs/signoff.csv``.
+
+``make final-top`` on these views started at 20:04: global route round 2
+setup +18.0 ps and hold +10.0 ps at FF, -6.1 ps after the supply-stack
+keep-out's moves; 38,908 cells, 81.9%. Its detailed route waited, stopped,
+from 20:16 to 20:34 while the lane's kit-update route ran (one detailed
+route at a time, for memory).
+
+R76: the lane's kit-update ECO stopped on a short at a register file pin
+------------------------------------------------------------------------
+
+``make eco-lane eco-abstract-lane`` from 20:04, beside the top. Swaps and
+repair as before (52,332 nets routed again). The kit route (12 threads,
+16 min, peak 17.1 GB) ended with 2 markers, both one short of
+``u_window_delay.read_address[5]`` on M4 at (51.877, 56.928) to
+(51.950, 56.952) um, against VSS and the register file
+``u_window_delay.u_ram_y``. The mend took it for a short to a supply
+stack, routed again and ended with 4 markers (the same short, listed
+twice), and the stage stopped: ``the mend left 4 router markers against
+the route's 2`` (DR-58). The lane ECO, its views, the top ECO and their
+sign-offs were not built in this session.

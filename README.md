@@ -11,13 +11,18 @@ tap gradients. The top (`peq_top`) closes the tracking loop, integrates the
 FIR taps, sequences the pilots that resolve phase ambiguity, and decodes
 configuration packets from a 400 MHz link.
 
-![routed top level, R69 (release 1.0.1, built from an empty folder; the same database as R65): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
+![routed top level, R69 (release 1.0.1, the RTL before commit 1188929; built from an empty folder, the same database as R65): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
 with the tests that cover them in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
+
+The table gives release 1.0.1's figures (commit 74498de). Its RTL predates
+the two fixes of commits 1188929 and af42225 (DR-55, DR-56), so they are
+the figures of the design before them; the current RTL's own results are
+in the Status section below.
 
 Figures are from the run named beside each; `runs/runs.rst` lists the runs.
 Sign-off figures come from whole `signoff run`s with `--record` on the
@@ -59,8 +64,35 @@ planned size is corrected to the measured one.
 
 ## Status
 
-The frozen design and its kit-update ECO are signed off, both built from
-an empty folder for release 1.0.1 (R69, commit 74498de): `signoff run`
+The current RTL (commit af42225) mends the FIR's sums at the positive
+corner (DR-55) and acquires DP-QPSK from reset through any static state
+of polarization and carrier phase (DR-56; `doc/plan.rst`, Acquisition).
+Its function checks pass at both levels: all twelve bench runs, coverage,
+and mutants with the listed survivors; the new tests fail on the RTL
+before the fixes (R71, `runs/r20_fir_and_acquisition.rst`). Its layout
+(R75, commit 148a8f6, in the working build folder):
+
+- The lane is signed off: `signoff run signoff/peq_lane.toml --record`
+  ends SIGNOFF PASS, 28 passed (setup +35.5 ps at SS, hold +0.39 ps at
+  FF, 5,779.5 um2 of cells). It took three flow changes: the partition
+  budget of `win_valid`, the window clock gate's enable, is 600 ps on the
+  top's side and 400 ps in the lane (DR-57); the routed ECO repairs hold
+  after any setup repair; the hold delay-cell rule compares ps with ps
+  (DR-53, which fired for the first time in R74).
+- The lane's kit-update ECO (R76) stopped: its route left a short of
+  `u_window_delay.read_address[5]` to VSS at a register file's pin edge,
+  which the mend does not clear (DR-58), so `make signoff` at this commit
+  stops there. The lane ECO, the top ECO and their sign-offs are not
+  built for the current RTL.
+- The frozen top on the lane's views was still being built at the end of
+  this record (R75); it is not signed off.
+
+`runs/signoff.csv` holds the lane's figures of R75 and the other three
+configurations' of R69. The rest of this section, the targets table and
+the releases below describe release 1.0.1.
+
+Release 1.0.1's frozen design and its kit-update ECO are signed off, both built from
+an empty folder (R69, commit 74498de): `signoff run`
 ends SIGNOFF PASS at the lane (28 passed), the lane ECO (29), the frozen
 top (30) and the top ECO (31), with `--record`, and again with
 `--release` at all four (R70). The own checks pass on them except the
@@ -105,6 +137,10 @@ Closed:
   (R68, R69: 39.7 ps at SS, 33.9 at TT, 34.2 at FF;
   `runs/r19_release_1_0_1_build.rst`).
 
+Open for the current RTL:
+- The kit-update ECO of both levels and its sign-off (DR-58), and the
+  release build of the current RTL from an empty folder.
+
 Open (the first two in `tb/pending` with figures):
 - The lane's utilization after the ECO, 58.2% against 52% to 56%. The
   twins of six types are wider than the banned cells, and with every cell
@@ -121,10 +157,6 @@ Open (the first two in `tb/pending` with figures):
   the sample clock's branch that the ECO moves earlier; the estimate that
   places its delay cells read that path above 15 ps (DR-54). Flat
   timing of the ECO design reads +1.1 ps on it (`make check-flat-eco`).
-- The delay-cell rule for hold misses that repair leaves reads setup in ps
-  against 100e-12 (`flow/global_route.tcl`, `flow/kit_eco.tcl`), so its
-  100 ps setup condition does not act; no build of R65 to R69 inserted a
-  cell by it (DR-53).
 - The kit-update ECO's route mends a short to a supply stack in the same
   session, with no next session after a pin without an access point
   (DR-51); with the keep-out no route of R65 to R69 reached the mend.
@@ -140,7 +172,9 @@ RTL freeze: declared at commit 8f4964b, the last commit that changed
 utilization; at exactly 54% its core would be 11,709 um2, and the outline
 is held at about 53% for the kit-update ECO (DR-09). The die is 345.546 x
 183.600 um, aspect 1.88. From now on an RTL change needs a reason from a
-report, a review or a failing test, recorded in `runs/`.
+report, a review or a failing test, recorded in `runs/`. The freeze was
+reopened once, for DR-55 and DR-56 only (commits 1188929 and af42225,
+`runs/r20_fir_and_acquisition.rst`).
 
 ## Release 1.0
 
