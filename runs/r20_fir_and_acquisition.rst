@@ -182,6 +182,12 @@ setup +18.0 ps and hold +10.0 ps at FF, -6.1 ps after the supply-stack
 keep-out's moves; 38,908 cells, 81.9%. Its detailed route waited, stopped,
 from 20:16 to 20:34 while the lane's kit-update route ran (one detailed
 route at a time, for memory).
+Detailed route (14 threads) from 20:34: 0 markers after its iterations.
+The routed ECO stage measured setup +11.4 ps at SS and hold -4.7 ps at FF
+(3 endpoints); its mend added 2 cells and routed 4 nets again, stopped
+once on a pin without an access point (DRT-1231, ``_7300_/SE``) and ran
+its second session, which had not ended at 21:33, when this record was
+written. The frozen top's final stage and sign-off are not in this record.
 
 R76: the lane's kit-update ECO stopped on a short at a register file pin
 ------------------------------------------------------------------------

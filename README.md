@@ -84,8 +84,10 @@ before the fixes (R71, `runs/r20_fir_and_acquisition.rst`). Its layout
   which the mend does not clear (DR-58), so `make signoff` at this commit
   stops there. The lane ECO, the top ECO and their sign-offs are not
   built for the current RTL.
-- The frozen top on the lane's views was still being built at the end of
-  this record (R75); it is not signed off.
+- The frozen top on the lane's views (R75) routed with 0 markers (setup
+  +11.4 ps at SS and hold -4.7 ps at FF by the routed ECO stage's
+  extraction, which mends them); its final stage and sign-off were not
+  reached in this record, so it is not signed off.
 
 `runs/signoff.csv` holds the lane's figures of R75 and the other three
 configurations' of R69. The rest of this section, the targets table and
