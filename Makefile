@@ -437,7 +437,8 @@ check-kit-update:
 # Each level's signed-off routed database goes through flow/kit_eco.tcl into
 # a folder of its own (build/lane_kit, build/top_kit), laid out like the
 # level's: kit_repair.odb after the swaps and the repair at global route,
-# then 9_final.odb, .def and .v after the detailed route and fill, then
+# kit_route.odb after the detailed route, then 9_final.odb, .def and .v
+# after the mend of the route's shorts and the fill, then
 # 9_final.spef from the scaled extraction rules. The lane's ECO views, written
 # as the frozen lane's by flow/abstract.tcl, are the top ECO's partition.
 # Nothing here changes a frozen stage: make still rebuilds the signed-off
@@ -472,17 +473,23 @@ define kit_run
 endef
 
 define kit_rules
-$(BUILD)/$(1)_kit/kit_repair.hash: $(BUILD)/$(1)/9_final.odb flow/kit_eco.tcl flow/stacks.tcl $(KEEPOUT_$(1)) flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1),kit_repair) FORCE
+$(BUILD)/$(1)_kit/kit_repair.hash: $(BUILD)/$(1)/9_final.odb flow/kit_eco.tcl flow/stacks.tcl flow/macro_shorts.tcl $(KEEPOUT_$(1)) flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1),kit_repair) FORCE
 	$$(stamp)
 $(BUILD)/$(1)_kit/kit_repair.odb: $(BUILD)/$(1)_kit/kit_repair.hash
 	$$(call kit_run,repair,$(1))
 	@grep '^\(banned_before\.\|grt_\|changed_\|stack_\|clock_\)' $(BUILD)/$(1)_kit/reports/kit_eco.repair.txt
 
-$(BUILD)/$(1)_kit/kit_route.hash: $(BUILD)/$(1)_kit/kit_repair.odb flow/kit_eco.tcl flow/stacks.tcl FORCE
+$(BUILD)/$(1)_kit/kit_route.hash: $(BUILD)/$(1)_kit/kit_repair.odb flow/kit_eco.tcl flow/stacks.tcl flow/macro_shorts.tcl FORCE
 	$$(stamp)
-$(BUILD)/$(1)_kit/9_final.odb $(BUILD)/$(1)_kit/9_final.def $(BUILD)/$(1)_kit/9_final.v &: $(BUILD)/$(1)_kit/kit_route.hash
+$(BUILD)/$(1)_kit/kit_route.odb: $(BUILD)/$(1)_kit/kit_route.hash
 	$$(call kit_run,route,$(1))
-	@grep '^\(router_markers\|stack_\)' $(BUILD)/$(1)_kit/reports/kit_eco.route.txt
+	@grep '^router_markers' $(BUILD)/$(1)_kit/reports/kit_eco.route.txt
+
+$(BUILD)/$(1)_kit/kit_mend.hash: $(BUILD)/$(1)_kit/kit_route.odb flow/kit_eco.tcl flow/stacks.tcl flow/macro_shorts.tcl FORCE
+	$$(stamp)
+$(BUILD)/$(1)_kit/9_final.odb $(BUILD)/$(1)_kit/9_final.def $(BUILD)/$(1)_kit/9_final.v &: $(BUILD)/$(1)_kit/kit_mend.hash
+	$$(call kit_run,mend,$(1))
+	@grep '^\(router_markers\|stack_\|macro_\|mend_\)' $(BUILD)/$(1)_kit/reports/kit_eco.mend.txt
 
 $(BUILD)/$(1)_kit/kit_final.hash: $(BUILD)/$(1)_kit/9_final.odb flow/kit_eco.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
 	$$(stamp)

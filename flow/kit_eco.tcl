@@ -1,17 +1,20 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/stacks.tcl
+source flow/macro_shorts.tcl
 set ::clock_tree_built 1
 
-# Three sessions (KIT_STEP). "repair" reads the routed database
+# Four sessions (KIT_STEP). "repair" reads the routed database
 # KIT_DATABASE and writes kit_repair.odb, whose global routes can be judged
-# before the detailed route; "route" writes 9_final.odb, .def and .v from
-# it, and "final" extracts and reports. Nothing is written to the routed
-# database's own folder: BUILD_DIR ends up holding a level's final views.
+# before the detailed route; "route" writes kit_route.odb and the router's
+# report from it; "mend" mends the shorts that the route left and writes
+# 9_final.odb, .def and .v; "final" extracts and reports. Nothing is written
+# to the routed database's own folder: BUILD_DIR ends up holding a level's
+# final views.
 set step $::env(KIT_STEP)
-set inputs {repair KIT_DATABASE route kit_repair.odb final 9_final.odb}
+set inputs {repair KIT_DATABASE route kit_repair.odb mend kit_route.odb final 9_final.odb}
 if {![dict exists $inputs $step]} {
-  error "KIT_STEP must be repair, route or final, not $step"
+  error "KIT_STEP must be repair, route, mend or final, not $step"
 }
 set kit $::env(KIT_DIR)
 set database [expr {$step eq "repair" ? $::env(KIT_DATABASE) : "$build/[dict get $inputs $step]"}]
@@ -79,9 +82,9 @@ proc note_session {} {
   note "${step}_peak_memory_mb [expr {$kilobytes / 1024}]"
 }
 
-# The route session reads no libraries and no constraints. They take
-# 0.8 GB, and the router alone peaked at 13.5 GB on the lane.
-if {$step eq "route"} {
+# The route and mend sessions read no libraries and no constraints. They
+# take 0.8 GB, and the router alone peaked at 13.5 GB on the lane.
+if {$step in {route mend}} {
   read_db $database
 } else {
   # The new wire capacitance, from the kit folder in place of the platform's
@@ -470,7 +473,8 @@ if {$step eq "repair"} {
 }
 
 # DETAILED ROUTE
-# The detailed route stage's settings, on the repair's guides
+# The detailed route stage's settings, on the repair's guides. The routed
+# database and the router's report are the mend's inputs.
 if {$step eq "route"} {
   if {![grt::have_routes]} {
     error "kit_repair.odb holds no global routes"
@@ -479,26 +483,46 @@ if {$step eq "route"} {
   tee -file $build/logs/kit_route_detail.log [list detailed_route -output_drc $build/reports/kit_eco.drc.rpt \
     -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1 \
     -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
-  set markers 0
-  set channel [open $build/reports/kit_eco.drc.rpt]
-  foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" [string trim $line]]} { incr markers }
-  }
-  close $channel
+  note "router_markers_route [router_report_markers $build/reports/kit_eco.drc.rpt]"
+  write_db $build/kit_route.odb
   lap route
+  note_session
+  puts [read [open $report]]
+  exit
+}
 
-  # ROUTED MEND
-  # Shorts to a supply via stack that the route left: the cells beside the
-  # stack move out of its columns, one row either side, and the nets on
-  # them and the shorted nets are routed again from new guides in this
-  # session, as in the frozen levels' routed ECO (flow/eco.tcl,
-  # flow/stacks.tcl). A mend that leaves more markers than the route stops
-  # the stage. Release 1.0's top ECO, built from an empty folder, ended its
-  # route with one such short (at 217.809, 78.300 um).
+# ROUTED MEND
+# Two kinds of short that the route can leave, mended in one incremental
+# route from new guides:
+# - Shorts to a supply via stack: the cells beside the stack move out of its
+#   columns, one row either side, and the nets on them and the shorted nets
+#   are routed again, as in the frozen levels' routed ECO (flow/eco.tcl,
+#   flow/stacks.tcl). Release 1.0's top ECO, built from an empty folder,
+#   ended its route with one such short (at 217.809, 78.300 um).
+# - Shorts inside a macro's outline, against the macro's obstruction or its
+#   own supply bars (flow/stacks.tcl, macro_shorts): the shorted nets are
+#   routed again with an obstruction, for this route only, on the layer
+#   above the marker over the marker's tracks along the macro. The lane's
+#   kit-update route at 148a8f6 dropped u_window_delay.read_address[5]
+#   from an M5 track at x = 51.900 um, over register file u_ram_y's M4
+#   obstruction, to M4 at its pin edge (2 markers), and a mend that routed
+#   the net again from new guides left the same short (R76).
+# A mend that leaves more markers than the route stops the stage.
+if {$step eq "mend"} {
+  set drc_report $build/reports/kit_eco.drc.rpt
+  set markers [router_report_markers $drc_report]
   note "router_markers_route $markers"
-  set stacks [short_stacks $build/reports/kit_eco.drc.rpt]
+  set edges [macro_shorts $drc_report]
+  set stacks {}
+  foreach stack [short_stacks $drc_report] {
+    lassign $stack name x1 y1 x2 y2
+    if {[inside_macro [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] eq ""} {
+      lappend stacks $stack
+    }
+  }
   note "stack_shorts [llength $stacks]"
-  if {[llength $stacks]} {
+  note "macro_shorts [llength $edges]"
+  if {[llength $stacks] || [llength $edges]} {
     foreach {layer adjustment} {M2 0.65 M3 0.50 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
       set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -506,8 +530,8 @@ if {$step eq "route"} {
     set moved [move_out_of [lmap stack $stacks {lrange $stack 1 end}]]
     check_placement -verbose
     set nets {}
-    foreach stack $stacks {
-      set net [find_net_escaped [lindex $stack 0]]
+    foreach short [concat $stacks $edges] {
+      set net [find_net_escaped [lindex $short 0]]
       dict set nets [$net getName] $net
     }
     foreach name $moved {
@@ -524,17 +548,17 @@ if {$step eq "route"} {
     }
     global_route -end_incremental -allow_congestion \
       -congestion_report_file $build/reports/kit_eco.congestion_mend.rpt
+    set keepouts [macro_edge_keepouts $edges]
     note "stack_mend_cells [llength $moved]"
-    note "stack_mend_nets [dict size $nets]"
+    note "mend_nets [dict size $nets]"
+    note "macro_keepouts [llength $keepouts]"
     tee -file $build/logs/kit_route_mend.log [list detailed_route -output_drc $build/reports/kit_eco.mend.drc.rpt \
       -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1 \
       -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
-    set mended 0
-    set channel [open $build/reports/kit_eco.mend.drc.rpt]
-    foreach line [split [read $channel] \n] {
-      if {[string match "violation type:*" [string trim $line]]} { incr mended }
+    foreach keepout $keepouts {
+      odb::dbObstruction_destroy $keepout
     }
-    close $channel
+    set mended [router_report_markers $build/reports/kit_eco.mend.drc.rpt]
     if {$mended > $markers} {
       error "kit eco: the mend left $mended router markers against the route's $markers"
     }
@@ -597,7 +621,7 @@ note_session
 
 # The stage's report: the three sessions' in order
 set channel [open $build/reports/kit_eco.txt w]
-foreach session {repair route final} {
+foreach session {repair route mend final} {
   puts -nonewline $channel [read [open $build/reports/kit_eco.$session.txt]]
 }
 close $channel
