@@ -14,37 +14,23 @@
 # FF, _7129_ from 50.3 ps to about 23.5 ps after the mean at SS, setup
 # unchanged, and the worst hold at SS from +23.4 ps to +3.3 ps, on a scan
 # path out of the branch (_6961_ to u_tracker/u_matrix/_14412_/SI).
+#
+# The move is made only where the branch is late. On the current tree the
+# frozen top's sign-off reads the branch early: its 216 registers arrive
+# 7.5 to 22.4 ps before the clock's mean at SS (R77), and R75's top ECO,
+# built with the move, read setup -17.5 ps at its global route, with the
+# gate's enable check from smp_valid at -9.4 ps. The branch's latest
+# register is measured after the repair, at SS on the estimate
+# (::clock_arrival::measure, the SDC's helper), and the gate's clock moves
+# only if that register arrives more than 30 ps after the clock's mean,
+# which leaves 20 ps of the 50 ps limit for the estimate's error and the
+# route.
+
 set gate [$block findInst u_input_stage.u_sample_gate.u_icg]
 if {$gate eq "NULL"} { error "no sample clock gate u_input_stage.u_sample_gate.u_icg" }
-set gate_clock [$gate findITerm CLK]
-set balancing ""
-foreach iterm [[$gate_clock getNet] getITerms] {
-  if {[$iterm isOutputSignal]} { set balancing [$iterm getInst] }
-}
-if {$balancing eq "" || ![string match delaybuf_*_clk [$balancing getName]]} {
-  error "the sample clock gate's clock does not come from a balancing buffer"
-}
-set balancing_input [[$balancing findITerm A] getNet]
-# The estimator records the nets of an edit made outside the resizer while
-# it watches the database, and the next repair then stops (EST-0104). It
-# stops watching at the end of a repair and starts again at the next
-# estimate: the edit goes between the two, after a hold repair that finds
-# nothing left by the rounds above.
-repair_timing -hold -hold_margin $margin
-global_route -start_incremental
-$gate_clock disconnect
-$gate_clock connect $balancing_input
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $build/reports/kit_eco.congestion_sample_gate.rpt
-estimate_parasitics -global_routing
-note "sample_gate_clock_from [$balancing_input getName] (was [$balancing getName] output)"
-note "sample_gate_moved setup [slack_ps SS max] hold [slack_ps FF min] hold_SS [slack_ps SS min]"
 
-# Hold on the moved branch. The estimate reads less hold lost than the
-# extracted database did (above), so each endpoint that a register of the
-# branch reaches with less than 15 ps of hold at either corner, and that
-# has 100 ps of setup to spare, gets a delay cell, as in the repair's hold
-# delays (flow/kit_eco.tcl); the design then gets a full global route.
+# The branch's registers, and the latest one's arrival after the clock's
+# mean at SS, in ps
 proc branch_registers {net registers} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -63,31 +49,75 @@ proc branch_registers {net registers} {
 }
 set branch [branch_registers [[$gate findITerm GCLK] getNet] {}]
 note "sample_gate_branch_registers [dict size $branch]"
-set branch_delays 0
-# The path ends are read before any other query, which may free them.
-set ends {}
-foreach path [find_timing_paths -path_delay min -slack_max 15 -group_path_count 1000 -endpoint_path_count 1] {
-  lappend ends [list [get_property $path startpoint] [get_property $path endpoint] [get_property $path slack]]
+lassign [::clock_arrival::measure clk] branch_clock branch_pins branch_means
+if {![dict exists $branch_means SS]} { error "no clock arrival of clk at SS" }
+set branch_late ""
+dict for {branch_pin branch_corners} $branch_pins {
+  set branch_cell [get_full_name [get_cells -of_objects $branch_pin]]
+  if {![dict exists $branch $branch_cell] || ![dict exists $branch_corners SS]} continue
+  set branch_after [expr {1e12 * ([dict get $branch_corners SS] - [dict get $branch_means SS])}]
+  if {$branch_late eq "" || $branch_after > $branch_late} { set branch_late $branch_after }
 }
-foreach branch_end $ends {
-  lassign $branch_end start_pin pin hold
-  set start_cell [get_cells -quiet -of_objects $start_pin]
-  if {$start_cell eq "" || ![dict exists $branch [get_full_name $start_cell]]} continue
-  set end_setup [get_property $pin slack_max]
-  puts "sample gate branch: [get_full_name $pin] hold $hold setup $end_setup"
-  if {![string is double -strict $end_setup] || $end_setup < 100} continue
-  incr branch_delays
-  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
-    -buffer_name kit_branch_delay_$branch_delays -net_name kit_branch_delay_net_$branch_delays
-}
-note "sample_gate_delay_cells $branch_delays"
-if {$branch_delays} {
-  legalize
-  global_route -congestion_iterations 50 -allow_congestion \
+if {$branch_late eq ""} { error "no clock arrival at SS for the sample clock's branch" }
+note [format "sample_gate_branch_latest_ps.SS %.1f" $branch_late]
+if {$branch_late <= 30} {
+  note "sample_gate_moved 0"
+} else {
+  set gate_clock [$gate findITerm CLK]
+  set balancing ""
+  foreach iterm [[$gate_clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set balancing [$iterm getInst] }
+  }
+  if {$balancing eq "" || ![string match delaybuf_*_clk [$balancing getName]]} {
+    error "the sample clock gate's clock does not come from a balancing buffer"
+  }
+  set balancing_input [[$balancing findITerm A] getNet]
+  # The estimator records the nets of an edit made outside the resizer while
+  # it watches the database, and the next repair then stops (EST-0104). It
+  # stops watching at the end of a repair and starts again at the next
+  # estimate: the edit goes between the two, after a hold repair that finds
+  # nothing left by the rounds above.
+  repair_timing -hold -hold_margin $margin
+  global_route -start_incremental
+  $gate_clock disconnect
+  $gate_clock connect $balancing_input
+  global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/kit_eco.congestion_sample_gate.rpt
   estimate_parasitics -global_routing
+  note "sample_gate_clock_from [$balancing_input getName] (was [$balancing getName] output)"
+  note "sample_gate_moved setup [slack_ps SS max] hold [slack_ps FF min] hold_SS [slack_ps SS min]"
+
+  # Hold on the moved branch. The estimate reads less hold lost than the
+  # extracted database did (above), so each endpoint that a register of the
+  # branch reaches with less than 15 ps of hold at either corner, and that
+  # has 100 ps of setup to spare, gets a delay cell, as in the repair's hold
+  # delays (flow/kit_eco.tcl); the design then gets a full global route.
+  set branch_delays 0
+  # The path ends are read before any other query, which may free them.
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max 15 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [list [get_property $path startpoint] [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach branch_end $ends {
+    lassign $branch_end start_pin pin hold
+    set start_cell [get_cells -quiet -of_objects $start_pin]
+    if {$start_cell eq "" || ![dict exists $branch [get_full_name $start_cell]]} continue
+    set end_setup [get_property $pin slack_max]
+    puts "sample gate branch: [get_full_name $pin] hold $hold setup $end_setup"
+    if {![string is double -strict $end_setup] || $end_setup < 100} continue
+    incr branch_delays
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name kit_branch_delay_$branch_delays -net_name kit_branch_delay_net_$branch_delays
+  }
+  note "sample_gate_delay_cells $branch_delays"
+  if {$branch_delays} {
+    legalize
+    global_route -congestion_iterations 50 -allow_congestion \
+      -congestion_report_file $build/reports/kit_eco.congestion_sample_gate.rpt
+    estimate_parasitics -global_routing
+  }
+  note "sample_gate_repaired setup [slack_ps SS max] hold [slack_ps FF min] hold_SS [slack_ps SS min]"
 }
-note "sample_gate_repaired setup [slack_ps SS max] hold [slack_ps FF min] hold_SS [slack_ps SS min]"
 
 # SUPPLY STACKS
 # After the repair, cells leave the columns of every rail-to-M7 stack whose
