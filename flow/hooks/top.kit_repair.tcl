@@ -17,8 +17,8 @@
 #
 # The move is made only where the branch is late. On the current tree the
 # frozen top's sign-off reads the branch early: its 216 registers arrive
-# 7.5 to 22.4 ps before the clock's mean at SS (R77), and R75's top ECO,
-# built with the move, read setup -17.5 ps at its global route, with the
+# 7.5 to 22.4 ps before the clock's mean at SS (R77), and the top ECO of
+# R79, built with the move, read setup -17.5 ps at its global route, with the
 # gate's enable check from smp_valid at -9.4 ps. The branch's latest
 # register is measured after the repair, at SS on the estimate
 # (::clock_arrival::measure, the SDC's helper), and the gate's clock moves
