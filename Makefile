@@ -437,8 +437,10 @@ check-kit-update:
 # Each level's signed-off routed database goes through flow/kit_eco.tcl into
 # a folder of its own (build/lane_kit, build/top_kit), laid out like the
 # level's: kit_repair.odb after the swaps and the repair at global route,
-# kit_route.odb after the detailed route, then 9_final.odb, .def and .v
-# after the mend of the route's shorts and the fill, then
+# kit_route.odb after the detailed route, kit_mend.odb, .def and .v after
+# the mend of the route's shorts and the fill, then 9_final.odb, .def and .v
+# after the routed ECO of the last setup and hold misses (flow/kit_hold.tcl),
+# then
 # 9_final.spef from the scaled extraction rules. The lane's ECO views, written
 # as the frozen lane's by flow/abstract.tcl, are the top ECO's partition.
 # Nothing here changes a frozen stage: make still rebuilds the signed-off
@@ -487,9 +489,24 @@ $(BUILD)/$(1)_kit/kit_route.odb: $(BUILD)/$(1)_kit/kit_route.hash
 
 $(BUILD)/$(1)_kit/kit_mend.hash: $(BUILD)/$(1)_kit/kit_route.odb flow/kit_eco.tcl flow/stacks.tcl flow/macro_shorts.tcl FORCE
 	$$(stamp)
-$(BUILD)/$(1)_kit/9_final.odb $(BUILD)/$(1)_kit/9_final.def $(BUILD)/$(1)_kit/9_final.v &: $(BUILD)/$(1)_kit/kit_mend.hash
+$(BUILD)/$(1)_kit/kit_mend.odb $(BUILD)/$(1)_kit/kit_mend.def $(BUILD)/$(1)_kit/kit_mend.v &: $(BUILD)/$(1)_kit/kit_mend.hash
 	$$(call kit_run,mend,$(1))
 	@grep '^\(router_markers\|stack_\|macro_\|mend_\)' $(BUILD)/$(1)_kit/reports/kit_eco.mend.txt
+	@for suffix in odb def v; do mv $(BUILD)/$(1)_kit/9_final.$$$$suffix $(BUILD)/$(1)_kit/kit_mend.$$$$suffix; done
+
+# The routed ECO of the kit update (flow/kit_hold.tcl): its last setup and
+# hold misses under the scaled rules, or the mended database as it is.
+$(BUILD)/$(1)_kit/kit_hold.hash: $(BUILD)/$(1)_kit/kit_mend.odb $(BUILD)/$(1)_kit/kit_mend.def $(BUILD)/$(1)_kit/kit_mend.v \
+  flow/kit_hold.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
+	$$(stamp)
+$(BUILD)/$(1)_kit/9_final.odb $(BUILD)/$(1)_kit/9_final.def $(BUILD)/$(1)_kit/9_final.v &: $(BUILD)/$(1)_kit/kit_hold.hash
+	@echo "kit hold $(1)"
+	@for step in measure repair; do \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)_kit PARTITION_DIR=$(KIT_PARTITION_$(1)) KIT_DIR=$(KIT_DIR) HOLD_STEP=$$$$step \
+	    ROUTE_THREADS=$(KIT_THREADS_$(1)) $(OPENROAD) flow/kit_hold.tcl > $(BUILD)/$(1)_kit/logs/kit_hold_$$$$step.log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)_kit/logs/kit_hold_$$$$step.log; exit 1; }; \
+	done
+	@cat $(BUILD)/$(1)_kit/reports/kit_hold.txt
 
 $(BUILD)/$(1)_kit/kit_final.hash: $(BUILD)/$(1)_kit/9_final.odb flow/kit_eco.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
 	$$(stamp)

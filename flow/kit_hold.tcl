@@ -1,0 +1,184 @@
+source flow/common.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+
+# ROUTED ECO OF THE KIT UPDATE
+# The kit-update ECO's last setup and hold misses, mended on its routed and
+# mended database (kit_mend.odb, with its DEF and netlist, from
+# flow/kit_eco.tcl) against its own extraction under the kit's scaled
+# rules, as the frozen levels' routed ECO does (flow/eco.tcl). The repair
+# at global route judges hold on the estimate with a margin of 5 ps, and
+# the top ECO of R80 read hold -1.0 ps at FF after its route, at the pilot
+# RAM's addr_in[5] (+5.2 ps at global route). A database without a miss
+# passes on unchanged: its three files are copied.
+#
+# Two sessions (HOLD_STEP), since the extraction drops the router's
+# patches: "measure" extracts and writes the figures before, and "repair"
+# starts again from the database as routed and reads that extraction.
+set step $::env(HOLD_STEP)
+if {$step ni {measure repair}} {
+  error "HOLD_STEP must be measure or repair, not $step"
+}
+set kit $::env(KIT_DIR)
+foreach file [list $build/kit_mend.odb $build/kit_mend.def $build/kit_mend.v $kit/setRC.tcl \
+    $kit/rcx_patterns.rules $kit/banned_cells.txt] {
+  if {![file readable $file]} { error "missing $file" }
+}
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 14}]
+set rc_file $kit/setRC.tcl
+load_corners $build/kit_mend.odb
+set block [ord::get_db_block]
+set banned {}
+set channel [open $kit/banned_cells.txt]
+foreach line [split [read $channel] \n] {
+  if {$line eq "" || [string match #* $line]} continue
+  dict set banned $line 1
+}
+close $channel
+set_dont_use [get_lib_cells -quiet [dict keys $banned]]
+set before_file $build/reports/kit_hold.before.txt
+set report $build/reports/kit_hold.txt
+
+if {$step eq "measure"} {
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $build/kit_hold.spef
+  foreach corner $analysis_corners {
+    read_spef -corner $corner $build/kit_hold.spef
+  }
+  set channel [open $before_file w]
+  puts $channel "setup [slack_ps SS max]"
+  puts $channel "hold [slack_ps FF min]"
+  puts $channel "hold_ss [slack_ps SS min]"
+  close $channel
+  puts [read [open $before_file]]
+  exit
+}
+
+foreach corner $analysis_corners {
+  read_spef -corner $corner $build/kit_hold.spef
+}
+set before {}
+set channel [open $before_file]
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} continue
+  if {![regexp {^(setup|hold|hold_ss) (-?[0-9.]+)$} $line -> key value]} {
+    error "kit_hold.before.txt: unread line '$line'"
+  }
+  dict set before $key $value
+}
+close $channel
+foreach key {setup hold hold_ss} {
+  if {![dict exists $before $key]} { error "kit_hold.before.txt: no $key" }
+}
+close [open $report w]
+proc note {line} {
+  set channel [open $::report a]
+  puts $channel $line
+  close $channel
+}
+note "before_setup_wns_ps.SS [dict get $before setup]"
+note "before_hold_wns_ps.FF [dict get $before hold]"
+note "before_hold_wns_ps.SS [dict get $before hold_ss]"
+
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before hold_ss] >= 0} {
+  foreach suffix {odb def v} {
+    file copy -force $build/kit_mend.$suffix $build/9_final.$suffix
+    file mtime $build/9_final.$suffix [clock seconds]
+  }
+  note "eco_cells 0"
+  note "eco_nets 0"
+  note "router_markers 0"
+  puts [read [open $report]]
+  exit
+}
+
+# The fill leaves, and the cells as they stand are recorded.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fillers} {
+    odb::dbInst_destroy $inst
+  }
+}
+set old {}
+foreach inst [$block getInsts] {
+  dict set old [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair on the stored guides, as in flow/eco.tcl
+lassign $routing_layers bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+foreach {layer adjustment} {M2 0.65 M3 0.50 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+if {[dict get $before setup] < 0} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
+repair_timing -hold -hold_margin 5
+
+# New and resized cells are legalized; the others are locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {![dict exists $old [$inst getName]] || $status ni {PLACED FIRM}} continue
+  lappend locked $inst $status
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach {inst status} $locked {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# The wires of every net on a new, resized or moved cell are routed again.
+set changed {}
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old $name] && [dict get $old $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  lappend changed $name
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+foreach name $changed {
+  set master [[[$block findInst $name] getMaster] getName]
+  if {[dict exists $banned $master]} { error "kit hold: banned master $master on $name" }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+note "eco_cells [llength $changed]"
+note "eco_nets [dict size $nets]"
+global_route -end_incremental -congestion_report_file $build/reports/kit_hold.congestion.rpt
+set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
+tee -file $build/logs/kit_hold_route.log [list detailed_route -output_drc $build/reports/kit_hold.drc.rpt \
+  -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1 \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
+set markers 0
+set channel [open $build/reports/kit_hold.drc.rpt]
+foreach line [split [read $channel] \n] {
+  if {[string match "violation type:*" [string trim $line]]} { incr markers }
+}
+close $channel
+note "router_markers $markers"
+if {$markers > 0} {
+  error "kit hold: the route left $markers router markers"
+}
+
+# FILL AND OUTPUTS, as in flow/finish.tcl
+filler_placement $fillers
+global_connect
+check_placement -verbose
+write_db $build/9_final.odb
+write_def $build/9_final.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $build/9_final.v
+puts [read [open $report]]
