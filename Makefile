@@ -451,6 +451,8 @@ KIT_THREADS_lane := 12
 KIT_THREADS_top := 14
 KIT_PARTITION_lane := $(LANE)
 KIT_PARTITION_top := $(LANE_KIT)
+KIT_ABSTRACT_lane := $(LANE)/peq_lane.lef
+KIT_ABSTRACT_top :=
 LANE_KIT_VIEWS := $(LANE_KIT)/peq_lane.lef $(foreach role,slow typical fast,$(LANE_KIT)/peq_lane_$(role).lib)
 KIT_VIEWS_lane :=
 KIT_VIEWS_top := $(LANE_KIT_VIEWS)
@@ -494,9 +496,21 @@ $(BUILD)/$(1)_kit/kit_mend.odb $(BUILD)/$(1)_kit/kit_mend.def $(BUILD)/$(1)_kit/
 	@grep '^\(router_markers\|stack_\|macro_\|mend_\)' $(BUILD)/$(1)_kit/reports/kit_eco.mend.txt
 	@for suffix in odb def v; do mv $(BUILD)/$(1)_kit/9_final.$$$$suffix $(BUILD)/$(1)_kit/kit_mend.$$$$suffix; done
 
+# A partition's wires outside its frozen abstract, routed again inside it
+# (flow/kit_keep.tcl); the top passes on.
+$(BUILD)/$(1)_kit/kit_keep.hash: $(BUILD)/$(1)_kit/kit_mend.odb $(BUILD)/$(1)_kit/kit_mend.def $(BUILD)/$(1)_kit/kit_mend.v \
+  flow/kit_keep.tcl flow/abstract_keep.tcl flow/platform.tcl flow/common.tcl flow/$(1).tcl $(KIT_ABSTRACT_$(1)) FORCE
+	$$(stamp)
+$(BUILD)/$(1)_kit/kit_keep.odb $(BUILD)/$(1)_kit/kit_keep.def $(BUILD)/$(1)_kit/kit_keep.v &: $(BUILD)/$(1)_kit/kit_keep.hash
+	@echo "kit keep $(1)"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)_kit $(if $(KIT_ABSTRACT_$(1)),KIT_ABSTRACT=$(KIT_ABSTRACT_$(1))) \
+	  ROUTE_THREADS=$(KIT_THREADS_$(1)) $(OPENROAD) flow/kit_keep.tcl > $(BUILD)/$(1)_kit/logs/kit_keep.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)_kit/logs/kit_keep.log; exit 1; }
+	@cat $(BUILD)/$(1)_kit/reports/kit_keep.txt
+
 # The routed ECO of the kit update (flow/kit_hold.tcl): its last setup and
-# hold misses under the scaled rules, or the mended database as it is.
-$(BUILD)/$(1)_kit/kit_hold.hash: $(BUILD)/$(1)_kit/kit_mend.odb $(BUILD)/$(1)_kit/kit_mend.def $(BUILD)/$(1)_kit/kit_mend.v \
+# hold misses under the scaled rules, or the database as it is.
+$(BUILD)/$(1)_kit/kit_hold.hash: $(BUILD)/$(1)_kit/kit_keep.odb $(BUILD)/$(1)_kit/kit_keep.def $(BUILD)/$(1)_kit/kit_keep.v \
   flow/kit_hold.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
 	$$(stamp)
 $(BUILD)/$(1)_kit/9_final.odb $(BUILD)/$(1)_kit/9_final.def $(BUILD)/$(1)_kit/9_final.v &: $(BUILD)/$(1)_kit/kit_hold.hash
@@ -521,7 +535,11 @@ $(eval $(call gds_rule,lane,$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef,,lane_kit)
 $(eval $(call gds_rule,top,$(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(LANE_KIT)/peq_lane.lef,$(LANE_KIT)/9_final.gds,top_kit))
 
 # The ECO lane's views, one corner a session, from its scaled extraction
-$(LANE_KIT)/abstract.hash: $(LANE_KIT)/9_final.odb $(LANE_KIT)/9_final.spef flow/abstract.tcl $(call SETTINGS,lane) FORCE
+# The frozen lane's LEF then stands for the ECO lane's where the ECO's
+# obstructions lie within it (flow/abstract_compare.tcl): the top's ECO is
+# built on the frozen lane's master.
+$(LANE_KIT)/abstract.hash: $(LANE_KIT)/9_final.odb $(LANE_KIT)/9_final.spef flow/abstract.tcl \
+  flow/abstract_compare.tcl flow/abstract_keep.tcl $(LANE)/peq_lane.lef $(call SETTINGS,lane) FORCE
 	$(stamp)
 $(LANE_KIT_VIEWS) &: $(LANE_KIT)/abstract.hash
 	@for corner in $(CORNERS); do \
@@ -529,6 +547,9 @@ $(LANE_KIT_VIEWS) &: $(LANE_KIT)/abstract.hash
 	  LEVEL=lane BUILD_DIR=$(LANE_KIT) CORNER=$$corner $(OPENROAD) flow/abstract.tcl > $(LANE_KIT)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -40 $(LANE_KIT)/logs/abstract_$$corner.log; exit 1; }; \
 	done
+	@NEW_LEF=$(LANE_KIT)/peq_lane.lef FROZEN_LEF=$(LANE)/peq_lane.lef $(OPENROAD) flow/abstract_compare.tcl \
+	  > $(LANE_KIT)/logs/abstract_compare.log 2>&1 || { tail -5 $(LANE_KIT)/logs/abstract_compare.log; exit 1; }
+	@grep '^abstract:' $(LANE_KIT)/logs/abstract_compare.log
 
 # ECO CHECKS
 # The project's own checks on the ECO databases: flat timing from the ECO

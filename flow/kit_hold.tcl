@@ -4,8 +4,8 @@ set ::clock_tree_built 1
 
 # ROUTED ECO OF THE KIT UPDATE
 # The kit-update ECO's last setup and hold misses, mended on its routed and
-# mended database (kit_mend.odb, with its DEF and netlist, from
-# flow/kit_eco.tcl) against its own extraction under the kit's scaled
+# mended database (kit_keep.odb, with its DEF and netlist, from
+# flow/kit_keep.tcl) against its own extraction under the kit's scaled
 # rules, as the frozen levels' routed ECO does (flow/eco.tcl). The repair
 # at global route judges hold on the estimate with a margin of 5 ps, and
 # the top ECO of R80 read hold -1.0 ps at FF after its route, at the pilot
@@ -20,13 +20,13 @@ if {$step ni {measure repair}} {
   error "HOLD_STEP must be measure or repair, not $step"
 }
 set kit $::env(KIT_DIR)
-foreach file [list $build/kit_mend.odb $build/kit_mend.def $build/kit_mend.v $kit/setRC.tcl \
+foreach file [list $build/kit_keep.odb $build/kit_keep.def $build/kit_keep.v $kit/setRC.tcl \
     $kit/rcx_patterns.rules $kit/banned_cells.txt] {
   if {![file readable $file]} { error "missing $file" }
 }
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 14}]
 set rc_file $kit/setRC.tcl
-load_corners $build/kit_mend.odb
+load_corners $build/kit_keep.odb
 set block [ord::get_db_block]
 set banned {}
 set channel [open $kit/banned_cells.txt]
@@ -86,7 +86,7 @@ foreach flavour {L R SL} {
 }
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before hold_ss] >= 0} {
   foreach suffix {odb def v} {
-    file copy -force $build/kit_mend.$suffix $build/9_final.$suffix
+    file copy -force $build/kit_keep.$suffix $build/9_final.$suffix
     file mtime $build/9_final.$suffix [clock seconds]
   }
   note "eco_cells 0"
