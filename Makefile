@@ -551,6 +551,33 @@ $(LANE_KIT_VIEWS) &: $(LANE_KIT)/abstract.hash
 	  > $(LANE_KIT)/logs/abstract_compare.log 2>&1 || { tail -5 $(LANE_KIT)/logs/abstract_compare.log; exit 1; }
 	@grep '^abstract:' $(LANE_KIT)/logs/abstract_compare.log
 
+# The abstract comparison of the ECO lane's views (flow/abstract_compare.tcl)
+# on three copies of the frozen lane's LEF: one obstruction grown and one
+# pin rectangle's text changed, each of which must stop it, and one obstruction
+# shrunk, which it must take and replace by the frozen LEF.
+ABSTRACT_CHECK_DIR := $(BUILD)/checks/abstract
+.PHONY: check-abstract
+check-abstract: $(LANE)/peq_lane.lef
+	@rm -rf $(ABSTRACT_CHECK_DIR)
+	@mkdir -p $(ABSTRACT_CHECK_DIR)
+	@status=0; \
+	sed '/^  OBS/,/^  END/ s/RECT  0 0 \([0-9.]*\) \([0-9.]*\) ;/RECT  0 0 \1 71.250 ;/' $(LANE)/peq_lane.lef > $(ABSTRACT_CHECK_DIR)/grown.lef; \
+	awk 'done == 0 && /^    PORT/ { port = 1 } port && /RECT/ && done == 0 { sub(/RECT  /, "RECT  0.001 "); done = 1 } { print }' \
+	  $(LANE)/peq_lane.lef | sed 's/RECT  0.001 \([0-9.]*\) /RECT  /' > $(ABSTRACT_CHECK_DIR)/pin.lef; \
+	sed '/^  OBS/,/^  END/ s/RECT  0 0 \([0-9.]*\) \([0-9.]*\) ;/RECT  0 0 \1 71.100 ;/' $(LANE)/peq_lane.lef > $(ABSTRACT_CHECK_DIR)/shrunk.lef; \
+	for case in grown pin shrunk; do \
+	  cmp -s $(ABSTRACT_CHECK_DIR)/$$case.lef $(LANE)/peq_lane.lef && { echo "$$case: fail, the copy is not changed"; status=1; continue; }; \
+	  NEW_LEF=$(ABSTRACT_CHECK_DIR)/$$case.lef FROZEN_LEF=$(LANE)/peq_lane.lef $(OPENROAD) flow/abstract_compare.tcl \
+	    > $(ABSTRACT_CHECK_DIR)/$$case.log 2>&1; result=$$?; \
+	  if test $$case = shrunk; then \
+	    if test $$result -eq 0 && cmp -s $(ABSTRACT_CHECK_DIR)/$$case.lef $(LANE)/peq_lane.lef; then echo "$$case: pass, taken and replaced"; \
+	    else echo "$$case: fail"; status=1; fi; \
+	  elif test $$result -ne 0 && grep -q 'abstract: ' $(ABSTRACT_CHECK_DIR)/$$case.log; then \
+	    echo "$$case: pass, $$(grep -o 'abstract: .*' $(ABSTRACT_CHECK_DIR)/$$case.log | head -1)"; \
+	  else echo "$$case: fail, not stopped"; status=1; fi; \
+	done; \
+	if test $$status -eq 0; then echo "check-abstract pass"; else echo "check-abstract fail"; exit 1; fi
+
 # ECO CHECKS
 # The project's own checks on the ECO databases: flat timing from the ECO
 # netlists and their scaled extraction, the IR sum of the ECO sign-off runs,
@@ -664,7 +691,7 @@ handoff-record:
 # one fails; the last line counts them.
 SIGNOFF_RUNS := peq_lane peq_lane_eco peq_top peq_top_eco
 SIGNOFF_CHECKS := check-flat check-ir check-targets check-scan-lane check-scan-top check-kit-update check-kit-views \
-  check-flat-eco check-ir-eco check-targets-eco check-kit-eco
+  check-flat-eco check-ir-eco check-targets-eco check-kit-eco check-abstract
 .PHONY: signoff
 signoff: final-lane abstract-lane final-top eco kit-views handoff
 	@$(MAKE) --no-print-directory handoff-record

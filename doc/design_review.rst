@@ -542,15 +542,18 @@ each covering test or run is kept in the README's results table and in
      - Makefile, commit 1d93021; the lane's stages of R65 equal R59's
    * - DR-51
      - medium
-     - The kit-update ECO's route mends a short to a stack in the same
-       session as the route; a pin without an access point (DRT-1231)
-       stops such a route, as it stopped the frozen top's mend in R51 and
-       R63, and the kit-update ECO has no next-session fallback as the
-       frozen top's routed ECO has.
+     - The kit-update ECO's mend of a short to a stack or inside a macro's
+       outline has no next session after a pin without an access point
+       (DRT-1231), which stopped the frozen top's mend in R51 and R63 and
+       which the frozen levels' routed ECO meets with a second session.
+       Since commit ca1c94b the mend is a session of its own after the
+       route, so a changed mend starts again from ``kit_route.odb``, but
+       a DRT-1231 in it still stops the stage.
      - None yet: listed. With the keep-out, the mend is not reached when
        the route leaves no short.
-     - Not covered: no run has reached the kit-update ECO's mend (R65,
-       R67, R68, R69: 0 shorts in every route); listed
+     - R78 (``runs/r21_eco_signed_off.rst``): the lane's mend reached and
+       ended with 0 markers, no DRT-1231; no run has met a DRT-1231 in
+       the kit-update mend; listed
    * - DR-52
      - high
      - The kit-update ECO routes every net again, the clock tree's nets
@@ -663,10 +666,66 @@ each covering test or run is kept in the README's results table and in
      - The lane's kit-update ECO of R75 routed
        ``u_window_delay.read_address[5]`` into a short with VSS and the
        register file ``u_window_delay.u_ram_y`` on M4 at (51.88, 56.93) um,
-       at the macro's pin edge (2 markers after 8 iterations). The mend,
-       which treats a short to a supply as a short to a supply stack,
-       ended with 4 and the stage stopped. The frozen lane's route of the
-       same net ended clean.
-     - Open: no mend for a short at a macro's pin.
-     - R76 (``runs/r20_fir_and_acquisition.rst``); the lane ECO, the top
-       ECO and their sign-offs are not built
+       inside the macro's outline by its pin edge (2 markers after the
+       route's iterations). It ran down the M5 track at x = 51.900 um, over
+       the macro's M4 obstruction (which ends at 51.946 um), and dropped to
+       M4 there to cross to the next track. The mend, which treated a
+       short to a supply as a short to a supply stack, ended with 4 and the
+       stage stopped. The frozen lane's route of the same net ended clean.
+     - Fixed (commit ca1c94b): the kit-update ECO's route and mend are
+       sessions of their own (``kit_route.odb`` between them), and the
+       mend routes a net whose short lies inside a macro's outline again
+       with an obstruction on the layer above the marker, over the
+       marker's tracks along the macro, for that route only
+       (``flow/macro_shorts.tcl``).
+     - R78 (``runs/r21_eco_signed_off.rst``): the same 2 markers after the
+       lane's kit route, 0 after the mend
+   * - DR-59
+     - high
+     - The top ECO's repair hook took the sample clock gate's clock one
+       balancing buffer earlier whatever the tree, as release 1.0.1's
+       frozen tree had the gate's branch 40.8 ps late at SS. The tree of
+       the current RTL has that branch early (R77: 7.5 to 22.4 ps before
+       the clock's mean at SS), and with the move the top ECO's global
+       route read setup -17.5 ps at SS, with the gate's enable check from
+       ``smp_valid`` at -9.4 ps (R79).
+     - Fixed (commit d016204): the hook measures the branch's latest
+       register after the repair, at SS on the estimate, and moves the
+       gate's clock only if it arrives more than 30 ps after the clock's
+       mean (``flow/hooks/top.kit_repair.tcl``).
+     - R80 and R81 (``runs/r21_eco_signed_off.rst``): the branch's latest
+       register at +18.3 ps, no move, global route setup -2.8 ps; the top
+       ECO's sign-off ``clocks`` and ``slack`` (R81)
+   * - DR-60
+     - high
+     - The kit-update ECO had no routed ECO stage: its repair judges hold
+       on the global route's estimate with a 5 ps margin, and nothing
+       mended a miss that the route and the scaled extraction left. The
+       top ECO of R80 read hold -1.0 ps at FF by its own extraction, at
+       the pilot RAM's ``addr_in[5]`` (+5.2 ps at global route).
+     - Fixed (commit 2c62146): ``flow/kit_hold.tcl`` extracts the
+       mended database under the kit's rules and, where setup or hold
+       misses, repairs them on the stored guides, routes the touched
+       nets again and fills; a database without a miss passes on
+       unchanged.
+     - R81 (``runs/r21_eco_signed_off.rst``): the lane ECO passed on
+       unchanged; the top ECO's hold after the stage and its sign-off
+       ``slack``
+   * - DR-61
+     - high
+     - The top's ECO is built on the frozen top's database, whose lane
+       master is the frozen lane's LEF, while the sign-off of the top ECO
+       reads the ECO lane's LEF. The lane's kit route of R78 put an M2
+       wire of ``u_fir/net1422`` at y = 71.199 um, above the frozen
+       abstract's obstructions (to 71.171 um), and the ECO lane's LEF
+       grew to 71.213 um on every layer: the top ECO's sign-off ``macros``
+       check failed on 11 differences (R81).
+     - Fixed (commit aa6d18c): after the mend, a partition's nets with
+       wires on M1 to M4 outside the frozen abstract are routed again
+       with obstructions over the die outside it (``flow/kit_keep.tcl``),
+       and the ECO lane's views take the frozen LEF where every new
+       obstruction lies within it, and stop otherwise
+       (``flow/abstract_compare.tcl``, which stops on a LEF with a larger
+       obstruction and on one with other text changed).
+     - R82 (``runs/r21_eco_signed_off.rst``): sign-off ``macros`` of the
+       top ECO
