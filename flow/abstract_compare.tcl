@@ -25,4 +25,8 @@ if {![abstract_within $new_lef $frozen_lef]} {
   error "abstract: an obstruction of $new_lef reaches outside $frozen_lef's"
 }
 file copy -force $frozen_lef $new_lef
+# The copy keeps the frozen file's date, which is older than the views'
+# stamp, so it is dated anew: make would otherwise write the views again
+# on every call.
+file mtime $new_lef [clock seconds]
 puts "abstract: $new_lef lies within $frozen_lef, whose copy it now is"
