@@ -13,13 +13,19 @@ in the test mode. Signals route on M2 to M7, and M8 and M9 carry the supply
 mesh over the whole die, so the chip has no routing layer over the block
 below the kit's Pad layer.
 
-The physical figures in these notes are those of release 1.0.1, whose
-RTL predates the fixes of DR-55 and DR-56; the current RTL's lane is
-signed off (R75), and its top and kit-update ECO are not (README,
-Status). For release 1.0.1, both levels are signed off: the lane in R48 and the top in R65 and R69
-(release 1.0.1's build from an empty folder, commit 74498de), on R48's
-lane views, and flat timing of the whole design passes in both modes
-(``make check-flat``). The kit-update ECO is signed off at the lane (R53,
+The current RTL (DR-55 and DR-56) is signed off at both levels, frozen
+and kit-update ECO: the lane R75, the top R77, the lane ECO R82 and the
+top ECO R82 (``runs/r21_eco_signed_off.rst``; figures in the README's
+targets table). Its lane has 62,782 cells and its top 38,910, 290,038 in
+all; the outline, pins, floorplan, clocks, constraints and supply grid are
+those of release 1.0.1. The detailed figures below (pin positions, clock
+arrivals, scan chain lengths, supply straps) were read on release
+1.0.1's layouts (R48, R49, R52, R65, R69) and name their runs; the
+current layouts' clock figures from their sign-off reports are given in
+"Clocks". For release 1.0.1 both levels are signed off: the lane in R48
+and the top in R65 and R69 (release 1.0.1's build from an empty folder,
+commit 74498de), and flat timing of the whole design passes in both modes
+(``make check-flat``). Its kit-update ECO is signed off at the lane (R53,
 and again in R69) and at the top (R69). Release 1.0's top (R52) and top
 ECO (R54) were signed off, but a build from an empty folder does not give
 release 1.0's top again.
@@ -132,6 +138,28 @@ takes its clock one balancing buffer earlier than in the frozen top: the
 earlier by about 20 to 30 ps (an OpenSTA estimate on R67), and sign-off
 reads the port registers' mean arrival at SS as 469.2 ps and their skew at
 39.7 ps at SS, 33.9 ps at TT and 34.2 ps at FF.
+
+The current RTL's layouts were not read in such a session. Their sign-off
+runs give, from each run's timing report (``timing/func/CORNER/sta.tsv``,
+the arrival at each clock sink that sign-off lists):
+
+===================================================  ===============  ===============  ===============
+arrival from the pin (ps)                            SS               TT               FF
+===================================================  ===============  ===============  ===============
+``clk``, top's 2,235 sinks, mean (R77)               451.7            330.9            263.9
+``clk``, top's sinks, earliest to latest (R77)       429.3 to 472.2   316.0 to 345.0   252.1 to 274.0
+``cfg_clk``, its 329 sinks, mean (R77)               199.1            143.3            112.7
+``cfg_clk``, earliest to latest (R77)                194.6 to 206.4   139.5 to 147.8   109.4 to 115.7
+lane clock pin to its 3,063 sinks, mean (R75)        227.3            165.9            131.0
+===================================================  ===============  ===============  ===============
+
+R77's sign-off reads the top's port registers' skew at 22.4 ps at SS,
+14.9 ps at TT and 11.8 ps at FF, and the worst clock slew at 33.4 ps at
+TT; R75's reads the lane's port registers at 18.8 ps at SS. The top ECO
+(R82) keeps the frozen tree: its hook leaves the sample clock's gate where
+it is (DR-59), and its sign-off reads the port registers' skew at
+16.4 ps at SS, 13.7 ps at TT and 12.8 ps at FF, and the worst clock slew
+at 33.3 ps at TT.
 
 Resets
 ------

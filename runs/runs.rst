@@ -986,3 +986,107 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - --
      - ``r20_fir_and_acquisition.rst``
+   * - R75
+     - lane, top
+     - af42225, flow 148a8f6
+     - ``make final-lane abstract-lane`` from the floorplan, ``signoff run --record`` (lane); ``make final-top`` on its views (top)
+     - lane 62,782; top 38,910
+     - lane 5,779.5 (sign-off); top 3,745.5
+     - lane 53.3; top 81.9
+     - lane +35.5 (sign-off); top +11.4 (routed ECO stage)
+     - 0
+     - lane +0.39 ps at FF (sign-off); top -4.7 ps at FF before the routed ECO's mend, +4.1 ps after
+     - 0
+     - lane 0 router markers, SIGNOFF PASS, 28 passed; top 0 router markers
+     - ``r20_fir_and_acquisition.rst``, ``r21_eco_signed_off.rst``
+   * - R76
+     - lane ECO
+     - af42225, flow 148a8f6
+     - ``make eco-lane eco-abstract-lane``; stopped after the mend
+     - --
+     - --
+     - 57.4 (global route)
+     - --
+     - --
+     - --
+     - 0
+     - 2 router markers (DR-58), 4 after the mend
+     - ``r20_fir_and_acquisition.rst``
+   * - R77
+     - top
+     - af42225, flow 148a8f6
+     - R75's ``make final-top`` finished (GDS); ``signoff run --record``; the frozen design's own checks
+     - 38,910
+     - 3,745.5 (sign-off)
+     - 81.9
+     - +11.4 (sign-off)
+     - 0
+     - +4.05 ps at FF (sign-off)
+     - 0
+     - SIGNOFF PASS, 30 passed; port registers' skew 22.4 ps at SS
+     - ``r21_eco_signed_off.rst``
+   * - R78
+     - lane ECO
+     - af42225, flow ca1c94b
+     - ``make eco-lane eco-abstract-lane`` with the macro-edge mend; ``signoff run --record``
+     - 63,736
+     - 6,264.8 (sign-off)
+     - 57.4
+     - +13.1 (sign-off)
+     - 0
+     - +2.8 ps at FF (sign-off)
+     - 0
+     - 2 router markers, 0 after the mend; SIGNOFF PASS, 29 passed
+     - ``r21_eco_signed_off.rst``
+   * - R79
+     - top ECO
+     - af42225, flow ca1c94b
+     - ``make eco-top``, the sample clock's gate moved; stopped in detailed route
+     - --
+     - --
+     - 82.5 (global route)
+     - -17.5 at global route
+     - -0.061
+     - +5.8 ps at FF (global route)
+     - 0
+     - --
+     - ``r21_eco_signed_off.rst``
+   * - R80
+     - top ECO
+     - af42225, flow 60a98eb
+     - ``make eco-top``, the sample clock's gate not moved (DR-59)
+     - 40,105
+     - 4,112.1
+     - 82.5
+     - +15.6 (flow's extraction)
+     - 0
+     - -1.0 ps at FF (flow's extraction)
+     - 0
+     - 0 router markers; not signed off (hold, DR-60)
+     - ``r21_eco_signed_off.rst``
+   * - R81
+     - lane ECO, top ECO
+     - af42225, flow 2c62146
+     - ``make eco`` with the kit-update routed ECO stage; ``signoff run --record`` of the top ECO stopped
+     - lane 63,736; top 40,112
+     - lane 6,264.8; top 4,112.8
+     - lane 57.4; top 82.5
+     - top +15.7 (flow's extraction)
+     - 0
+     - top +6.8 ps at FF (flow's extraction)
+     - 0
+     - top 7 hold buffers, 0 router markers; top ECO sign-off ``macros`` FAIL (DR-61)
+     - ``r21_eco_signed_off.rst``
+   * - R82
+     - lane ECO, top ECO
+     - af42225, flow aa6d18c (views: ecfe9c0)
+     - ``make eco`` with the frozen-abstract stage; ``signoff run --record`` at both ECO levels; the ECO design's own checks
+     - lane 63,736; top 40,112
+     - lane 6,264.8; top 4,112.8 (sign-off)
+     - lane 57.4; top 82.5
+     - lane +13.0, top +15.7 (sign-off)
+     - 0
+     - lane +2.8 ps, top +6.85 ps at FF (sign-off)
+     - 0
+     - 0 router markers; lane SIGNOFF PASS, 29 passed; top SIGNOFF PASS, 31 passed
+     - ``r21_eco_signed_off.rst``

@@ -17,18 +17,18 @@ peq_lane,wire_length_um,246064
 peq_lane_eco,bench_latency_cycles,12
 peq_lane_eco,bench_symbols_per_cycle,4
 peq_lane_eco,bench_tracker_loop_cycles,15
-peq_lane_eco,cell_area_um2,6354.77
+peq_lane_eco,cell_area_um2,6264.76
 peq_lane_eco,core_area_um2,11796
 peq_lane_eco,die_area_um2,11886.1
 peq_lane_eco,excepted_endpoints,0
 peq_lane_eco,exceptions,2
-peq_lane_eco,hold_slack_ns,0.005497
+peq_lane_eco,hold_slack_ns,0.002789
 peq_lane_eco,period_ns,1
-peq_lane_eco,power_mw,41.0802
-peq_lane_eco,setup_slack_ns,0.008968
-peq_lane_eco,synth_cells,62113
-peq_lane_eco,timed_endpoints,12562
-peq_lane_eco,wire_length_um,261586
+peq_lane_eco,power_mw,40.2344
+peq_lane_eco,setup_slack_ns,0.01304
+peq_lane_eco,synth_cells,61029
+peq_lane_eco,timed_endpoints,12674
+peq_lane_eco,wire_length_um,249204
 peq_top,bench_latency_cycles,12
 peq_top,bench_symbols_per_cycle,4
 peq_top,bench_tracker_loop_cycles,15
@@ -48,16 +48,16 @@ peq_top,wire_length_um,290562
 peq_top_eco,bench_latency_cycles,12
 peq_top_eco,bench_symbols_per_cycle,4
 peq_top_eco,bench_tracker_loop_cycles,15
-peq_top_eco,cell_area_um2,4036.65
+peq_top_eco,cell_area_um2,4112.84
 peq_top_eco,core_area_um2,63255.7
 peq_top_eco,die_area_um2,63442.2
 peq_top_eco,excepted_endpoints,336
 peq_top_eco,exceptions,14
-peq_top_eco,hold_slack_ns,0.001715
+peq_top_eco,hold_slack_ns,0.006849
 peq_top_eco,max_delays_ns,1
 peq_top_eco,period_ns,1
-peq_top_eco,power_mw,187.863
-peq_top_eco,setup_slack_ns,0.0119
-peq_top_eco,synth_cells,34898
-peq_top_eco,timed_endpoints,12294
-peq_top_eco,wire_length_um,287446
+peq_top_eco,power_mw,184.175
+peq_top_eco,setup_slack_ns,0.015674
+peq_top_eco,synth_cells,35618
+peq_top_eco,timed_endpoints,12462
+peq_top_eco,wire_length_um,294684

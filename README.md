@@ -11,7 +11,7 @@ tap gradients. The top (`peq_top`) closes the tracking loop, integrates the
 FIR taps, sequences the pilots that resolve phase ambiguity, and decodes
 configuration packets from a 400 MHz link.
 
-![routed top level, R69 (release 1.0.1, the RTL before commit 1188929; built from an empty folder, the same database as R65): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
+![routed frozen top level, R77 (the current RTL, commit af42225; picture by `make images`): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -19,43 +19,43 @@ with the tests that cover them in [doc/design_review.rst](doc/design_review.rst)
 
 ## Targets and results
 
-The table gives release 1.0.1's figures (commit 74498de). Its RTL predates
-the two fixes of commits 1188929 and af42225 (DR-55, DR-56), so they are
-the figures of the design before them; the current RTL's own results are
-in the Status section below.
+The table gives the figures of the current RTL (commit af42225, DR-55 and
+DR-56) laid out and signed off with the flow of commit 148a8f6 for the
+frozen levels and of commit 2c62146 for the kit-update ECO: the lane R75,
+the frozen top R77, and the kit-update ECO of both levels R82 (`runs/r20_fir_and_acquisition.rst`, `runs/r21_eco_signed_off.rst`).
+Release 1.0.1's figures, for the RTL before those two fixes, are in its
+section below and in `runs/r19_release_1_0_1_build.rst`.
 
 Figures are from the run named beside each; `runs/runs.rst` lists the runs.
 Sign-off figures come from whole `signoff run`s with `--record` on the
-routed databases built by make: the frozen lane R48 (commit 218d026's
-flow) and the kit-update ECO of the lane R53 (commit 09e1d7f) under the
-updated extraction rules, which the builds from empty folders (R65, R69)
-gave again byte for byte, and the frozen top (R65, and R69 byte for byte)
-and the top's ECO of release 1.0.1's build (R69, commit 74498de), whose
-top cells stand out of the supply stacks' columns (release 1.0's top, R52
-and R54, did not). The ECO of the top is in the last column. Flow figures
-come from the flow's own reports. Timing that touches the SRAM models rests
-on their typical-only views and is an estimate.
+routed databases that make built in one build folder (the lane from its
+floorplan, the top from its floorplan on the lane's views, each ECO from
+its signed-off level); that folder's synthesis is commit af42225's, and
+these databases were not built again from an empty folder. The ECO of the
+top is in the last column. Flow figures come from the flow's own reports.
+Timing that touches the SRAM models rests on their typical-only views and
+is an estimate.
 
 | target | requirement | frozen design | kit-update ECO |
 |---|---|---|---|
-| throughput, latency, tracker loop | 4 symbols per cycle, at most 12 and 15 cycles | 4, 12, 15 (bench `workload`; R48, R52) | 4, 12, 15 (R53) |
-| coverage | 90% of lines and branches per level | 100% at both levels (R48, R52) | 100% (R53) |
-| mutants | 26 of 30 and 14 of 20 per level | lane 28/30, 19/20; top 29/30, 20/20 (R48, R52) | passed (R53) |
-| setup at SS, lane | 1.0 GHz, WNS >= 0 | +29.5 ps, both modes (R48) | +9.0 ps (R53) |
-| hold at FF, lane | no violation | +7.2 ps (R48) | +5.5 ps (R53) |
-| setup and hold, top | 1.0 GHz | +31.0 ps at SS, +6.2 ps at FF, on the lane's views (R65, R69) | +11.9 ps at SS, +1.7 ps at FF under the scaled rules, on the ECO lane's views (R69) |
-| flat timing, whole design | setup at SS, hold at FF, both modes | func +31.0 ps and +4.9 ps, shift +675.0 ps and +4.9 ps (`make check-flat`, R48 with R65 and R69) | func +10.1 ps and +1.1 ps, shift +624.8 ps and +1.1 ps (`make check-flat-eco`, R53 with R69) |
-| port registers' skew, top | at most 50 ps at each corner | 40.8 ps at SS, 39.5 at TT, 37.9 at FF (R65, R69) | 39.7 ps at SS, 33.9 at TT, 34.2 at FF (R69; R65's ECO read 53.0 ps at SS, DR-52) |
-| banned cells | none after the ECO | 32,871 in the lane, 18,152 in the top | lane 0 (R53, `make check-kit-eco`); top 0 (R69) |
-| cells | about 130,000 placed in all | lane 64,018, top 38,219; 294,291 in all (R48, R65) | lane 65,073 (R53); top 39,249; 299,541 in all (R69) |
-| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | the same; outline, pins and pin order kept (sign-off `frozen`, R53) |
+| throughput, latency, tracker loop | 4 symbols per cycle, at most 12 and 15 cycles | 4, 12, 15 (sign-off `bench`; R75, R77) | 4, 12, 15 (R82) |
+| coverage | 90% of lines and branches per level | lane 100% and 100%; top 100% of lines, 99.97% of branches (3,343 of 3,344) (R75, R77) | lane 100% (R82); top 100% of lines, 99.97% of branches (R82) |
+| mutants | 26 of 30 and 14 of 20 per level | lane 28/30, 19/20; top 29/30, 20/20 (R75, R77) | lane 28/30, 19/20 (R82); top 29/30, 20/20 (R82) |
+| setup at SS, lane | 1.0 GHz, WNS >= 0 | +35.5 ps, both modes (R75) | +13.0 ps (R82) |
+| hold at FF, lane | no violation | +0.39 ps (R75) | +2.8 ps (R82) |
+| setup and hold, top | 1.0 GHz | +11.4 ps at SS, +4.05 ps at FF, on the lane's views (R77) | +15.7 ps at SS, +6.85 ps at FF under the scaled rules, on the ECO lane's views (R82) |
+| flat timing, whole design | setup at SS, hold at FF, both modes | func +11.4 ps and +4.1 ps, shift +694.5 ps and +4.1 ps (`make check-flat`, R75 with R77) | func +15.7 ps and +6.8 ps, shift +618.0 ps and +6.8 ps (`make check-flat-eco`, R82) |
+| port registers' skew, top | at most 50 ps at each corner | 22.4 ps at SS, 14.9 at TT, 11.8 at FF (R77) | 16.4 ps at SS, 13.7 at TT, 12.8 at FF (R82) |
+| banned cells | none after the ECO | 32,058 in the lane, 18,465 in the top | lane 0, top 0 (R82, `make check-kit-eco` passes) |
+| cells | about 130,000 placed in all | lane 62,782, top 38,910; 290,038 in all (R75, R77) | lane 63,736, top 40,112; 295,056 in all (R82) |
+| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | the same; outline, pins and pin order kept (sign-off `frozen`, R82) |
 | die aspect | about 2 (1.8 to 2.2) | 1.882 (`make check-targets`) | the same |
-| partition utilization | 54 +- 2% routed | 53.9% (R48) | 58.2% (R53), over the window: open |
+| partition utilization | 54 +- 2% routed | 53.3% (R75) | 57.4% (R82), over the window: open |
 | channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | the same |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on 36 of the lane's 136 and 133 of the top's 665 windows; further draws, R57: at least 129 and 329, 0 violations) | lane 0 markers (R53); top 0 router markers, 0 routing and DRC markers at sign-off (R69, DRC on 133 windows); further draws on release 1.0's ECO (R57): at least 129 of the lane's and 330 of the top's windows, 0 violations |
-| SLVT share | at most 35% | lane 8.1%, top 2.4%, total 7.4% (`make check-targets`, R48, R52) | lane 8.4% (R53), top 3.0%, total 7.7% (R69), no SLVT sequential cell |
-| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.47% VDD, 0.42% VSS; top 2.18%, 2.17% from the bumps; sum 2.65%, 2.59% (`make check-ir`) | lane 0.47%, 0.42%; top 2.24%, 2.21%; sum 2.71%, 2.63% (R53, R69, `make check-ir-eco`) |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R48, R65, R69); top SIGNOFF PASS, 30 passed (R65, R69) | lane SIGNOFF PASS, 29 passed (R53, R65, R69); top SIGNOFF PASS, 31 passed (R69) |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R75, R77) | lane 2 router markers, 0 after the mend (R78, DR-58), 0 after the abstract stage (R82, DR-61); top 0 router markers (R80), 0 after its routed ECO (R81, R82); 0 routing and DRC markers at sign-off (drawn windows) |
+| SLVT share | at most 35% | lane 7.3%, top 1.7%, total 6.5% (`make check-targets`, R75, R77) | lane 7.6%, top 2.9%, total 6.9% (`make check-targets-eco`, R82), no SLVT sequential cell |
+| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.469% VDD, 0.418% VSS; top 2.165%, 2.158% from the bumps; sum 2.634%, 2.576% (`make check-ir`) | lane 0.470%, 0.419%; top 2.221%, 2.199%; sum 2.690%, 2.618% (`make check-ir-eco`, R82) |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R75); top SIGNOFF PASS, 30 passed (R77) | lane SIGNOFF PASS, 29 passed (R82); top SIGNOFF PASS, 31 passed (R82) |
 
 The lane is far above the 28,000 cells that the plan first estimated: its
 92 multipliers dominate, and one `TAPS` step is worth about 12,000 cells.
@@ -69,31 +69,53 @@ corner (DR-55) and acquires DP-QPSK from reset through any static state
 of polarization and carrier phase (DR-56; `doc/plan.rst`, Acquisition).
 Its function checks pass at both levels: all twelve bench runs, coverage,
 and mutants with the listed survivors; the new tests fail on the RTL
-before the fixes (R71, `runs/r20_fir_and_acquisition.rst`). Its layout
-(R75, commit 148a8f6, in the working build folder):
+before the fixes (R71, `runs/r20_fir_and_acquisition.rst`).
 
-- The lane is signed off: `signoff run signoff/peq_lane.toml --record`
-  ends SIGNOFF PASS, 28 passed (setup +35.5 ps at SS, hold +0.39 ps at
-  FF, 5,779.5 um2 of cells). It took three flow changes: the partition
-  budget of `win_valid`, the window clock gate's enable, is 600 ps on the
-  top's side and 400 ps in the lane (DR-57); the routed ECO repairs hold
-  after any setup repair; the hold delay-cell rule compares ps with ps
-  (DR-53, which fired for the first time in R74).
-- The lane's kit-update ECO (R76) stopped: its route left a short of
-  `u_window_delay.read_address[5]` to VSS at a register file's pin edge,
-  which the mend does not clear (DR-58), so `make signoff` at this commit
-  stops there. The lane ECO, the top ECO and their sign-offs are not
-  built for the current RTL.
-- The frozen top on the lane's views (R75) routed with 0 markers (setup
-  +11.4 ps at SS and hold -4.7 ps at FF by the routed ECO stage's
-  extraction, which mends them); its final stage and sign-off were not
-  reached in this record, so it is not signed off.
+Its layout is signed off at both levels, frozen and kit-update ECO, each
+by a whole `signoff run --record` ending SIGNOFF PASS (figures in the
+table above; `runs/signoff.csv` holds them):
 
-`runs/signoff.csv` holds the lane's figures of R75 and the other three
-configurations' of R69. The rest of this section, the targets table and
-the releases below describe release 1.0.1.
+- the lane (R75, 28 passed), built by make from its floorplan at commit
+  148a8f6;
+- the frozen top on the lane's views (R77, 30 passed; port registers'
+  skew 22.4 ps at SS, against 40.8 ps in release 1.0.1);
+- the lane's kit-update ECO (R82, 29 passed), after the mend of a short
+  inside a register file's outline (DR-58) and with one net routed again
+  inside the frozen lane's abstract (DR-61);
+- the top's kit-update ECO on the ECO lane's views (R82, 31
+  passed; setup +15.7 ps, hold +6.85 ps, port registers' skew 16.4 ps
+  at SS).
 
-Release 1.0.1's frozen design and its kit-update ECO are signed off, both built from
+Own checks on these databases (R77, R82): `make check-flat`,
+`check-ir`, `check-targets`, `check-scan-lane`, `check-scan-top`,
+`check-kit-update`, `check-kit-views`, `check-flat-eco`, `check-ir-eco`,
+`check-kit-eco` and `check-abstract` pass; `check-targets-eco` fails as
+listed (the lane's utilization after the ECO, 57.4%). `make
+check-reset` runs in `make ci`. The ECOs leave no banned instance and
+keep the outline, pins and macros.
+
+The flow changes that this layout took, each with its cause in the run
+records: the partition budget of `win_valid`, the window clock gate's
+enable, is 600 ps on the top's side and 400 ps in the lane (DR-57); the
+routed ECO repairs hold after any setup repair; the hold delay-cell rule
+compares ps with ps (DR-53); the kit-update ECO's mend is a session of its
+own and mends shorts inside a macro's outline (DR-58); the top ECO's
+hook moves the sample clock's gate only where its branch is late (DR-59);
+the kit-update ECO has a routed ECO stage for the misses that its
+route leaves (DR-60; R81, R82: 7 hold buffers in the top ECO, whose route
+had left -1.0 ps at FF); and the ECO lane stays within the frozen lane's
+abstract, with which the top's ECO is built (DR-61).
+
+Not done for the current RTL: a build of the whole design from an empty
+folder (`make signoff` from nothing: the levels were built stage by stage
+in one folder, the lane from its floorplan on the synthesis of af42225);
+`signoff run --release` at the frozen top and both ECO levels (the
+frozen lane's release run passes: SIGNOFF PASS, 29 passed, R82's record);
+further DRC window draws (`make drc-draws`); the hand-off record of these
+databases is in `runs/handoff_manifest.txt` (R82).
+
+For the RTL before DR-55 and DR-56, release 1.0.1's frozen design and its
+kit-update ECO are signed off, both built from
 an empty folder (R69, commit 74498de): `signoff run`
 ends SIGNOFF PASS at the lane (28 passed), the lane ECO (29), the frozen
 top (30) and the top ECO (31), with `--record`, and again with
@@ -139,15 +161,12 @@ Closed:
   (R68, R69: 39.7 ps at SS, 33.9 at TT, 34.2 at FF;
   `runs/r19_release_1_0_1_build.rst`).
 
-Open for the current RTL:
-- The kit-update ECO of both levels and its sign-off (DR-58), and the
-  release build of the current RTL from an empty folder.
-
 Open (the first two in `tb/pending` with figures):
-- The lane's utilization after the ECO, 58.2% against 52% to 56%. The
-  twins of six types are wider than the banned cells, and with every cell
-  at its narrowest allowed size the lane would still stand at 56.8% in the
-  kept outline (DR-44).
+- The lane's utilization after the ECO, 57.4% against 52% to 56%
+  (R82; release 1.0.1: 58.2%). The twins of six types are wider than the
+  banned cells, and with every cell at its narrowest allowed size the lane
+  of release 1.0.1 would still have stood at 56.8% in the kept outline
+  (DR-44).
 - DR-25: a fast SOP turn through the angle form's singular point with the
   taps held (`CONTROL` = 0xA) and `LEAK_SHIFT` = 0 leaves up to 15.8 LSB
   rms error at 2e-5 rad per cycle, with 0.5 LSB rms of noise and the rms
@@ -155,18 +174,17 @@ Open (the first two in `tb/pending` with figures):
   runs and failing); with the leak at its reset value the error grows with
   the turn. The cure, a second angle form, needs an adder
   level that the 15-cycle loop does not have. It stands at freeze.
-- The top ECO's worst hold is +1.7 ps at FF (R69), on a scan path out of
-  the sample clock's branch that the ECO moves earlier; the estimate that
-  places its delay cells read that path above 15 ps (DR-54). Flat
-  timing of the ECO design reads +1.1 ps on it (`make check-flat-eco`).
-- The kit-update ECO's route mends a short to a supply stack in the same
-  session, with no next session after a pin without an access point
-  (DR-51); with the keep-out no route of R65 to R69 reached the mend.
+- Where the top ECO's hook moves the sample clock's branch, it gives delay
+  cells only where the global route's estimate reads under 15 ps of hold;
+  release 1.0.1's top ECO read +1.7 ps at FF on a scan path of the moved
+  branch that the estimate had above 15 ps (DR-54). The current top ECO
+  does not move the branch (R80 to R82, DR-59).
+- The kit-update ECO's mend has no next session after a pin without an
+  access point (DR-51); the mends of R78, R81 and R82 met none.
 - The sign-off DRC checks a draw of windows (about a fifth of the die, at
-  least 36); further draws (R57, `make drc-draws`) reached at least 129 of
-  the lane's 136 windows at both lane levels and 329 of the top's 665 (330
-  at the top ECO), all with 0 violations; the other windows were not
-  checked.
+  least 36). Further draws (`make drc-draws`) were run on release 1.0's
+  layouts (R57: at least 129 of the lane's 136 windows and 329 of the
+  top's 665, all with 0 violations) and not on the current ones.
 
 RTL freeze: declared at commit 8f4964b, the last commit that changed
 `rtl/` (doc/plan.rst, "RTL freeze"). At freeze the routed lane has
@@ -335,9 +353,10 @@ Other targets:
 | `make kit-update` | the kit update's banned and allowed cells, twins, and layer RC and extraction rules with 12% more capacitance on M1 to M5, derived from the installed kit into `build/kit/` |
 | `make check-kit-update` | runs the kit-update script on the kit and on five bad inputs in `tests/cases/kit_update`, each of which must stop it |
 | `make kit-views`, `make check-kit-views` | the kit's cell LEF, GDS and Liberty without the banned masters, for the ECO sign-off; the check runs the script on five bad inputs in `tests/cases/kit_views` |
-| `make eco-lane`, `make eco-abstract-lane`, `make eco-top`, `make eco` | the kit-update ECO of each signed-off level into `build/lane_kit` and `build/top_kit`: swaps, rebuilds, repair under the scaled RC, route, fill, scaled extraction, GDS, and the ECO lane's views for the top |
+| `make eco-lane`, `make eco-abstract-lane`, `make eco-top`, `make eco` | the kit-update ECO of each signed-off level into `build/lane_kit` and `build/top_kit`: swaps, rebuilds, repair under the scaled RC, route, mend of shorts to supply stacks and inside macros, the lane's wires kept within its frozen abstract (`flow/kit_keep.tcl`), a routed ECO of the last setup and hold misses (`flow/kit_hold.tcl`), fill, scaled extraction, GDS, and the ECO lane's views for the top, whose LEF is the frozen lane's where the ECO stays within it |
 | `make check-kit-eco` | no banned instance in either ECO database or netlist, and every macro, lane, pin and the outline as in the signed-off database (`KIT_ECO_FAULT=moved_macro` moves a macro and must fail it) |
 | `make check-flat-eco`, `make check-targets-eco`, `make check-ir-eco` | the flat timing, targets and IR sum of the ECO design |
+| `make check-abstract` | the ECO lane's abstract comparison (`flow/abstract_compare.tcl`) on three changed copies of the frozen lane's LEF, two of which must stop it |
 | `make handoff` | routed database (OpenDB and DEF), GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode of both levels, frozen and ECO, with the update script, in `build/handoff/` with sizes and checksums |
 | `make drc-draws`, `make drc-windows` | further sign-off DRC window draws (`signoff run --only drc --seed N`, for `DRC_CONFIGS` and `DRC_SEEDS`), and the count of distinct windows that they and the whole run reached |
 | `make handoff-record` | writes the hand-off's sizes and checksums to `runs/handoff_manifest.txt` |
