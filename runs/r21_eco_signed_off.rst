@@ -317,4 +317,13 @@ which no later commit changed): SIGNOFF PASS peq_lane, 29 passed, its
 run of the lane ECO was stopped when R81 showed the lane ECO would
 change; the frozen top's and the ECO levels' release runs were not made.
 
-HANDOFF_R82
+Hand-off: ``make handoff handoff-record`` at commit 539cd86 (02:04 to
+02:12; it wrote the top views of both top levels and, once, the ECO
+lane's views after ecfe9c0, with the same content as before) gathered 52
+files (1.7 GB); ``runs/handoff_manifest.txt`` holds their sizes and
+SHA-256 checksums. Against release 1.0.1's manifest, 36 files differ:
+every database, DEF, GDS, SPEF, netlist and Liberty view of the four
+designs, and the lane's LEF and ``func`` SDC (frozen and ECO; the
+``win_valid`` budget). The top's LEF and SDC files, the lanes' ``shift``
+SDC and the kit update's files are unchanged. The ECO lane's LEF is byte
+for byte the frozen lane's.
