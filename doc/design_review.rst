@@ -457,10 +457,11 @@ each covering test or run is kept in the README's results table and in
        O2A1O1I are wider than the banned xp33 cells, so the lane's ECO
        adds about 500 um2 of cells in the kept outline: 58.2% utilization
        against the 52% to 56% window. With every cell at its narrowest
-       allowed size (161 um2 less) it would still be 56.8%.
+       allowed size (161 um2 less) it would still be 56.8%. The lane of
+       the current RTL reads 57.4% after its ECO (frozen 53.3%).
      - None within the kept outline, which the requirements fix. The
        figure stands in ``tb/pending``.
-     - ``make check-targets-eco`` (R53)
+     - ``make check-targets-eco`` (R53; R82: 57.4%, failing as listed)
    * - DR-45
      - high
      - Two builds of the top from an empty folder, from the same placement
@@ -678,8 +679,8 @@ each covering test or run is kept in the README's results table and in
        with an obstruction on the layer above the marker, over the
        marker's tracks along the macro, for that route only
        (``flow/macro_shorts.tcl``).
-     - R78 (``runs/r21_eco_signed_off.rst``): the same 2 markers after the
-       lane's kit route, 0 after the mend
+     - R78 and R82 (``runs/r21_eco_signed_off.rst``): the same 2 markers
+       after the lane's kit route, 0 after the mend
    * - DR-59
      - high
      - The top ECO's repair hook took the sample clock gate's clock one
@@ -693,9 +694,10 @@ each covering test or run is kept in the README's results table and in
        register after the repair, at SS on the estimate, and moves the
        gate's clock only if it arrives more than 30 ps after the clock's
        mean (``flow/hooks/top.kit_repair.tcl``).
-     - R80 and R81 (``runs/r21_eco_signed_off.rst``): the branch's latest
+     - R80 to R82 (``runs/r21_eco_signed_off.rst``): the branch's latest
        register at +18.3 ps, no move, global route setup -2.8 ps; the top
-       ECO's sign-off ``clocks`` and ``slack`` (R81)
+       ECO's sign-off ``clocks`` (port registers 16.4 ps at SS) and
+       ``slack`` (R82)
    * - DR-60
      - high
      - The kit-update ECO had no routed ECO stage: its repair judges hold
@@ -708,9 +710,9 @@ each covering test or run is kept in the README's results table and in
        misses, repairs them on the stored guides, routes the touched
        nets again and fills; a database without a miss passes on
        unchanged.
-     - R81 (``runs/r21_eco_signed_off.rst``): the lane ECO passed on
-       unchanged; the top ECO's hold after the stage and its sign-off
-       ``slack``
+     - R81 and R82 (``runs/r21_eco_signed_off.rst``): the lane ECO passed
+       on unchanged; the top ECO's 7 hold buffers, hold +6.8 ps at FF
+       after the stage, and its sign-off ``slack`` (+6.85 ps, R82)
    * - DR-61
      - high
      - The top's ECO is built on the frozen top's database, whose lane
@@ -727,5 +729,6 @@ each covering test or run is kept in the README's results table and in
        obstruction lies within it, and stop otherwise
        (``flow/abstract_compare.tcl``, which stops on a LEF with a larger
        obstruction and on one with other text changed).
-     - R82 (``runs/r21_eco_signed_off.rst``): sign-off ``macros`` of the
-       top ECO
+     - R82 (``runs/r21_eco_signed_off.rst``): 1 net routed again, the
+       ECO lane's LEF the frozen one; sign-off ``macros`` of the top ECO
+       (0 differences); ``make check-abstract``
