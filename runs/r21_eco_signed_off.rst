@@ -315,7 +315,17 @@ The frozen lane's release run, ``signoff run signoff/peq_lane.toml
 which no later commit changed): SIGNOFF PASS peq_lane, 29 passed, its
 ``record`` check comparing the figures with ``runs/signoff.csv``. A release
 run of the lane ECO was stopped when R81 showed the lane ECO would
-change; the frozen top's and the ECO levels' release runs were not made.
+change. After R82, each with its own ``--out``, on the signed-off
+databases and the figures of ``runs/signoff.csv`` at commit 539cd86:
+
+=====================================================  ==========================
+``signoff run signoff/peq_lane_eco.toml --release``     SIGNOFF PASS, 30 passed
+(02:14 to 02:36, ``-j 6``)
+``signoff run signoff/peq_top.toml --release``          SIGNOFF PASS, 31 passed
+(02:14 to 02:46, ``-j 7``)
+``signoff run signoff/peq_top_eco.toml --release``      SIGNOFF PASS, 32 passed
+(02:28 to 03:10, ``-j 4``)
+=====================================================  ==========================
 
 Hand-off: ``make handoff handoff-record`` at commit 539cd86 (02:04 to
 02:12; it wrote the top views of both top levels and, once, the ECO
@@ -327,3 +337,6 @@ designs, and the lane's LEF and ``func`` SDC (frozen and ECO; the
 ``win_valid`` budget). The top's LEF and SDC files, the lanes' ``shift``
 SDC and the kit update's files are unchanged. The ECO lane's LEF is byte
 for byte the frozen lane's.
+
+CI: ``.ci/run`` on a clean clone of commit 539cd86 with an empty HOME
+(02:02 to 02:14): 6 passed, 0 failed.

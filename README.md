@@ -108,11 +108,13 @@ abstract, with which the top's ECO is built (DR-61).
 
 Not done for the current RTL: a build of the whole design from an empty
 folder (`make signoff` from nothing: the levels were built stage by stage
-in one folder, the lane from its floorplan on the synthesis of af42225);
-`signoff run --release` at the frozen top and both ECO levels (the
-frozen lane's release run passes: SIGNOFF PASS, 29 passed, R82's record);
-further DRC window draws (`make drc-draws`); the hand-off record of these
-databases is in `runs/handoff_manifest.txt` (R82).
+in one folder, the lane from its floorplan on the synthesis of af42225),
+and further DRC window draws (`make drc-draws`). Done on these databases:
+`signoff run --release` at all four, each with its own `--out` (SIGNOFF
+PASS: lane 29 passed, lane ECO 30, top 31, top ECO 32; R82's record), and
+`make handoff handoff-record` (52 files, `runs/handoff_manifest.txt`).
+CI (`.ci/run` on a clean clone of commit 539cd86 with an empty HOME):
+6 passed, 0 failed.
 
 For the RTL before DR-55 and DR-56, release 1.0.1's frozen design and its
 kit-update ECO are signed off, both built from
