@@ -186,9 +186,12 @@ At power-up the chip must:
    during the tap engine's initial writes waits until its round robin
    starts, at most ``34 + 4*TAPS`` cycles.
 5. Write the pilot table and ``PILOT_PHASE``, then ``CONTROL`` with
-   ``pilot`` and ``track`` set in one write. DP-QPSK is then acquired
-   within 2,100 cycles for any static state of polarization and carrier
-   phase (plan, Acquisition).
+   ``pilot`` and ``track`` set in one write, at any time once the link is
+   ready, whether traffic has run since ``R`` or not. DP-QPSK is then
+   acquired within 2,100 cycles of that write for any static state of
+   polarization and carrier phase (plan, Acquisition). The acquisition
+   writes the initial taps again first, so taps adapted before it do not
+   matter.
 
 Later resets act on one domain. A core reset keeps both link FIFOs, and a
 link reset keeps the data path, the taps and the settings. A sender that is

@@ -186,6 +186,13 @@ tap read and the tap engine            The read waits for the engine's next visi
                                        by that visit.
 tap access during the initial writes   It waits until the round robin starts, at
 after reset                            most ``34 + 4*TAPS`` cycles.
+tap access and an acquisition's        An access that has not completed by the
+restart of the tap engine              restart (edge ``t+14`` for an acquisition
+                                       whose first group is taken at ``t``,
+                                       doc/plan.rst, Schedule) waits for the
+                                       first visit of its word after the
+                                       initial writes. A load completed before
+                                       the restart is overwritten by them.
 tap load and a link reset              A load that the tap engine has taken is
                                        completed; one that it has not taken is
                                        dropped with the packet. The tap word is

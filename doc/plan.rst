@@ -225,7 +225,7 @@ from the channel. The carrier phase wraps and has no
 leak.
 
 When a cycle is invalid, or ``CONTROL.track`` is 0, the update is skipped
-and the angles hold (no gradient, no leak). The ambiguity detector then
+and the angles hold (no gradient, no leak, no fold). The ambiguity detector then
 counts no report and takes no step, even one that falls due, and its run
 counters and last reports hold. Ambiguity steps, below, are applied in the
 same update. Groups of an acquisition update differently (see
@@ -240,6 +240,34 @@ SOP angles far from the centre, where the leak pulls the lock away along
 the longer way. A sequence of all 31 false locks, one after another,
 showed this before the rule: ``psi`` at +70 and ``chi`` at -62 degrees, and
 one recovery took longer than the bound.
+
+``theta`` is folded into ``[0, pi/2)``, the regular range, in the same way.
+With ``D = diag(1, -1)``, ``R(-theta) = D R(theta) D`` and
+``R(theta + pi) = -R(theta)``, so ``theta`` to ``-theta`` with ``pi/2``
+added to ``psi`` and ``-pi/2`` to ``chi``, and ``theta`` to ``theta + pi``
+with ``pi`` added to ``phi``, change no matrix entry. Each update folds
+``theta`` before it by its quadrant ``theta[23:22]``:
+
+- 1: ``theta`` becomes ``2^23 - theta``, and the update adds ``2^23`` to
+  ``phi``, ``2^22`` to ``psi`` and ``-2^22`` to ``chi``;
+- 2: ``theta`` becomes ``theta - 2^23``, and the update adds ``2^23`` to
+  ``phi``;
+- 3: ``theta`` becomes ``-theta``, and the update adds ``2^22`` to ``psi``
+  and ``-2^22`` to ``chi``.
+
+The step and ``L(theta)``, both formed from ``theta`` before the fold, are
+added to the folded ``theta``, and a swap in the same update acts on the
+result, as on the other angles' steps and offsets (so a swap's ``psi``
+takes the fold's ``2^22`` as ``-2^22``). Without the fold, an acquisition
+could end beyond a singular point from the centre (``theta`` at -48
+degrees), and the leak then dragged ``theta`` across it while the FIR took
+the rotation over, with symbol errors (``runs/r22_theta_fold_and_restart.rst``).
+The table addresses truncate, so a folded ``theta`` can address the table
+one entry away from the unfolded one (0.35 degrees). The Jacobian
+coefficients of the five updates after a fold still come from the angles
+before it, so ``Jtheta``, whose coefficients change sign with the fold,
+steps ``theta`` the wrong way in those updates; the fold happens only where
+``theta`` crosses 0 or ``pi/2``, where these steps are as small as any.
 
 Why the leak
 ~~~~~~~~~~~~
@@ -351,8 +379,9 @@ carrier phase within 2,100 cycles of the ``CONTROL`` write that enables
 pilots, with traffic in every cycle, and every symbol is right from then
 on. Software writes the pilot table and ``PILOT_PHASE`` first, and then
 ``CONTROL`` with ``pilot`` and ``track`` set in one write (``adapt`` as
-wanted, the other settings at any value). With gaps in the traffic the
-acquisition takes 2,048 valid cycles.
+wanted, the other settings at any value), at any time once the link is
+ready, with traffic since ``R`` or not. With gaps in the traffic the
+acquisition spans the same number of valid groups (below).
 
 Decision-directed tracking needs most decisions right. Through a mixed and
 turned state, most decisions are wrong at first, and the tracker and the
@@ -362,37 +391,47 @@ acquisition that uses the pilots alone:
 
 - It starts with the first valid group whose pilot test (see Slicer, pilots
   and error) has ``CONTROL.pilot`` = 1, when the valid group before it had
-  ``CONTROL.pilot`` = 0 or there was none since the core reset. It lasts
-  for 256 pilot symbols, one period of the pilot sequence (2,048 valid
-  groups), and a valid group tested with ``CONTROL.pilot`` = 0 ends it.
+  ``CONTROL.pilot`` = 0 or there was none since the core reset. It counts
+  256 pilot symbols, one period of the pilot sequence, and ends with the
+  group of its 256th pilot symbol, so it spans 2,041 to 2,048 valid groups;
+  a valid group tested with ``CONTROL.pilot`` = 0 ends it earlier.
 - For a group of the acquisition the tracker sums the projections of the
   pilot lane only (a group without a pilot adds zero), every angle takes
   the step shift 1 in place of ``STEP_PHASE`` to ``STEP_CHI``, the leak is
   off, and the ambiguity detector counts no report and takes no step. The
-  fold of ``psi`` and ``chi`` applies as in every update.
+  folds of ``theta``, ``psi`` and ``chi`` apply as in every update. With
+  ``CONTROL.track`` = 0 its groups update nothing, and the acquisition still
+  counts their pilots.
+- Its first group, taken at edge ``t``, restarts the tap engine at edge
+  ``t+14``: the initial taps are written and broadcast again, as after a
+  core reset (see Tap engine and Schedule), whatever the taps had adapted
+  to before.
 - The tap engine updates no integrator at a visit that collects at edge
   ``K`` when the last valid group taken at or before edge ``K-12`` was one
   of an acquisition: the taps hold, and the visit collects and clears the
   accumulators as when ``CONTROL.adapt`` is 0.
 
 With known symbols the cost is ``E|U w - d|^2 / 2`` over the pilots, whose
-gradient on the unitary matrices vanishes only at the channel's inverse
-(the minimum) and where the matrix differs from it by a reflection (saddle
-points, from which any noise moves it away). A pilot moves each angle by
+mean gradient on the unitary matrices vanishes only at the channel's
+inverse (the minimum) and where the matrix differs from it by a reflection
+(saddle points). The pilots move the tracker away from a saddle, since each
+pilot's own term carries the product of its X and conjugate Y symbols,
+which is not zero for random pilots. A pilot moves each angle by
 ``g = 0.196 * 2^-1 = 0.098`` of its error (one symbol's share of the
 formula in Step sizes), and its correction first reaches the pilot two
 pilots later; that loop is stable below ``g = 1``, and 256 pilots are
 about 25 of its time constants. After the acquisition the decisions are
 right, the decision-directed loops and the taps take over, and the leak
-hands the rotation to the FIR.
+hands the rotation to the FIR. The restart of the taps matters where traffic
+ran before the pilots were enabled: the taps had then adapted on mostly
+wrong decisions since ``R`` into a matrix that no unitary matrix undoes.
 
 The bench's ``pilots`` run acquires 15 static states in this way (the
 angle form's centre is not among them): three mixed states, three
 reflections of the identity, and nine drawn at random, with 0.6 LSB rms of
 noise, and counts no symbol error in the 6,000 cycles that follow each
-acquisition. Its claim rests on these states and on the reasoning above.
-A state at a reflection, with no noise at all, would keep the gradient at
-zero; no bench run has that case.
+acquisition. Its claim rests on these states, on the ``acquisition`` run
+(``tb/peq_tb.sv``) and on the reasoning above.
 
 Tap adaptation
 --------------
@@ -423,7 +462,8 @@ Tap engine
 The tap engine keeps one 23+23-bit integrator per tap word in the 32x46
 register file (I in bits 22:0, Q in bits 45:23). After a core reset it
 writes the initial taps (``256 * 2^13`` at the centre taps of XX and YY,
-zero elsewhere) to all 32 words, one per cycle, and broadcasts them. The
+zero elsewhere) to all 32 words, one per cycle, and broadcasts them, and it
+does the same again when an acquisition starts (see Acquisition). The
 lanes' tap registers reset to the same values. Then it visits the words
 ``0 .. 4*TAPS-1`` in turn, one per cycle, for ever. At a visit of word
 ``w`` it collects and clears the four lanes' accumulators, sums them
@@ -531,7 +571,14 @@ collected at the next visit. The new tap is used by the groups whose
 sample register edge is ``K+5`` or later. After reset, the initial writes
 take the 32 edges from the first active edge ``R`` on, and word 0 is first
 collected at ``K = R + 34``, word ``w`` of round ``r`` at
-``K = R + 34 + r*4*TAPS + w``.
+``K = R + 34 + r*4*TAPS + w``. An acquisition whose first group is taken at
+edge ``t`` restarts the engine at edge ``t+14`` as if ``R`` were ``t+15``:
+the initial writes take the edges ``t+15`` to ``t+46``, and word ``w`` of
+round ``r`` is collected at ``K = t + 49 + r*4*TAPS + w``. A visit in flight
+at the restart writes and broadcasts nothing from edge ``t+15`` on, where
+the initial writes take its place, and a configuration tap access that has
+not completed by edge ``t+14`` waits for the first visit of its word after
+the initial writes.
 
 Resets
 ------

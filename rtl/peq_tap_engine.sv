@@ -4,6 +4,7 @@ module peq_tap_engine #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             restart,   // an acquisition's first group: initial writes again
   input  logic             adapt,
   input  logic [4:0]       tap_shift,
   input  logic [3:0][27:0] lane_acc,
@@ -76,10 +77,10 @@ module peq_tap_engine #(
   endfunction
 
   // ROUND ROBIN
-  // After reset the counter first walks all 32 words for the initial
-  // writes, then cycles over the tap words.
+  // After reset, and after a restart, the counter first walks all 32 words
+  // for the initial writes, then cycles over the tap words.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || restart) begin
       initializing <= 1'b1;
       word <= '0;
     end else if (initializing) begin
@@ -151,15 +152,18 @@ module peq_tap_engine #(
 
   // CONFIGURATION ACCESS
   // A waiting access is matched to the visit whose read address is being
-  // presented, and it completes with that visit's broadcast.
+  // presented, and it completes with that visit's broadcast. A restart
+  // drops a matched access that has not completed, and no visit still in
+  // flight during the initial writes is matched: the access stays waiting
+  // for a visit after them.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || restart) begin
       access_sum <= 1'b0;
       load_sum <= 1'b0;
       access_update <= 1'b0;
     end else begin
-      access_sum <= visit_valid[3] && tap_request && (tap_index == visit_index[3]);
-      load_sum <= visit_valid[3] && tap_request && tap_write && (tap_index == visit_index[3]);
+      access_sum <= visit_valid[3] && !initializing && tap_request && (tap_index == visit_index[3]);
+      load_sum <= visit_valid[3] && !initializing && tap_request && tap_write && (tap_index == visit_index[3]);
       access_update <= access_sum;
     end
   end

@@ -46,6 +46,7 @@ module peq_top #(
   logic [15:0]              quarter_steps;
   logic [14:0]              swap_steps;
   logic                     acquiring;
+  logic                     acquisition_start;
 
   // Taps
   logic [3:0][27:0]         lane_tap_acc;
@@ -255,7 +256,8 @@ module peq_top #(
     .angle_chi     (angle_chi),
     .quarter_steps (quarter_steps),
     .swap_steps    (swap_steps),
-    .acquiring     (acquiring)
+    .acquiring     (acquiring),
+    .acquisition_start (acquisition_start)
   );
 
   // TAP ENGINE
@@ -264,6 +266,7 @@ module peq_top #(
   ) u_tap_engine (
     .clk             (clk),
     .reset           (reset),
+    .restart         (acquisition_start),
     .adapt           (control[2] && !acquiring),
     .tap_shift       (tap_shift),
     .lane_acc        (lane_tap_acc),

@@ -23,7 +23,8 @@ module peq_tracker (
   output logic [23:0]  angle_chi,
   output logic [15:0]  quarter_steps,
   output logic [14:0]  swap_steps,
-  output logic         acquiring      // holds the taps (doc/plan.rst, Acquisition)
+  output logic         acquiring,     // holds the taps (doc/plan.rst, Acquisition)
+  output logic         acquisition_start  // restarts the tap engine's initial writes
 );
 
   // INPUT REGISTER AND LANE SUM
@@ -45,6 +46,7 @@ module peq_tracker (
     .group_valid    (group_valid),
     .group_acquire  (group_acquire),
     .acquiring      (acquiring),
+    .acquisition_start (acquisition_start),
     .projection_sum (projection_sum),
     .report         (report)
   );

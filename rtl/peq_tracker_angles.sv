@@ -59,15 +59,32 @@ module peq_tracker_angles (
   // entry. Each update takes psi and chi that lie outside [-pi/2, pi/2)
   // before it back by pi, so that the leak pulls toward the nearest
   // equivalent centre after ambiguity steps and long drifts.
+  //
+  // theta is folded into [0, pi/2) before the update by its quadrant
+  // (doc/plan.rst, Update): quadrants 1 and 3 negate it (-theta, or
+  // pi - theta in quadrant 1) and add pi/2 to psi and -pi/2 to chi,
+  // quadrants 1 and 2 add pi to theta and to phi. The matrix stays the same,
+  // and the leak cannot drag theta across a singular point toward the
+  // centre.
   logic        fold_psi;
   logic        fold_chi;
+  logic        negate_theta;
+  logic        turn_theta;
   logic [2:0]  phase_offset_folded;
   logic [2:0]  psi_offset_folded;
+  logic [1:0]  chi_offset_folded;
+  logic [23:0] theta_constant;
 
   assign fold_psi = angle_psi[23] ^ angle_psi[22];
   assign fold_chi = angle_chi[23] ^ angle_chi[22];
-  assign phase_offset_folded = {phase_offset[2] ^ fold_psi ^ fold_chi, phase_offset[1:0]};
-  assign psi_offset_folded = {psi_offset[2] ^ fold_psi, psi_offset[1:0]};
+  assign negate_theta = angle_theta[22];
+  assign turn_theta = angle_theta[23] ^ angle_theta[22];
+  assign phase_offset_folded = {phase_offset[2] ^ fold_psi ^ fold_chi ^ turn_theta, phase_offset[1:0]};
+  // psi's offsets are added after the swap's negation, so the fold's pi/2
+  // is taken as -pi/2 in a swap.
+  assign psi_offset_folded = {psi_offset[2] ^ fold_psi, psi_offset[1:0]}
+                           + (negate_theta ? (step_swap ? 3'd6 : 3'd2) : 3'd0);
+  assign chi_offset_folded = {step_swap ^ fold_chi, step_swap} + {2{negate_theta}};
 
   assign mirror = {24{step_swap}};
   assign theta_carry = 24'(round_up_theta ^ step_swap);
@@ -75,11 +92,19 @@ module peq_tracker_angles (
 
   assign phase_next = angle_phase + increment_phase + 24'(round_up_phase) + {phase_offset_folded, 21'd0};
 
-  assign theta_next = (angle_theta ^ mirror)
+  // The folded theta is (theta ^ {24{negate}}) + negate + turn * 2^23. The
+  // swap takes its complement, ~x = -x - 1, so the operand is theta XOR
+  // (negate ^ swap), and the constant carries +-negate, turn * 2^23 (its own
+  // negative) and the swap's pi/2 and carries of the other operands.
+  assign theta_constant = {turn_theta, 23'd0}
+                        + (step_swap ? (negate_theta ? 24'h400000 : THETA_MIRROR)
+                                     : (negate_theta ? 24'd2 : 24'd1));
+
+  assign theta_next = (angle_theta ^ {24{negate_theta ^ step_swap}})
                     + (increment_theta ^ mirror)
                     + (theta_leak ^ ~mirror)
                     + theta_carry
-                    + (step_swap ? THETA_MIRROR : 24'd1);
+                    + theta_constant;
 
   assign psi_next = (angle_psi ^ mirror)
                   + (increment_psi ^ mirror)
@@ -87,7 +112,7 @@ module peq_tracker_angles (
                   + psi_carry
                   + {psi_offset_folded, 21'd1};
 
-  assign chi_next = angle_chi + increment_chi + 24'(round_up_chi) - chi_leak + {step_swap ^ fold_chi, step_swap, 22'd0};
+  assign chi_next = angle_chi + increment_chi + 24'(round_up_chi) - chi_leak + {chi_offset_folded, 22'd0};
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -10,6 +10,7 @@ module peq_tracker_sum (
   output logic               group_valid,
   output logic               group_acquire,      // the group is one of the acquisition
   output logic               acquiring,          // the last valid group was one
+  output logic               acquisition_start,  // the last group was an acquisition's first
   output logic signed [13:0] projection_sum [4],
   output logic [9:0]         report
 );
@@ -73,6 +74,16 @@ module peq_tracker_sum (
 
   assign acquisition_left = last_enabled ? acquisition_count : ACQUISITION_PILOTS;
   assign acquisition_group = input_enabled && acquisition_left != 9'd0;
+
+  // The first group of an acquisition restarts the tap engine's initial
+  // writes (doc/plan.rst, Acquisition).
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      acquisition_start <= 1'b0;
+    end else begin
+      acquisition_start <= input_valid && input_enabled && !last_enabled;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
