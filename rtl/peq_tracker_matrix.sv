@@ -66,9 +66,7 @@ module peq_tracker_matrix (
   logic signed [9:0] table_sin_sum [4];
   logic signed [9:0] table_cos_sum [4];
 
-  peq_trig_table #(
-    .HALF_POWER (1'b1)
-  ) u_table_theta (
+  peq_theta_table u_table_theta (
     .address (table_address_theta),
     .sine    (table_sin_theta),
     .cosine  (table_cos_theta)
