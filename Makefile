@@ -804,3 +804,7 @@ check-kit-views: $(KIT_DIR)/banned_cells.txt
 	  fi; \
 	done; \
 	if test $$status -eq 0; then echo "check-kit-views pass"; else echo "check-kit-views fail"; exit 1; fi
+
+# LONG BENCH RUNS
+# make bench-startup and bench-singular, kept out of the sign-off bench list.
+include tb/extra_runs.mk

@@ -574,9 +574,10 @@ collected at ``K = R + 34``, word ``w`` of round ``r`` at
 ``K = R + 34 + r*4*TAPS + w``. An acquisition whose first group is taken at
 edge ``t`` restarts the engine at edge ``t+14`` as if ``R`` were ``t+15``:
 the initial writes take the edges ``t+15`` to ``t+46``, and word ``w`` of
-round ``r`` is collected at ``K = t + 49 + r*4*TAPS + w``. A visit in flight
-at the restart writes and broadcasts nothing from edge ``t+15`` on, where
-the initial writes take its place, and a configuration tap access that has
+round ``r`` is collected at ``K = t + 49 + r*4*TAPS + w``. The visits that
+collect at edges up to ``K = t+16`` collect and clear the accumulators as
+usual, but write and broadcast nothing from edge ``t+15`` on, where the
+initial writes take their place, and a configuration tap access that has
 not completed by edge ``t+14`` waits for the first visit of its word after
 the initial writes.
 
@@ -808,10 +809,9 @@ Sizing
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8f4964b, the last commit that changed
-``rtl/``. At freeze the routed lane (R19) has 5,808.8 um2 of cells and
-two 64x64 register files in a core of 166.752 x 70.740 um (die 166.752 x
-71.280 um), 53.6% utilization. At exactly 54% the same cells would take a
+The RTL was frozen at commit 8f4964b. At freeze the routed lane (R19) has
+5,808.8 um2 of cells and two 64x64 register files in a core of 166.752 x
+70.740 um (die 166.752 x 71.280 um), 53.6% utilization. At exactly 54% the same cells would take a
 core of 11,709 um2, 70.2 um tall at this width; the lane is held at its
 71.28 um outline, about 53%, so that the kit-update ECO has room for its
 swaps and buffers (DR-09). The die that follows, two lanes and the 12 um
@@ -819,10 +819,13 @@ column wide and two lanes and the 40.5 um band tall, is 345.546 x 183.600
 um, aspect 1.88.
 
 From freeze on, an RTL change needs a reason from a report, a review or a
-failing test, recorded in ``runs/``. The freeze was reopened once, for two
-failing tests: the FIR's sums at the positive corner (DR-55) and DP-QPSK
+failing test, recorded in ``runs/``. The freeze was reopened twice for
+failing tests: for the FIR's sums at the positive corner (DR-55) and DP-QPSK
 acquisition from reset (DR-56), in commits 1188929 and af42225
-(``runs/r20_fir_and_acquisition.rst``); the figures above are those of the
+(``runs/r20_fir_and_acquisition.rst``), and for acquisitions that ended
+beyond a singular point or held taps adapted before pilots were enabled
+(DR-62, DR-63), in commit 17c5d5f (``runs/r22_theta_fold_and_restart.rst``),
+the last commit that changed ``rtl/``. The figures above are those of the
 first freeze. Known at freeze and not changed:
 DR-25 (a fast SOP turn through the angle form's singular point with the
 taps held), whose cure needs an adder level that the 15-cycle loop does

@@ -142,14 +142,19 @@ package peq_model_pkg;
     bit last_enabled;                    // the last valid group was tested with pilots enabled
     bit acquiring;                       // the last valid group was an acquisition group
     bit acquiring_history[16];           // acquiring after slot s, at s mod 16
+    int fold_steps;                      // updates that folded theta
 
     // TAP ENGINE
 
+    int engine_start;                    // slot of the first initial write, as R after reset
+    int previous_start;                  // engine_start before the last restart
+    int restart_edge;                    // slot of the last restart, -1 for none
     int integrator[16][2];
     int broadcast[16][2];
     int tap[16][2];                      // lanes' tap registers
-    // A lane's 14-bit accumulator holds at most 36 terms of magnitude 64 between
-    // collections, so it never wraps and the four lanes can be kept as one sum.
+    // A lane's 14-bit accumulator holds at most 64 terms of magnitude 64 between
+    // collections, the longest gap being across a restart of the tap engine,
+    // so it never wraps and the four lanes can be kept as one sum.
     int accumulator[16][2];
     int term_ring[16][16][2];            // terms of group g, added at slot g + 13
     bit term_ready[16];
@@ -214,17 +219,15 @@ package peq_model_pkg;
       acquiring = 1'b0;
       foreach (acquiring_history[s])
         acquiring_history[s] = 1'b0;
+      fold_steps = 0;
 
+      engine_start = 0;
+      previous_start = 0;
+      restart_edge = -1;
       for (int w = 0; w < 16; w++) begin
         for (int c = 0; c < 2; c++) begin
-          integrator[w][c] = 0;
+          integrator[w][c] = initial_integrator(w, c);
           accumulator[w][c] = 0;
-        end
-      end
-      integrator[centre][0] = 256 << 13;
-      integrator[3 * tap_count + centre][0] = 256 << 13;
-      for (int w = 0; w < 16; w++) begin
-        for (int c = 0; c < 2; c++) begin
           broadcast[w][c] = saturate(round_shift(integrator[w][c], 13), 10);
           tap[w][c] = broadcast[w][c];
         end
@@ -239,6 +242,12 @@ package peq_model_pkg;
       last_symbols = '0;
       symbols = 0;
       slot = 0;
+    endfunction
+
+    function int initial_integrator(int word, int component);
+      if (component == 0 && (word == centre || word == 3 * tap_count + centre))
+        return 256 << 13;
+      return 0;
     endfunction
 
     // CLOCK EDGE
@@ -262,6 +271,8 @@ package peq_model_pkg;
       group_acquire = 1'b0;
       if (valid) begin
         process_group(data, projection, pilot_projection, pilot_present, report);
+        if (control[1] && !last_enabled)
+          restart_tap_engine();
 
         // acquisition: from the first group tested with pilots enabled, for
         // ACQUISITION_PILOTS pilot symbols
@@ -285,8 +296,8 @@ package peq_model_pkg;
 
     // TAP REGISTERS
 
-    // The initial writes at slots 0 to 31 broadcast the reset values that the
-    // tap registers already hold, so only the round robin's broadcasts are kept.
+    // The initial writes after reset broadcast the reset values that the tap
+    // registers already hold, so only later broadcasts are kept.
     local function void load_tap_registers();
       int entry;
       entry = slot & 7;
@@ -297,21 +308,66 @@ package peq_model_pkg;
       end
     endfunction
 
+    // broadcast at this slot, loaded for the group of slot + delay
+    local function void schedule_load(int word, int delay);
+      int entry;
+      entry = (slot + delay) & 7;
+      load_ready[entry] = 1'b1;
+      load_word[entry] = word;
+      load_value[entry][0] = broadcast[word][0];
+      load_value[entry][1] = broadcast[word][1];
+    endfunction
+
+    // RESTART
+
+    // The first group of an acquisition, taken at this slot t, restarts the
+    // engine at t + 14 as if R were t + 15.
+    local function void restart_tap_engine();
+      previous_start = engine_start;
+      restart_edge = slot + 14;
+      engine_start = slot + 15;
+    endfunction
+
     // TAP ENGINE VISIT
 
     local function void visit_tap_word();
       int word;
       int sum[2];
-      int entry;
-      if (slot < 34)
+      bit complete;
+
+      // initial writes after a restart, one word per slot, in use from the next group
+      if (restart_edge >= 0 && slot >= engine_start && slot < engine_start + 32) begin
+        word = slot - engine_start;
+        if (word < words) begin
+          for (int c = 0; c < 2; c++) begin
+            integrator[word][c] = initial_integrator(word, c);
+            broadcast[word][c] = saturate(round_shift(integrator[word][c], 13), 10);
+          end
+          schedule_load(word, 1);
+        end
+      end
+
+      // The visits of the round robin before a restart carry on up to the
+      // restart's collect register. Those that would write after the restart
+      // (edge K + 4) collect and clear, and write and broadcast nothing.
+      if (slot >= engine_start + 34) begin
+        word = (slot - engine_start - 34) % words;
+        complete = 1'b1;
+      end
+      else if (restart_edge >= 0 && slot <= restart_edge + 2 && slot >= previous_start + 34) begin
+        word = (slot - previous_start - 34) % words;
+        complete = slot + 4 <= restart_edge;
+      end
+      else
         return;
-      word = (slot - 34) % words;
 
       // collect and clear
       sum[0] = accumulator[word][0];
       sum[1] = accumulator[word][1];
       accumulator[word][0] = 0;
       accumulator[word][1] = 0;
+      if (!complete)
+        return;
 
       // integrate, or take a load in place of the update
       if (pending_word.size() > 0 && pending_word[0] == word) begin
@@ -328,11 +384,7 @@ package peq_model_pkg;
       // broadcast
       for (int c = 0; c < 2; c++)
         broadcast[word][c] = saturate(round_shift(integrator[word][c], 13), 10);
-      entry = (slot + 5) & 7;
-      load_ready[entry] = 1'b1;
-      load_word[entry] = word;
-      load_value[entry][0] = broadcast[word][0];
-      load_value[entry][1] = broadcast[word][1];
+      schedule_load(word, 5);
     endfunction
 
     // Terms of group g reach the accumulators at slot g + 13, after that slot's collection.
@@ -603,6 +655,8 @@ package peq_model_pkg;
       int k2;
       int jacobian[4];
       int old[4];
+      int folded_theta;
+      int offset[4];
 
       // Jacobian coefficients, from the angles five slots back
       coefficient_angles = angle_history[(slot - 5) & 15];
@@ -619,19 +673,40 @@ package peq_model_pkg;
       jacobian[2] = projection[3] * 512;
       jacobian[3] = cos_2theta * projection[3] + k1 * projection[1] - k2 * projection[2];
 
-      // integrators and leak
+      // theta folded into [0, pi/2) by its quadrant, which leaves the matrix as it is
       old = angles;
+      offset = '{0, 0, 0, 0};
+      case ((old[1] >> 22) & 3)
+        1: begin
+          folded_theta = 2 * QUARTER_TURN - old[1];
+          offset = '{2 * QUARTER_TURN, 0, QUARTER_TURN, -QUARTER_TURN};
+        end
+        2: begin
+          folded_theta = old[1] - 2 * QUARTER_TURN;
+          offset = '{2 * QUARTER_TURN, 0, 0, 0};
+        end
+        3: begin
+          folded_theta = -old[1];
+          offset = '{0, 0, QUARTER_TURN, -QUARTER_TURN};
+        end
+        default:
+          folded_theta = old[1];
+      endcase
+      if (((old[1] >> 22) & 3) != 0)
+        fold_steps++;
+
+      // integrators and leak; the step and leak of theta come from theta before the fold
       if (acquire) begin
-        angles[0] = wrap_angle(old[0] + round_shift(jacobian[0], ACQUISITION_STEP));
-        angles[1] = wrap_angle(old[1] - round_shift(jacobian[1], ACQUISITION_STEP));
-        angles[2] = wrap_angle(old[2] + round_shift(jacobian[2], ACQUISITION_STEP));
-        angles[3] = wrap_angle(old[3] + round_shift(jacobian[3], ACQUISITION_STEP));
+        angles[0] = wrap_angle(old[0] + round_shift(jacobian[0], ACQUISITION_STEP) + offset[0]);
+        angles[1] = wrap_angle(folded_theta - round_shift(jacobian[1], ACQUISITION_STEP));
+        angles[2] = wrap_angle(old[2] + round_shift(jacobian[2], ACQUISITION_STEP) + offset[2]);
+        angles[3] = wrap_angle(old[3] + round_shift(jacobian[3], ACQUISITION_STEP) + offset[3]);
       end
       else begin
-        angles[0] = wrap_angle(old[0] + round_shift(jacobian[0], step_shift[0]));
-        angles[1] = wrap_angle(old[1] - round_shift(jacobian[1], step_shift[1]) - leak(old[1], THETA_CENTRE));
-        angles[2] = wrap_angle(old[2] + round_shift(jacobian[2], step_shift[2]) - leak(old[2], 0));
-        angles[3] = wrap_angle(old[3] + round_shift(jacobian[3], step_shift[3]) - leak(old[3], 0));
+        angles[0] = wrap_angle(old[0] + round_shift(jacobian[0], step_shift[0]) + offset[0]);
+        angles[1] = wrap_angle(folded_theta - round_shift(jacobian[1], step_shift[1]) - leak(old[1], THETA_CENTRE));
+        angles[2] = wrap_angle(old[2] + round_shift(jacobian[2], step_shift[2]) - leak(old[2], 0) + offset[2]);
+        angles[3] = wrap_angle(old[3] + round_shift(jacobian[3], step_shift[3]) - leak(old[3], 0) + offset[3]);
       end
 
       if (report[10] && amb_count != 0 && !acquire)
