@@ -732,3 +732,36 @@ each covering test or run is kept in the README's results table and in
      - R82 (``runs/r21_eco_signed_off.rst``): 1 net routed again, the
        ECO lane's LEF the frozen one; sign-off ``macros`` of the top ECO
        (0 differences); ``make check-abstract``
+   * - DR-62
+     - high
+     - An acquisition could end with ``theta`` beyond a singular point
+       from the centre (-48 degrees for the state (-0.445, 0.286, 2.092,
+       1.366) rad, the same matrix as +48 degrees with ``psi`` and ``chi``
+       turned by 90 degrees). The leak, acting on each angle alone, then
+       dragged ``theta`` across 0 while the taps took the rotation over,
+       and symbols were wrong 5,000 to 14,000 cycles after the ``CONTROL``
+       write: 1 to 4 at ``TAPS`` = 2, 57 to 112 at 3 and 4.
+     - Fixed (commit 17c5d5f): each update folds ``theta`` into
+       ``[0, pi/2)`` with the matching turns of ``phi``, ``psi`` and
+       ``chi`` (plan, Update), so no angle is dragged across a singular
+       point. The matrix's half-power table is stored as its first
+       quadrant (commit 7d8b782), since the other quadrants' entries are
+       no longer reached.
+     - bench run ``startup`` case 0 and cases 2 and 3 (other states that
+       ended beyond 0), seeds 1 to 4 at ``TAPS`` = 2, 3 and 4
+       (``make bench-startup``), each held 40,000 cycles after the write;
+       they fail on the RTL before the fix (``runs/r22_theta_fold_and_restart.rst``)
+   * - DR-63
+     - high
+     - With traffic from edge ``R`` and ``CONTROL`` at its reset value,
+       the taps adapted on mostly wrong decisions until pilots were
+       enabled, into a matrix that no unitary matrix undoes, and the
+       acquisition held them: with the writes 30,000 cycles after ``R``,
+       71 to 71,525 symbols were wrong after the acquisition at
+       ``TAPS`` = 2.
+     - Fixed (commit 17c5d5f): an acquisition's first group restarts the
+       tap engine's initial writes (plan, Acquisition and Schedule), so
+       the acquisition starts from the initial taps whenever the
+       ``CONTROL`` write comes.
+     - bench run ``startup`` case 1, seeds 1 to 4 at ``TAPS`` = 2, 3 and
+       4 (``make bench-startup``); it fails on the RTL before the fix

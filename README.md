@@ -188,15 +188,16 @@ Open (the first two in `tb/pending` with figures):
   layouts (R57: at least 129 of the lane's 136 windows and 329 of the
   top's 665, all with 0 violations) and not on the current ones.
 
-RTL freeze: declared at commit 8f4964b, the last commit that changed
-`rtl/` (doc/plan.rst, "RTL freeze"). At freeze the routed lane has
+RTL freeze: declared at commit 8f4964b (doc/plan.rst, "RTL freeze"); the
+last commit that changed `rtl/` is 17c5d5f. At freeze the routed lane has
 5,808.8 um2 of cells in its 166.752 x 71.280 um outline, 53.6%
 utilization; at exactly 54% its core would be 11,709 um2, and the outline
 is held at about 53% for the kit-update ECO (DR-09). The die is 345.546 x
 183.600 um, aspect 1.88. From now on an RTL change needs a reason from a
 report, a review or a failing test, recorded in `runs/`. The freeze was
-reopened once, for DR-55 and DR-56 only (commits 1188929 and af42225,
-`runs/r20_fir_and_acquisition.rst`).
+reopened twice, for DR-55 and DR-56 (commits 1188929 and af42225,
+`runs/r20_fir_and_acquisition.rst`) and for DR-62 and DR-63 (commit
+17c5d5f, `runs/r22_theta_fold_and_restart.rst`).
 
 ## Release 1.0
 
