@@ -50,6 +50,7 @@
       "rtl/peq_tracker_matrix.sv",
       "rtl/peq_tracker_sum.sv",
       "rtl/peq_theta_table.sv",
+      "rtl/peq_inverse_table.sv",
       "rtl/peq_trig_table.sv",
       "model/peq_model_pkg.sv",
       "tb/peq_tb_pkg.sv",

@@ -31,6 +31,7 @@
     "rtl/peq_tracker_matrix.sv",
     "rtl/peq_tracker_sum.sv",
     "rtl/peq_theta_table.sv",
+    "rtl/peq_inverse_table.sv",
     "rtl/peq_trig_table.sv",
     "rtl/peq_window_delay.sv",
     "rtl/peq_window_ram.sv"

@@ -189,18 +189,31 @@ Differentiating ``U`` gives the Jacobian of the angle form:
     ``dJ/dtheta = sin(2 psi) P1 + cos(2 psi) P2``
     ``dJ/dchi = -(cos(2 theta) P3 + sin(2 theta) cos(2 psi) P1 - sin(2 theta) sin(2 psi) P2)``
 
+Steps along this gradient reach no angle near a singular point. At
+``theta = 0`` the rotation about ``cos(2 psi) sigma1 - sin(2 psi) sigma2``
+moves neither ``theta`` nor, through ``sin(2 theta)``, ``chi``, so a channel
+that turns about it is followed only once ``theta`` has grown (DR-25). The
+update therefore steps ``psi`` and ``chi`` by the inverse of their part of
+the Jacobian. With ``Q = cos(2 psi) P1 - sin(2 psi) P2``, ``chi`` moves by
+``Q / sin(2 theta)`` and ``psi`` by ``P3 - cot(2 theta) Q``, so that every
+generator direction has the same loop gain, while ``phi`` and ``theta`` keep
+the gradient steps above. At the centre the two forms are the same. The
+cosecant is clamped at 16, within 1.8 degrees of a singular point.
+
 Update
 ~~~~~~
 
 The tracker makes one update per cycle, from the projections of the four
 symbols of one valid cycle. With ``a(x)`` the table address ``x[23:14]``:
 
-    ``S2p = SIN[a(2 psi)]``, ``C2p = COS[a(2 psi)]``, ``S2t = SIN[a(2 theta)]``, ``C2t = COS[a(2 theta)]``
-    ``K1 = round_9(S2t * C2p)``, ``K2 = round_9(S2t * S2p)``
+    ``S2p = SIN[a(2 psi)]``, ``C2p = COS[a(2 psi)]``, ``E = EXP[a(2 theta)]``
+    ``K1 = round_9(CSC[a(2 theta)] * C2p)``, ``K2 = round_9(CSC[a(2 theta)] * S2p)``
+    ``K3 = round_9(COT[a(2 theta)] * C2p)``, ``K4 = round_9(COT[a(2 theta)] * S2p)``
 
-    ``Jphi = P0 * 2^9``, ``Jpsi = P3 * 2^9``
+    ``Jphi = P0 * 2^9``
     ``Jtheta = S2p*P1 + C2p*P2``
-    ``Jchi = C2t*P3 + K1*P1 - K2*P2``
+    ``Jpsi = P3 * 2^9 - 2^Epsi * (K3*P1 - K4*P2)``
+    ``Jchi = 2^Echi * (K1*P1 - K2*P2)``
 
     ``phi   <- phi   + round_k0(Jphi)``
     ``theta <- theta - round_k1(Jtheta) - L(theta)``
@@ -208,13 +221,25 @@ symbols of one valid cycle. With ``a(x)`` the table address ``x[23:14]``:
     ``chi   <- chi   + round_k3(Jchi)   - L(chi)``
 
 where ``k0`` to ``k3`` are ``STEP_PHASE``, ``STEP_THETA``, ``STEP_PSI`` and
-``STEP_CHI`` (``round_0`` is the identity), and all sums are modulo
-``2^24``. Every cycle has an update slot, named by the edge at which its
-group was taken by the sample register. The coefficients ``S2p`` to ``K2``
-of the update of the group taken at edge ``t`` come from the angles after
-the update of the group taken at edge ``t-5``, because they are formed in a
-side pipeline off the loop. The angles move by a few LSB per update, so the lag is
-immaterial to the gradient.
+``STEP_CHI`` (``round_0`` is the identity), ``Epsi = min(E, k2)`` and
+``Echi = min(E, k3)``, and all sums are modulo ``2^24``. Every cycle has an
+update slot, named by the edge at which its group was taken by the sample
+register. The coefficients ``S2p`` to ``K4`` and ``E`` of the update of the
+group taken at edge ``t`` come from the angles after the update of the group
+taken at edge ``t-5``, because they are formed in a side pipeline off the
+loop. The angles move by a few LSB per update, so the lag is immaterial to
+the gradient. The settings that an update uses are sampled together, once
+for each update.
+
+The tables ``CSC``, ``COT`` and ``EXP`` hold, for ``a`` in 0 to 511 with
+``s = sin(2 pi a / 1024)`` (exactly 0 at ``a`` = 0),
+``m = min(16, 1/s)`` (16 at ``a`` = 0), ``EXP[a]`` the least ``e`` of 0 to 4
+with ``m <= 2^e``, ``CSC[a] = round(511 * m / 2^EXP[a])`` and
+``COT[a] = round(CSC[a] * cos(2 pi a / 1024))``, rounded half away from zero
+(no entry is a tie). For ``a`` in 512 to 1023, ``CSC[a] = -CSC[a - 512]``,
+``COT[a] = COT[a - 512]`` and ``EXP[a] = EXP[a - 512]``. ``CSC`` and
+``COT`` are thus the cosecant and cotangent of ``2 theta`` in units of
+``511 / 2^E``, and the step shifts take the ``2^E`` back.
 
 The leak ``L(a) = D(a) >>> LEAK_SHIFT`` pulls each SOP angle toward the
 centre, where ``D(a)`` is ``a - a_c`` as a signed 24-bit number. A

@@ -68,9 +68,11 @@ module peq_tracker (
   logic               round_up_chi;
   logic signed [9:0]  sin_2psi;
   logic signed [9:0]  cos_2psi;
-  logic signed [9:0]  cos_2theta;
   logic signed [9:0]  coefficient_k1;
   logic signed [9:0]  coefficient_k2;
+  logic signed [9:0]  coefficient_k3;
+  logic signed [9:0]  coefficient_k4;
+  logic [2:0]         exponent;
 
   peq_tracker_jacobian u_jacobian (
     .clk             (clk),
@@ -80,9 +82,11 @@ module peq_tracker (
     .projection_sum  (projection_sum),
     .sin_2psi        (sin_2psi),
     .cos_2psi        (cos_2psi),
-    .cos_2theta      (cos_2theta),
     .coefficient_k1  (coefficient_k1),
     .coefficient_k2  (coefficient_k2),
+    .coefficient_k3  (coefficient_k3),
+    .coefficient_k4  (coefficient_k4),
+    .exponent        (exponent),
     .step_phase      (step_phase),
     .step_theta      (step_theta),
     .step_psi        (step_psi),
@@ -152,9 +156,11 @@ module peq_tracker (
     .address_2psi   (angle_psi[22:13]),
     .sin_2psi       (sin_2psi),
     .cos_2psi       (cos_2psi),
-    .cos_2theta     (cos_2theta),
     .coefficient_k1 (coefficient_k1),
-    .coefficient_k2 (coefficient_k2)
+    .coefficient_k2 (coefficient_k2),
+    .coefficient_k3 (coefficient_k3),
+    .coefficient_k4 (coefficient_k4),
+    .exponent       (exponent)
   );
 
   // MATRIX

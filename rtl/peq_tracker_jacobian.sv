@@ -7,9 +7,11 @@ module peq_tracker_jacobian (
   input  logic signed [13:0] projection_sum [4],
   input  logic signed [9:0]  sin_2psi,
   input  logic signed [9:0]  cos_2psi,
-  input  logic signed [9:0]  cos_2theta,
   input  logic signed [9:0]  coefficient_k1,
   input  logic signed [9:0]  coefficient_k2,
+  input  logic signed [9:0]  coefficient_k3,
+  input  logic signed [9:0]  coefficient_k4,
+  input  logic [2:0]         exponent,
   input  logic [4:0]         step_phase,
   input  logic [4:0]         step_theta,
   input  logic [4:0]         step_psi,
@@ -37,40 +39,75 @@ module peq_tracker_jacobian (
     return 25'(doubled >>> shift);
   endfunction
 
+  // STEP SHIFTS
+  // Acquisition groups take the fixed acquisition step in place of the
+  // settings. The psi and chi steps carry 2^E of the cosecant and cotangent,
+  // with E no larger than their shift, as a smaller shift.
+  localparam logic [4:0] ACQUISITION_STEP = 5'd1;
+
+  logic [4:0] shift_phase;
+  logic [4:0] shift_theta;
+  logic [4:0] shift_psi;
+  logic [4:0] shift_chi;
+  logic [2:0] exponent_psi;
+  logic [2:0] exponent_chi;
+
+  assign shift_phase = acquire ? ACQUISITION_STEP : step_phase;
+  assign shift_theta = acquire ? ACQUISITION_STEP : step_theta;
+  assign shift_psi = acquire ? ACQUISITION_STEP : step_psi;
+  assign shift_chi = acquire ? ACQUISITION_STEP : step_chi;
+  assign exponent_psi = (5'(exponent) > shift_psi) ? shift_psi[2:0] : exponent;
+  assign exponent_chi = (5'(exponent) > shift_chi) ? shift_chi[2:0] : exponent;
+
   // PRODUCTS
 
   logic               product_update;
   logic               product_acquire;
+  logic [4:0]         product_shift_phase;
+  logic [4:0]         product_shift_theta;
+  logic [4:0]         product_shift_psi;
+  logic [4:0]         product_shift_chi;
   logic signed [13:0] phase_projection;
-  logic signed [13:0] psi_projection;
   logic signed [22:0] theta_term1;
   logic signed [22:0] theta_term2;
+  logic signed [22:0] psi_term1;
+  logic signed [22:0] psi_term2;
+  logic signed [22:0] psi_term3;
   logic signed [22:0] chi_term1;
   logic signed [22:0] chi_term2;
-  logic signed [22:0] chi_term3;
 
   // Sums are at most 8192 and coefficients 511, so 23 bits hold every product.
   always_ff @(posedge clk) begin
     if (reset) begin
       product_update <= 1'b0;
       product_acquire <= 1'b0;
+      product_shift_phase <= '0;
+      product_shift_theta <= '0;
+      product_shift_psi <= '0;
+      product_shift_chi <= '0;
       phase_projection <= '0;
-      psi_projection <= '0;
       theta_term1 <= '0;
       theta_term2 <= '0;
+      psi_term1 <= '0;
+      psi_term2 <= '0;
+      psi_term3 <= '0;
       chi_term1 <= '0;
       chi_term2 <= '0;
-      chi_term3 <= '0;
     end else begin
       product_update <= update_request;
       product_acquire <= acquire;
+      product_shift_phase <= shift_phase;
+      product_shift_theta <= shift_theta;
+      product_shift_psi <= shift_psi - 5'(exponent_psi);
+      product_shift_chi <= shift_chi - 5'(exponent_chi);
       phase_projection <= projection_sum[0];
-      psi_projection <= projection_sum[3];
       theta_term1 <= 23'(sin_2psi) * 23'(projection_sum[1]);
       theta_term2 <= 23'(cos_2psi) * 23'(projection_sum[2]);
-      chi_term1 <= 23'(cos_2theta) * 23'(projection_sum[3]);
-      chi_term2 <= 23'(coefficient_k1) * 23'(projection_sum[1]);
-      chi_term3 <= 23'(coefficient_k2) * 23'(projection_sum[2]);
+      psi_term1 <= 23'(projection_sum[3]) <<< (4'd9 - 4'(exponent_psi));
+      psi_term2 <= 23'(coefficient_k3) * 23'(projection_sum[1]);
+      psi_term3 <= 23'(coefficient_k4) * 23'(projection_sum[2]);
+      chi_term1 <= 23'(coefficient_k1) * 23'(projection_sum[1]);
+      chi_term2 <= 23'(coefficient_k2) * 23'(projection_sum[2]);
     end
   end
 
@@ -83,21 +120,8 @@ module peq_tracker_jacobian (
 
   assign jacobian_phase = 25'(phase_projection) <<< 9;
   assign jacobian_theta = 25'(theta_term1) + 25'(theta_term2);
-  assign jacobian_psi = 25'(psi_projection) <<< 9;
-  assign jacobian_chi = 25'(chi_term1) + 25'(chi_term2) - 25'(chi_term3);
-
-  // Acquisition groups take the fixed acquisition step in place of the settings.
-  localparam logic [4:0] ACQUISITION_STEP = 5'd1;
-
-  logic [4:0] shift_phase;
-  logic [4:0] shift_theta;
-  logic [4:0] shift_psi;
-  logic [4:0] shift_chi;
-
-  assign shift_phase = product_acquire ? ACQUISITION_STEP : step_phase;
-  assign shift_theta = product_acquire ? ACQUISITION_STEP : step_theta;
-  assign shift_psi = product_acquire ? ACQUISITION_STEP : step_psi;
-  assign shift_chi = product_acquire ? ACQUISITION_STEP : step_chi;
+  assign jacobian_psi = 25'(psi_term1) - 25'(psi_term2) + 25'(psi_term3);
+  assign jacobian_chi = 25'(chi_term1) - 25'(chi_term2);
 
   // theta update subtracts its step, so it is negated here
   always_ff @(posedge clk) begin
@@ -111,10 +135,10 @@ module peq_tracker_jacobian (
     end else begin
       update <= product_update;
       update_acquire <= product_acquire;
-      {increment_phase, round_up_phase} <= step_round(jacobian_phase, shift_phase, 1'b0);
-      {increment_theta, round_up_theta} <= step_round(jacobian_theta, shift_theta, 1'b1);
-      {increment_psi, round_up_psi} <= step_round(jacobian_psi, shift_psi, 1'b0);
-      {increment_chi, round_up_chi} <= step_round(jacobian_chi, shift_chi, 1'b0);
+      {increment_phase, round_up_phase} <= step_round(jacobian_phase, product_shift_phase, 1'b0);
+      {increment_theta, round_up_theta} <= step_round(jacobian_theta, product_shift_theta, 1'b1);
+      {increment_psi, round_up_psi} <= step_round(jacobian_psi, product_shift_psi, 1'b0);
+      {increment_chi, round_up_chi} <= step_round(jacobian_chi, product_shift_chi, 1'b0);
     end
   end
 
