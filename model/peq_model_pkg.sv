@@ -45,18 +45,18 @@ package peq_model_pkg;
     return (angle >> 14) & 'h3FF;
   endfunction
 
-  // round half away from zero
-  function automatic int table_entry(real amplitude, int address, bit sine);
-    real argument;
-    real value;
-    argument = 2.0 * PI * address / 1024.0;
-    if (sine)
-      value = amplitude * $sin(argument);
-    else
-      value = amplitude * $cos(argument);
+  function automatic int round_away(real value);
     if (value >= 0.0)
       return int'($floor(value + 0.5));
     return -int'($floor(0.5 - value));
+  endfunction
+
+  function automatic int table_entry(real amplitude, int address, bit sine);
+    real argument;
+    argument = 2.0 * PI * address / 1024.0;
+    if (sine)
+      return round_away(amplitude * $sin(argument));
+    return round_away(amplitude * $cos(argument));
   endfunction
 
   // j^k z for a quarter turn count k
@@ -107,6 +107,9 @@ package peq_model_pkg;
     int cos_table[1024];
     int sinq_table[1024];
     int cosq_table[1024];
+    int csc_table[1024];                 // cosecant of 2 theta in units of 511 / 2^E
+    int cot_table[1024];                 // cotangent of 2 theta in the same units
+    int exp_table[1024];                 // E of those units
 
     // SETTINGS
 
@@ -180,9 +183,34 @@ package peq_model_pkg;
         sinq_table[a] = table_entry(362.0, a, 1'b1);
         cosq_table[a] = table_entry(362.0, a, 1'b0);
       end
+      build_inverse_tables();
       foreach (pilot_table[k])
         pilot_table[k] = 0;
       reset();
+    endfunction
+
+    // The cosecant is clamped at 16, and the exponent is the least one from 0
+    // to 4 whose power of two reaches it. The second half turn negates the
+    // cosecant only.
+    local function void build_inverse_tables();
+      for (int a = 0; a < 512; a++) begin
+        real argument;
+        real sine;
+        real magnitude;
+        int exponent;
+        argument = 2.0 * PI * a / 1024.0;
+        sine = (a == 0) ? 0.0 : $sin(argument);
+        magnitude = (sine == 0.0 || 1.0 / sine > 16.0) ? 16.0 : 1.0 / sine;
+        exponent = 0;
+        while (exponent < 4 && magnitude > real'(1 << exponent))
+          exponent++;
+        exp_table[a] = exponent;
+        csc_table[a] = round_away(511.0 * magnitude / real'(1 << exponent));
+        cot_table[a] = round_away(real'(csc_table[a]) * $cos(argument));
+        exp_table[a + 512] = exponent;
+        csc_table[a + 512] = -csc_table[a];
+        cot_table[a + 512] = cot_table[a];
+      end
     endfunction
 
     // RESET
@@ -649,29 +677,42 @@ package peq_model_pkg;
       int coefficient_angles[4];
       int sin_2psi;
       int cos_2psi;
-      int sin_2theta;
-      int cos_2theta;
+      int theta_address;
+      int exponent;
+      int exponent_psi;
+      int exponent_chi;
+      int shift[4];
       int k1;
       int k2;
+      int k3;
+      int k4;
       int jacobian[4];
       int old[4];
       int folded_theta;
       int offset[4];
 
+      // step shifts
+      for (int m = 0; m < 4; m++)
+        shift[m] = acquire ? ACQUISITION_STEP : step_shift[m];
+
       // Jacobian coefficients, from the angles five slots back
       coefficient_angles = angle_history[(slot - 5) & 15];
       sin_2psi = sin_table[table_address(wrap_angle(2 * coefficient_angles[2]))];
       cos_2psi = cos_table[table_address(wrap_angle(2 * coefficient_angles[2]))];
-      sin_2theta = sin_table[table_address(wrap_angle(2 * coefficient_angles[1]))];
-      cos_2theta = cos_table[table_address(wrap_angle(2 * coefficient_angles[1]))];
-      k1 = round_shift(sin_2theta * cos_2psi, 9);
-      k2 = round_shift(sin_2theta * sin_2psi, 9);
+      theta_address = table_address(wrap_angle(2 * coefficient_angles[1]));
+      exponent = exp_table[theta_address];
+      k1 = round_shift(csc_table[theta_address] * cos_2psi, 9);
+      k2 = round_shift(csc_table[theta_address] * sin_2psi, 9);
+      k3 = round_shift(cot_table[theta_address] * cos_2psi, 9);
+      k4 = round_shift(cot_table[theta_address] * sin_2psi, 9);
+      exponent_psi = (exponent < shift[2]) ? exponent : shift[2];
+      exponent_chi = (exponent < shift[3]) ? exponent : shift[3];
 
-      // Jacobian
+      // Jacobian; the psi and chi steps are the inverse of their part of it
       jacobian[0] = projection[0] * 512;
       jacobian[1] = sin_2psi * projection[1] + cos_2psi * projection[2];
-      jacobian[2] = projection[3] * 512;
-      jacobian[3] = cos_2theta * projection[3] + k1 * projection[1] - k2 * projection[2];
+      jacobian[2] = projection[3] * 512 - (k3 * projection[1] - k4 * projection[2]) * (1 << exponent_psi);
+      jacobian[3] = (k1 * projection[1] - k2 * projection[2]) * (1 << exponent_chi);
 
       // theta folded into [0, pi/2) by its quadrant, which leaves the matrix as it is
       old = angles;
@@ -696,17 +737,14 @@ package peq_model_pkg;
         fold_steps++;
 
       // integrators and leak; the step and leak of theta come from theta before the fold
-      if (acquire) begin
-        angles[0] = wrap_angle(old[0] + round_shift(jacobian[0], ACQUISITION_STEP) + offset[0]);
-        angles[1] = wrap_angle(folded_theta - round_shift(jacobian[1], ACQUISITION_STEP));
-        angles[2] = wrap_angle(old[2] + round_shift(jacobian[2], ACQUISITION_STEP) + offset[2]);
-        angles[3] = wrap_angle(old[3] + round_shift(jacobian[3], ACQUISITION_STEP) + offset[3]);
-      end
-      else begin
-        angles[0] = wrap_angle(old[0] + round_shift(jacobian[0], step_shift[0]) + offset[0]);
-        angles[1] = wrap_angle(folded_theta - round_shift(jacobian[1], step_shift[1]) - leak(old[1], THETA_CENTRE));
-        angles[2] = wrap_angle(old[2] + round_shift(jacobian[2], step_shift[2]) - leak(old[2], 0) + offset[2]);
-        angles[3] = wrap_angle(old[3] + round_shift(jacobian[3], step_shift[3]) - leak(old[3], 0) + offset[3]);
+      angles[0] = wrap_angle(old[0] + round_shift(jacobian[0], shift[0]) + offset[0]);
+      angles[1] = wrap_angle(folded_theta - round_shift(jacobian[1], shift[1]));
+      angles[2] = wrap_angle(old[2] + round_shift(jacobian[2], shift[2]) + offset[2]);
+      angles[3] = wrap_angle(old[3] + round_shift(jacobian[3], shift[3]) + offset[3]);
+      if (!acquire) begin
+        angles[1] = wrap_angle(angles[1] - leak(old[1], THETA_CENTRE));
+        angles[2] = wrap_angle(angles[2] - leak(old[2], 0));
+        angles[3] = wrap_angle(angles[3] - leak(old[3], 0));
       end
 
       if (report[10] && amb_count != 0 && !acquire)
