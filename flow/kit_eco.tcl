@@ -312,6 +312,58 @@ if {$step eq "repair"} {
   }
   lap decompose
 
+  # CELLS OUT OF REACH
+  # A repair buffer can land outside every row, over a partition or in the
+  # die's margin above the core, where the legalizer finds no site within
+  # its window (DPL-0036: the top ECO's wire3641 on a cfg_out path, at the
+  # top edge above lane 2 and 43 um from the column's rows). Such a cell
+  # moves onto the nearest standard cell of its nets, and the legalizer then
+  # places it beside that cell. This runs only after a failed legalization.
+  proc pull_in_stranded {} {
+    global block
+    set spans {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      set inside 0
+      if {[dict exists $spans [$box yMin]]} {
+        foreach span [dict get $spans [$box yMin]] {
+          lassign $span low high
+          if {[$box xMin] >= $low && [$box xMax] <= $high} {
+            set inside 1
+            break
+          }
+        }
+      }
+      if {$inside} continue
+      lassign [$inst getLocation] x y
+      set best {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer eq $inst || [[$peer getMaster] isBlock]} continue
+          lassign [$peer getLocation] peer_x peer_y
+          set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $peer_x $peer_y]
+          }
+        }
+      }
+      if {$best eq ""} continue
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      note "stranded [$inst getName] from $x $y to [lindex $best 1] [lindex $best 2]"
+      incr moved
+    }
+    return $moved
+  }
+
   # LEGALIZATION
   # Cells that kept their master and place are locked, so that only new,
   # swapped and resized cells move; their own status returns afterwards.
@@ -326,9 +378,15 @@ if {$step eq "repair"} {
       lappend locked $inst $status
       $inst setPlacementStatus LOCKED
     }
-    detailed_placement
+    set failed [catch {detailed_placement} message]
+    if {$failed && [pull_in_stranded]} {
+      set failed [catch {detailed_placement} message]
+    }
     foreach {inst status} $locked {
       $inst setPlacementStatus $status
+    }
+    if {$failed} {
+      error $message
     }
     check_placement -verbose
   }
