@@ -265,19 +265,18 @@ each covering test or run is kept in the README's results table and in
      - A fast turn of 90 degrees about the middle axis takes ``theta`` to a
        singular point, and a turn about the remaining axis then gives no
        gradient to any SOP angle, while the leak is slower than the FIR.
-     - Still open. With the taps adapting, the FIR takes the turn at the
-       required rate and ``theta`` stays within about 4 degrees of the
-       centre. With the taps held (``CONTROL`` = 0xA) and ``LEAK_SHIFT`` =
-       0, the tracker alone passes the singular point with up to 15.8 LSB
-       rms error (31 LSB at 1e-4 rad per cycle) and no symbol error, with
-       0.5 LSB rms of noise and the rms taken in windows of 2,182 cycles;
-       with the leak at its reset value and the taps held, the error grows
-       with the turn. The cure is a second angle form with its own
-       singular points and a switch that keeps the matrix. Its matrix
-       builder needs one more adder level in the loop, whose 15 cycles
-       are the requirements' limit, so it is not built.
-     - bench run ``turns``, outside the listed runs, fails (``tb/pending``
-       row ``bench_turns``)
+       With the taps held (``CONTROL`` = 0xA) and ``LEAK_SHIFT`` = 0, a
+       turn about Stokes axis 3 at 2e-5 rad per cycle from ``theta``
+       within 0.2 degrees of 0 read up to 36.7 LSB rms with wrong symbols.
+     - Fixed (commit 9453d53): ``psi`` and ``chi`` step by the inverse of
+       their part of the Jacobian, with the cosecant clamped at 16 (plan,
+       Cost and gradient and Update), so every generator direction has
+       the same loop gain; the loop keeps its 15 cycles and its stage
+       widths.
+     - bench runs ``singular`` (``make bench-singular``; worst 3.23 LSB,
+       no wrong symbol, over channel offsets of 0.0001 to 0.004 rad) and
+       ``turns`` (2.97 LSB), both outside the listed runs; both fail on
+       the RTL before the fix (R83, R85)
    * - DR-26
      - high
      - The 5-bit pilot phase chose the symbol but not the table word, and
@@ -765,3 +764,15 @@ each covering test or run is kept in the README's results table and in
        ``CONTROL`` write comes.
      - bench run ``startup`` case 1, seeds 1 to 4 at ``TAPS`` = 2, 3 and
        4 (``make bench-startup``); it fails on the RTL before the fix
+   * - DR-64
+     - medium
+     - The top's kit-update ECO for the RTL of DR-25, DR-62 and DR-63
+       stopped in its repair (DPL-0036): repair_design put a slew buffer
+       on a ``cfg_out`` path (``wire3641``) in the die's margin above
+       lane 2, 43 um from the nearest row, beyond the legalizer's window.
+     - Fixed (commit 23ee6ed): after a failed legalization, each repair
+       cell outside every row moves onto the nearest standard cell of its
+       nets and the legalization runs again (``flow/kit_eco.tcl``); a
+       legalization that succeeds is unchanged.
+     - R88 (``runs/r22_theta_fold_and_restart.rst``): the lane ECO built
+       again with the changed script, and the top ECO

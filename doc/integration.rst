@@ -396,16 +396,11 @@ router markers                    0                   0
 Known limits
 ------------
 
-- DR-25: a fast SOP turn through the angle form's singular point with the
-  taps held (``CONTROL`` = 0xA) and ``LEAK_SHIFT`` = 0 leaves up to 15.8 LSB
-  rms error at 2e-5 rad per cycle (31 LSB at 1e-4) and no symbol error,
-  with 0.5 LSB rms of noise and the rms taken in windows of 2,182 cycles,
-  a twentieth of the turn (bench run ``turns``). With the leak at its reset value and the taps
-  held, the error grows with the turn, since the leak pulls the angles to
-  the centre and nothing takes the rotation over. With the taps adapting, ``theta`` stays
-  within about 4 degrees of the centre. The cure needs an adder level that
-  the 15-cycle loop does not have, and it stands at freeze (bench run
-  ``turns``, ``tb/pending`` row ``bench_turns``).
+- SOP turns through the angle form's singular point are followed at the
+  required 2e-5 rad per cycle with the taps held and no leak (bench runs
+  ``turns``, 2.97 LSB rms, and ``singular``, 3.23 LSB, no wrong symbol;
+  DR-25). At 1e-4 rad per cycle ``turns`` reads 8.8 LSB rms with no wrong
+  symbol, over the 6 LSB that it holds the required rate to.
 - Hold is the ECO top's thinnest margin: +1.7 ps at FF, +4.9 ps at TT
   and +3.0 ps at SS (R69), on the scan path from ``_6961_`` into
   ``u_tracker/u_matrix/_14412_/SI``, out of the sample clock's branch that
@@ -422,8 +417,11 @@ Known limits
 - A pilot table write that meets its own pilot read gives one consistent
   value, but the ports cannot place the write in that cycle, so the
   old-value rule for it is not shown (``bench_pilot_same_cycle``).
-- Only the built ``TAPS`` (2, read from ``IDENT``) is verified. The other
-  values need builds of their own (``bench_taps_range``).
+- The sign-off's bench runs only the built ``TAPS`` (2, read from
+  ``IDENT``). ``make bench-startup`` and ``make bench-singular`` build the
+  bench at ``TAPS`` 2, 3 and 4; the other runs were run at 3 and 4 by hand
+  for the current RTL (R83, R85) and are not repeated by make
+  (``bench_taps_range``).
 - A frequency offset leaves a steady phase error in the first-order phase
   loop and must be removed upstream (DR-16).
 - Sign-off DRC judged 133 of the top's 665 windows (R52) and 36 of the

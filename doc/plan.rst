@@ -849,12 +849,11 @@ failing tests: for the FIR's sums at the positive corner (DR-55) and DP-QPSK
 acquisition from reset (DR-56), in commits 1188929 and af42225
 (``runs/r20_fir_and_acquisition.rst``), and for acquisitions that ended
 beyond a singular point or held taps adapted before pilots were enabled
-(DR-62, DR-63), in commit 17c5d5f (``runs/r22_theta_fold_and_restart.rst``),
-the last commit that changed ``rtl/``. The figures above are those of the
-first freeze. Known at freeze and not changed:
-DR-25 (a fast SOP turn through the angle form's singular point with the
-taps held), whose cure needs an adder level that the 15-cycle loop does
-not have.
+(DR-62, DR-63) and for a turn through the angle form's singular point
+with the taps held (DR-25), in commits 17c5d5f, 7d8b782 and 9453d53
+(``runs/r22_theta_fold_and_restart.rst``), the last of which is the last
+commit that changed ``rtl/``. The figures above are those of the first
+freeze.
 
 Clocking
 --------
