@@ -491,10 +491,15 @@ $(BUILD)/$(1)_kit/kit_route.odb: $(BUILD)/$(1)_kit/kit_route.hash
 
 $(BUILD)/$(1)_kit/kit_mend.hash: $(BUILD)/$(1)_kit/kit_route.odb flow/kit_eco.tcl flow/stacks.tcl flow/macro_shorts.tcl FORCE
 	$$(stamp)
+# The mend writes 9_final.odb, .def and .v, which take the mend's names here,
+# so the routed ECO stage's outputs of an earlier build are gone: its hash
+# goes too, so that the stage runs again even where make still holds the
+# removed files' dates.
 $(BUILD)/$(1)_kit/kit_mend.odb $(BUILD)/$(1)_kit/kit_mend.def $(BUILD)/$(1)_kit/kit_mend.v &: $(BUILD)/$(1)_kit/kit_mend.hash
 	$$(call kit_run,mend,$(1))
 	@grep '^\(router_markers\|stack_\|macro_\|mend_\)' $(BUILD)/$(1)_kit/reports/kit_eco.mend.txt
 	@for suffix in odb def v; do mv $(BUILD)/$(1)_kit/9_final.$$$$suffix $(BUILD)/$(1)_kit/kit_mend.$$$$suffix; done
+	@rm -f $(BUILD)/$(1)_kit/kit_hold.hash
 
 # A partition's wires outside its frozen abstract, routed again inside it
 # (flow/kit_keep.tcl); the top passes on.
