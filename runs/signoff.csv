@@ -9,7 +9,7 @@ peq_lane,excepted_endpoints,0
 peq_lane,exceptions,2
 peq_lane,hold_slack_ns,0.000387
 peq_lane,period_ns,1
-peq_lane,power_mw,37.4667
+peq_lane,power_mw,37.462
 peq_lane,setup_slack_ns,0.035464
 peq_lane,synth_cells,61029
 peq_lane,timed_endpoints,12674
@@ -24,7 +24,7 @@ peq_lane_eco,excepted_endpoints,0
 peq_lane_eco,exceptions,2
 peq_lane_eco,hold_slack_ns,0.002789
 peq_lane_eco,period_ns,1
-peq_lane_eco,power_mw,40.2344
+peq_lane_eco,power_mw,40.2295
 peq_lane_eco,setup_slack_ns,0.01304
 peq_lane_eco,synth_cells,61029
 peq_lane_eco,timed_endpoints,12674
