@@ -120,10 +120,15 @@ if {[dict get $before setup] < 0} {
 repair_timing -hold -hold_margin 5
 
 # New and resized cells are legalized; the others are locked meanwhile.
+# A resized cell keeps its name, so its master is compared too: locked, an
+# upsized u_tracker/_05078_ overlapped its neighbour and the placement
+# check stopped the stage (DPL-0033, the top ECO of R88).
 set locked {}
 foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]
-  if {![dict exists $old [$inst getName]] || $status ni {PLACED FIRM}} continue
+  set name [$inst getName]
+  if {![dict exists $old $name] || $status ni {PLACED FIRM}} continue
+  if {[lindex [dict get $old $name] 0] ne [[$inst getMaster] getName]} continue
   lappend locked $inst $status
   $inst setPlacementStatus LOCKED
 }
