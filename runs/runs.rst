@@ -1090,3 +1090,81 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - 0 router markers; lane SIGNOFF PASS, 29 passed; top SIGNOFF PASS, 31 passed
      - ``r21_eco_signed_off.rst``
+   * - R83
+     - bench
+     - 17c5d5f and 7d8b782
+     - Verilator runs of the bench: ``startup`` (new), the listed runs and ``singular`` (new) at ``TAPS`` 2, 3 and 4; function sign-off items
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``startup`` passes (fails on 027ad69); ``singular`` fails on both; coverage 81.2% of branches on 17c5d5f, passing on 7d8b782
+     - ``r22_theta_fold_and_restart.rst``
+   * - R84
+     - top
+     - 17c5d5f (flow as at 027ad69)
+     - ``make final-top`` on the lane's R75 views; stopped in detailed route
+     - 37,388 (placement)
+     - 3,541.7 (placement)
+     - 81.6 (placement)
+     - +20.1 at global route
+     - 0
+     - +10.0 ps at FF (global route)
+     - 0
+     - --
+     - ``r22_theta_fold_and_restart.rst``
+   * - R85
+     - bench
+     - 9453d53
+     - Verilator runs of the bench with the inverse-Jacobian model at ``TAPS`` 2, 3 and 4; function sign-off items
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - all listed runs, ``startup``, ``singular`` (3.23 LSB at worst) and ``turns`` (2.97 LSB) pass; ``singular`` and ``turns`` fail on 7915806
+     - ``r22_theta_fold_and_restart.rst``
+   * - R86
+     - top
+     - 9453d53
+     - ``make final-top`` on the lane's R75 views; ``signoff run --record`` (FAIL: ``levels``), then again as R86b; the frozen design's own checks
+     - 42,417
+     - 4,065.0 (sign-off)
+     - 82.4
+     - +12.2 (sign-off)
+     - 0
+     - +4.0 ps at FF (sign-off)
+     - 0
+     - 0 router markers; R86b SIGNOFF PASS, 30 passed; port registers' skew 29.0 ps at SS
+     - ``r22_theta_fold_and_restart.rst``
+   * - R87
+     - lane, lane ECO
+     - 9453d53 (lane RTL of af42225)
+     - ``signoff run --record`` on the R75 lane and the R82 lane ECO, the latter built again by ``make eco`` at bea16b2 with the same result
+     - lane 62,782; lane ECO 63,736
+     - 5,779.5; 6,264.8 (sign-off)
+     - 53.3; 57.4
+     - +35.5; +13.0 (sign-off)
+     - 0
+     - +0.39 ps; +2.8 ps at FF (sign-off)
+     - 0
+     - SIGNOFF PASS, 28 and 29 passed
+     - ``r22_theta_fold_and_restart.rst``
+   * - R88
+     - lane ECO, top ECO
+     - 9453d53, flow bea16b2
+     - ``make eco``: the lane again (same result, signed off), the top's repair and route; not finished
+     - --
+     - --
+     - top 83.0 (global route)
+     - top -19.7 at global route
+     - --
+     - top -1.8 ps at FF (global route)
+     - 0
+     - first top route killed at 33 GB beside a sign-off run; second route 0 markers; routed ECO stage stopped (DPL-0033)
+     - ``r22_theta_fold_and_restart.rst``

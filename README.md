@@ -19,12 +19,18 @@ with the tests that cover them in [doc/design_review.rst](doc/design_review.rst)
 
 ## Targets and results
 
-The table gives the figures of the current RTL (commit af42225, DR-55 and
-DR-56) laid out and signed off with the flow of commit 148a8f6 for the
-frozen levels and of commit 2c62146 for the kit-update ECO: the lane R75,
-the frozen top R77, and the kit-update ECO of both levels R82 (`runs/r20_fir_and_acquisition.rst`, `runs/r21_eco_signed_off.rst`).
-Release 1.0.1's figures, for the RTL before those two fixes, are in its
-section below and in `runs/r19_release_1_0_1_build.rst`.
+The table gives the figures of the current RTL (commit 9453d53: DR-25,
+DR-62 and DR-63 on top of DR-55 and DR-56) laid out and signed off. The
+lane's RTL is that of commit af42225, so its layouts stand: the lane R75
+(flow 148a8f6) and its kit-update ECO R82 (flow aa6d18c), built again
+byte for byte by the ECO flow of commit bea16b2 and signed off again with
+the current RTL and bench (R87, R88). The top was laid out again by make from
+synthesis on the lane's views (R86, RTL and flow of commit 9453d53) and
+signed off (R86b); its kit-update ECO (R88) is not finished, so the top's
+ECO cells of the last column are open
+(`runs/r22_theta_fold_and_restart.rst`). Release 1.0.1's figures, for the
+RTL before DR-55 and DR-56, are in its section below and in
+`runs/r19_release_1_0_1_build.rst`.
 
 Figures are from the run named beside each; `runs/runs.rst` lists the runs.
 Sign-off figures come from whole `signoff run`s with `--record` on the
@@ -38,24 +44,24 @@ is an estimate.
 
 | target | requirement | frozen design | kit-update ECO |
 |---|---|---|---|
-| throughput, latency, tracker loop | 4 symbols per cycle, at most 12 and 15 cycles | 4, 12, 15 (sign-off `bench`; R75, R77) | 4, 12, 15 (R82) |
-| coverage | 90% of lines and branches per level | lane 100% and 100%; top 100% of lines, 99.97% of branches (3,343 of 3,344) (R75, R77) | lane 100% (R82); top 100% of lines, 99.97% of branches (R82) |
-| mutants | 26 of 30 and 14 of 20 per level | lane 28/30, 19/20; top 29/30, 20/20 (R75, R77) | lane 28/30, 19/20 (R82); top 29/30, 20/20 (R82) |
-| setup at SS, lane | 1.0 GHz, WNS >= 0 | +35.5 ps, both modes (R75) | +13.0 ps (R82) |
-| hold at FF, lane | no violation | +0.39 ps (R75) | +2.8 ps (R82) |
-| setup and hold, top | 1.0 GHz | +11.4 ps at SS, +4.05 ps at FF, on the lane's views (R77) | +15.7 ps at SS, +6.85 ps at FF under the scaled rules, on the ECO lane's views (R82) |
-| flat timing, whole design | setup at SS, hold at FF, both modes | func +11.4 ps and +4.1 ps, shift +694.5 ps and +4.1 ps (`make check-flat`, R75 with R77) | func +15.7 ps and +6.8 ps, shift +618.0 ps and +6.8 ps (`make check-flat-eco`, R82) |
-| port registers' skew, top | at most 50 ps at each corner | 22.4 ps at SS, 14.9 at TT, 11.8 at FF (R77) | 16.4 ps at SS, 13.7 at TT, 12.8 at FF (R82) |
-| banned cells | none after the ECO | 32,058 in the lane, 18,465 in the top | lane 0, top 0 (R82, `make check-kit-eco` passes) |
-| cells | about 130,000 placed in all | lane 62,782, top 38,910; 290,038 in all (R75, R77) | lane 63,736, top 40,112; 295,056 in all (R82) |
-| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | the same; outline, pins and pin order kept (sign-off `frozen`, R82) |
+| throughput, latency, tracker loop | 4 symbols per cycle, at most 12 and 15 cycles | 4, 12, 15 (sign-off `bench`; R87, R86b) | lane ECO 4, 12, 15 (R88); top ECO not signed off |
+| coverage | 90% of lines and branches per level | lane 100% and 100% (R87); top 99.96% of lines, 99.95% of branches (R86b) | lane 100% (R88); top ECO not signed off |
+| mutants | 26 of 30 and 14 of 20 per level | lane 29/30, 19/20 (R87); top 29/30, 18/20 (R86b) | lane 29/30, 19/20 (R88); top ECO not signed off |
+| setup at SS, lane | 1.0 GHz, WNS >= 0 | +35.5 ps, both modes (R87, layout R75) | +13.0 ps (R88, layout R82) |
+| hold at FF, lane | no violation | +0.39 ps (R87) | +2.8 ps (R88) |
+| setup and hold, top | 1.0 GHz | +12.2 ps at SS, +4.0 ps at FF, on the lane's views (R86b) | not signed off: the ECO was still being routed (R88) |
+| flat timing, whole design | setup at SS, hold at FF, both modes | func +12.2 ps and +1.0 ps, shift +582.3 ps and +1.0 ps (`make check-flat`, R75 with R86) | not run (R88 not finished) |
+| port registers' skew, top | at most 50 ps at each corner | 29.0 ps at SS, 31.1 at TT, 31.5 at FF (R86b) | not signed off |
+| banned cells | none after the ECO | 32,058 in the lane, 19,459 in the top | lane 0 (R88); top not finished |
+| cells | about 130,000 placed in all | lane 62,782, top 42,417; 293,545 in all (R75, R86) | lane 63,736 (R82, R88); top not finished |
+| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | lane: the same, outline, pins and pin order kept (sign-off `frozen`, R88); top not finished |
 | die aspect | about 2 (1.8 to 2.2) | 1.882 (`make check-targets`) | the same |
 | partition utilization | 54 +- 2% routed | 53.3% (R75) | 57.4% (R82), over the window: open |
 | channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | the same |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R75, R77) | lane 2 router markers, 0 after the mend (R78, DR-58), 0 after the abstract stage (R82, DR-61); top 0 router markers (R80), 0 after its routed ECO (R81, R82); 0 routing and DRC markers at sign-off (drawn windows) |
-| SLVT share | at most 35% | lane 7.3%, top 1.7%, total 6.5% (`make check-targets`, R75, R77) | lane 7.6%, top 2.9%, total 6.9% (`make check-targets-eco`, R82), no SLVT sequential cell |
-| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.469% VDD, 0.418% VSS; top 2.165%, 2.158% from the bumps; sum 2.634%, 2.576% (`make check-ir`) | lane 0.470%, 0.419%; top 2.221%, 2.199%; sum 2.690%, 2.618% (`make check-ir-eco`, R82) |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R75); top SIGNOFF PASS, 30 passed (R77) | lane SIGNOFF PASS, 29 passed (R82); top SIGNOFF PASS, 31 passed (R82) |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R75, R86) | lane 2 router markers, 0 after the mend (R82, R88); top not finished |
+| SLVT share | at most 35% | lane 7.3%, top 4.4%, total 6.8% (`make check-targets`, R75, R86) | lane 7.6% (R82); top not finished |
+| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.469% VDD, 0.418% VSS; top 2.162%, 2.158% from the bumps; sum 2.631%, 2.576% (`make check-ir`, R87, R86b) | lane 0.470%, 0.419% (R88); top not signed off |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R87); top SIGNOFF PASS, 30 passed (R86b) | lane SIGNOFF PASS, 29 passed (R88); top ECO not finished, not signed off |
 
 The lane is far above the 28,000 cells that the plan first estimated: its
 92 multipliers dominate, and one `TAPS` step is worth about 12,000 cells.
@@ -64,57 +70,58 @@ planned size is corrected to the measured one.
 
 ## Status
 
-The current RTL (commit af42225) mends the FIR's sums at the positive
-corner (DR-55) and acquires DP-QPSK from reset through any static state
-of polarization and carrier phase (DR-56; `doc/plan.rst`, Acquisition).
-Its function checks pass at both levels: all twelve bench runs, coverage,
-and mutants with the listed survivors; the new tests fail on the RTL
-before the fixes (R71, `runs/r20_fir_and_acquisition.rst`).
+The current RTL (commit 9453d53) acquires DP-QPSK from reset for any
+static state of polarization and carrier phase with the `CONTROL` write
+at any time once the link is ready, traffic from edge `R` or not: each
+update folds `theta` into the regular range (DR-62), and an acquisition
+starts from the initial taps (DR-63). It follows a turn through the angle
+form's singular point at the required 2e-5 rad per cycle with the taps
+held (DR-25), since `psi` and `chi` step by the inverse of their part of
+the Jacobian. It keeps the FIR's corner sizing (DR-55) and the pilot-aided
+acquisition (DR-56; `doc/plan.rst`, Acquisition). Its function checks
+pass at both levels: all twelve listed bench runs at `TAPS` 2, 3 and 4,
+coverage, and mutants with the listed survivors. The runs `startup`
+(`make bench-startup`, no wrong symbol from 2,100 to 40,100 cycles after
+the write, four states, seeds 1 to 4, `TAPS` 2 to 4), `singular` (`make
+bench-singular`, 3.23 LSB rms at worst) and `turns` (2.97 LSB) are kept
+out of the sign-off's list and pass; each fails on the RTL before its fix
+(R83, R85, `runs/r22_theta_fold_and_restart.rst`).
 
-Its layout is signed off at both levels, frozen and kit-update ECO, each
-by a whole `signoff run --record` ending SIGNOFF PASS (figures in the
-table above; `runs/signoff.csv` holds them):
+Layout and sign-off, each by a whole `signoff run --record` (figures in
+the table above; `runs/signoff.csv` holds them):
 
-- the lane (R75, 28 passed), built by make from its floorplan at commit
-  148a8f6;
-- the frozen top on the lane's views (R77, 30 passed; port registers'
-  skew 22.4 ps at SS, against 40.8 ps in release 1.0.1);
-- the lane's kit-update ECO (R82, 29 passed), after the mend of a short
-  inside a register file's outline (DR-58) and with one net routed again
-  inside the frozen lane's abstract (DR-61);
-- the top's kit-update ECO on the ECO lane's views (R82, 31
-  passed; setup +15.7 ps, hold +6.85 ps, port registers' skew 16.4 ps
-  at SS).
+- the lane (R87, SIGNOFF PASS, 28 passed) on its R75 layout, whose RTL is
+  unchanged;
+- the lane's kit-update ECO (R88, SIGNOFF PASS, 29 passed), built again
+  by the current ECO flow with the same result as R82;
+- the frozen top, laid out again from synthesis on the lane's views
+  (R86b, SIGNOFF PASS, 30 passed; setup +12.2 ps, hold +4.0 ps, port
+  registers' skew 29.0 ps at SS);
+- the top's kit-update ECO (R88) is not finished: its repair, route,
+  mend and keep stages ran, and its routed ECO stage stopped on an
+  overlap of a resized cell (fixed in `flow/kit_hold.tcl`, not yet run). It
+  is not signed off for the current RTL, and the ECO design's own checks
+  (`check-flat-eco`, `check-ir-eco`, `check-targets-eco`,
+  `check-kit-eco`) were not run on it.
 
-Own checks on these databases (R77, R82): `make check-flat`,
+Own checks on the frozen design (R75 with R86): `make check-flat`,
 `check-ir`, `check-targets`, `check-scan-lane`, `check-scan-top`,
-`check-kit-update`, `check-kit-views`, `check-flat-eco`, `check-ir-eco`,
-`check-kit-eco` and `check-abstract` pass; `check-targets-eco` fails as
-listed (the lane's utilization after the ECO, 57.4%). `make
-check-reset` runs in `make ci`. The ECOs leave no banned instance and
-keep the outline, pins and macros.
+`check-kit-update`, `check-kit-views` and `check-abstract` pass.
+`make check-reset` runs in `make ci`. CI (`.ci/run` on a clean clone of
+commit 9fa167b with an empty HOME): 6 passed, 0 failed.
 
-The flow changes that this layout took, each with its cause in the run
-records: the partition budget of `win_valid`, the window clock gate's
-enable, is 600 ps on the top's side and 400 ps in the lane (DR-57); the
-routed ECO repairs hold after any setup repair; the hold delay-cell rule
-compares ps with ps (DR-53); the kit-update ECO's mend is a session of its
-own and mends shorts inside a macro's outline (DR-58); the top ECO's
-hook moves the sample clock's gate only where its branch is late (DR-59);
-the kit-update ECO has a routed ECO stage for the misses that its
-route leaves (DR-60; R81, R82: 7 hold buffers in the top ECO, whose route
-had left -1.0 ps at FF); and the ECO lane stays within the frozen lane's
-abstract, with which the top's ECO is built (DR-61).
+The flow changes that these layouts took: the kit-update ECO's
+legalization moves a repair cell left outside every row next to its nets
+and legalizes again (DR-64), and a mend that runs again also reruns the
+routed ECO stage after it (commit bea16b2).
 
 Not done for the current RTL: a build of the whole design from an empty
-folder (`make signoff` from nothing: the levels were built stage by stage
-in one folder, the lane from its floorplan on the synthesis of af42225),
-and further DRC window draws (`make drc-draws`). Done on these databases:
-`signoff run --release` at all four, each with its own `--out` (SIGNOFF
-PASS: lane 29 passed, lane ECO 30, top 31, top ECO 32; R82's record), and
-`make handoff handoff-record` (52 files, `runs/handoff_manifest.txt`).
-CI (`.ci/run` on a clean clone of commit 539cd86 with an empty HOME):
-6 passed, 0 failed.
+folder (the levels were built stage by stage in one folder), further DRC
+window draws (`make drc-draws`), `signoff run --release` runs and the
+hand-off (`make handoff`); `runs/handoff_manifest.txt` is still that of
+the previous RTL. The GDS rule compares
+dates, not content: a new checkout streams the GDS again (same geometry,
+new timestamps), which a level's sign-off must then judge again (R86).
 
 For the RTL before DR-55 and DR-56, release 1.0.1's frozen design and its
 kit-update ECO are signed off, both built from
@@ -163,19 +170,12 @@ Closed:
   (R68, R69: 39.7 ps at SS, 33.9 at TT, 34.2 at FF;
   `runs/r19_release_1_0_1_build.rst`).
 
-Open (the first two in `tb/pending` with figures):
+Open (the first and the last in `tb/pending`):
 - The lane's utilization after the ECO, 57.4% against 52% to 56%
   (R82; release 1.0.1: 58.2%). The twins of six types are wider than the
   banned cells, and with every cell at its narrowest allowed size the lane
   of release 1.0.1 would still have stood at 56.8% in the kept outline
   (DR-44).
-- DR-25: a fast SOP turn through the angle form's singular point with the
-  taps held (`CONTROL` = 0xA) and `LEAK_SHIFT` = 0 leaves up to 15.8 LSB
-  rms error at 2e-5 rad per cycle, with 0.5 LSB rms of noise and the rms
-  taken in windows of 2,182 cycles (bench `turns`, kept out of the listed
-  runs and failing); with the leak at its reset value the error grows with
-  the turn. The cure, a second angle form, needs an adder
-  level that the 15-cycle loop does not have. It stands at freeze.
 - Where the top ECO's hook moves the sample clock's branch, it gives delay
   cells only where the global route's estimate reads under 15 ps of hold;
   release 1.0.1's top ECO read +1.7 ps at FF on a scan path of the moved
@@ -187,17 +187,23 @@ Open (the first two in `tb/pending` with figures):
   least 36). Further draws (`make drc-draws`) were run on release 1.0's
   layouts (R57: at least 129 of the lane's 136 windows and 329 of the
   top's 665, all with 0 violations) and not on the current ones.
+- The GDS rule in the Makefile compares dates, not content, so a new
+  checkout streams a level's GDS again (same geometry, new timestamps),
+  and that level's sign-off has to judge the new file (R86).
+- No bench run places a tap access at an acquisition's restart, or starts
+  an acquisition with `CONTROL.track` = 0 (`tb/pending`).
 
 RTL freeze: declared at commit 8f4964b (doc/plan.rst, "RTL freeze"); the
-last commit that changed `rtl/` is 17c5d5f. At freeze the routed lane has
+last commit that changed `rtl/` is 9453d53. At freeze the routed lane has
 5,808.8 um2 of cells in its 166.752 x 71.280 um outline, 53.6%
 utilization; at exactly 54% its core would be 11,709 um2, and the outline
 is held at about 53% for the kit-update ECO (DR-09). The die is 345.546 x
 183.600 um, aspect 1.88. From now on an RTL change needs a reason from a
 report, a review or a failing test, recorded in `runs/`. The freeze was
 reopened twice, for DR-55 and DR-56 (commits 1188929 and af42225,
-`runs/r20_fir_and_acquisition.rst`) and for DR-62 and DR-63 (commit
-17c5d5f, `runs/r22_theta_fold_and_restart.rst`).
+`runs/r20_fir_and_acquisition.rst`) and for DR-25, DR-62 and DR-63
+(commits 17c5d5f, 7d8b782 and 9453d53,
+`runs/r22_theta_fold_and_restart.rst`).
 
 ## Release 1.0
 
