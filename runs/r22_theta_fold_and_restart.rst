@@ -210,8 +210,8 @@ The second route ended with 0 markers, and the mend and the keep stage
 passed. The routed ECO stage (``flow/kit_hold.tcl``) then stopped
 (DPL-0033): its legalization locked every cell that kept its name, so
 ``u_tracker/_05078_``, upsized by the setup repair, overlapped its
-neighbour. The stage now leaves resized cells free (commit after
-bea16b2); it has not been run again. The top's kit-update ECO is not
+neighbour. The stage now leaves resized cells free (commit 6dced6c); it has not
+been run again. The top's kit-update ECO is not
 finished and not signed off, and its own
 checks (``check-flat-eco``, ``check-ir-eco``, ``check-targets-eco``,
 ``check-kit-eco``) were not run on it.
