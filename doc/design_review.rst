@@ -72,7 +72,9 @@ each covering test or run is kept in the README's results table and in
        robin starts; lane registers reset to the same values. Pilot
        substitution is off until enabled.
      - four-state reset simulation (``make check-reset``); gate-level
-       runs (not yet run)
+       runs: sign-off ``gatesim``, the listed bench runs on the
+       synthesized and the routed netlists from four register start
+       states (R86b, R89b)
    * - DR-06
      - medium
      - The lane's projection is the gradient of half the squared error,
@@ -95,7 +97,8 @@ each covering test or run is kept in the README's results table and in
        only in wider ones, so swapping and resizing leave banned cells.
      - A fixed decomposition table in the ECO, run before timing repair;
        the count of each type recorded at freeze.
-     - ECO banned-cell check (not yet run); counts at freeze from
+     - ECO banned-cell check (``make check-kit-eco``: 0 in both
+       levels, R82 and R89); counts at freeze from
        ``make check-targets`` on R19 and R22: 149,935 xp33 gates and 268
        SLVT flip-flops in all; on R32 and R34, 149,721 and 320
    * - DR-09
@@ -607,7 +610,9 @@ each covering test or run is kept in the README's results table and in
      - None beyond the hook's rule: listed, with the hold figure of each
        sign-off run.
      - R68 and R69 (``runs/r19_release_1_0_1_build.rst``): sign-off
-       ``slack``, hold/func/FF
+       ``slack``, hold/func/FF; for the current top ECO, whose hook moved
+       the branch with 4 delay cells, R89b (+6.9 ps at FF,
+       ``runs/r22_theta_fold_and_restart.rst``)
    * - DR-55
      - high
      - The FIR's registers were sized from a complex product component of
@@ -775,4 +780,19 @@ each covering test or run is kept in the README's results table and in
        nets and the legalization runs again (``flow/kit_eco.tcl``); a
        legalization that succeeds is unchanged.
      - R88 (``runs/r22_theta_fold_and_restart.rst``): the lane ECO built
-       again with the changed script, and the top ECO
+       again with the changed script with the same result, and the top
+       ECO's repair, which legalized ``wire3641`` 0.9 um from its load;
+       the top ECO then signed off (R89b, SIGNOFF PASS)
+   * - DR-65
+     - medium
+     - The kit-update ECO's routed stage (``flow/kit_hold.tcl``) locked
+       every cell that kept its name before legalizing, so a cell that
+       its setup repair upsized (``u_tracker/_05078_`` in the top ECO of
+       R88) overlapped its neighbour and the placement check stopped the
+       stage (DPL-0033).
+     - Fixed (commit 6dced6c): the stage locks only the cells that kept
+       both their name and their master, and legalizes the resized ones
+       with the new buffers.
+     - R89 (``runs/r22_theta_fold_and_restart.rst``): the top ECO's routed
+       stage resized 6 cells and legalized 5 (at most 0.1 um moved), 0
+       router markers; sign-off ``placement`` and ``routing`` pass (R89b)

@@ -1,4 +1,4 @@
-R83 to R89: acquisition from any start, the singular point, and the new top
+R83 to R90: acquisition from any start, the singular point, and the new top
 ============================================================================
 
 The RTL freeze (``doc/plan.rst``, RTL freeze) was reopened for three
@@ -21,7 +21,7 @@ failing cases and for nothing else:
 Commit 17c5d5f folds ``theta`` into ``[0, pi/2)`` in every update and
 restarts the tap engine's initial writes at an acquisition's first group;
 commit 7d8b782 stores the matrix's half-power table as its first quadrant,
-since the fold left three quadrants unreached; commit COMMIT_NATURAL steps
+since the fold left three quadrants unreached; commit 9453d53 steps
 ``psi`` and ``chi`` by the inverse of their part of the Jacobian, so that
 the tracker follows a turn about any axis near a singular point
 (``doc/plan.rst``, Cost and gradient, Update, Acquisition, Tap engine,
@@ -210,11 +210,71 @@ The second route ended with 0 markers, and the mend and the keep stage
 passed. The routed ECO stage (``flow/kit_hold.tcl``) then stopped
 (DPL-0033): its legalization locked every cell that kept its name, so
 ``u_tracker/_05078_``, upsized by the setup repair, overlapped its
-neighbour. The stage now leaves resized cells free (commit 6dced6c); it has not
-been run again. The top's kit-update ECO is not
-finished and not signed off, and its own
-checks (``check-flat-eco``, ``check-ir-eco``, ``check-targets-eco``,
-``check-kit-eco``) were not run on it.
+neighbour. The stage now leaves resized cells free (commit 6dced6c,
+DR-65); R89 ran it.
+
+R89: the top's kit-update ECO finished and signed off
+-----------------------------------------------------
+
+``make eco`` alone at commit 5e83d52 (flow of 6dced6c). The changed
+``flow/kit_hold.tcl`` made both levels' routed ECO stages run again:
+
+- The lane's found nothing to mend (setup +12.3 ps at SS, hold +2.1 ps at
+  FF by its own extraction, 0 ECO cells, 0 router markers); its database,
+  DEF, netlist, SPEF and views are unchanged, and its GDS was streamed
+  again (the GDS rule compares dates).
+- The top's read setup -15.5 ps at SS (9 endpoints in ``u_tracker``) and
+  hold +6.9 ps at FF by its own extraction. The repair resized 6 cells
+  (5 up, 1 threshold swap) and swapped the pins of 1; the legalization
+  moved 5 cells, at most 0.1 um; detailed route ended with 0 markers.
+  Its report after the stage: setup +4.2 ps at SS, hold +6.9 ps at FF,
+  4,455.4 um2 of cells, 83.0% utilization.
+
+``signoff run --record``:
+
+- The lane ECO (on its newly streamed GDS): SIGNOFF PASS, 29 passed, the
+  figures of its R88 run (setup +13.0 ps, hold +2.8 ps, 40.230 mW).
+- The top ECO's first run failed ``levels`` alone (30 passed): it was
+  started before the lane ECO's run above ended and so read the earlier
+  lane ECO report, whose run had judged the GDS before it was streamed
+  again. Its power, 24.0 mW, lacked the lanes' share for the same reason.
+- The top ECO again (R89b): SIGNOFF PASS, 31 passed. Setup +4.2 ps at
+  SS, hold +6.9 ps at FF, port registers' skew 35.7 ps at SS, 22.9 at TT
+  and 21.0 at FF (at most 50), static IR drop 2.218% VDD and 2.199% VSS,
+  43,643 placed cells, 4,455.4 um2 of cells, 184.9 mW with the lanes,
+  coverage 99.96% of lines and 99.95% of branches, mutants 29 of 30 and
+  18 of 20, ``equiv`` 163 of 163 outputs and 2,634 of 2,634 registers
+  proved equal to the synthesized netlist.
+
+Own checks on R82 with R89: ``make check-flat-eco`` (func +5.3 ps and
++4.3 ps, shift +546.5 ps and +4.3 ps), ``check-ir-eco`` (sums 2.687% and
+2.618%) and ``check-kit-eco`` (no banned instance in either level, block
+instances, outlines and pins as the signed-off databases) pass.
+``check-targets-eco`` fails as listed: the lane's utilization is 57.4%
+against 52% to 56% (DR-44); SLVT 7.6% in the lane, 5.6% in the top, 7.3%
+in all.
+
+R90: release runs and hand-off
+------------------------------
+
+``signoff run --release`` at each configuration, each with its own
+``--out``, after R87, R89 and R89b had written ``runs/signoff.csv``:
+SIGNOFF PASS at all four, the lane 29 passed, the lane ECO 30, the top
+31 and the top ECO 32, with the ``record`` check passing at each (17, 17,
+18 and 18 figures). The top and the top ECO ran side by side (at most
+about 16 GB each).
+
+``make handoff handoff-record`` at commit f766edf: 52 files in
+``runs/handoff_manifest.txt``. The top's views were written for each
+corner in a session of its own (``flow/top_views.tcl``). Against the
+manifest of commit 539cd86 (RTL af42225): the lanes' databases, DEF, netlists, LEF and
+Liberty, frozen and ECO, are identical; the lanes' GDS and the lane ECO's
+SPEF keep their sizes and differ in checksum (streamed and extracted
+again; the earlier files were not kept, so no byte comparison was made); the top's database, DEF, GDS, netlist, SPEF
+and Liberty differ, frozen and ECO (a new layout), and its LEF and SDC
+files are identical.
+
+``runs/peq_top.png`` is drawn again from R86 (``make images``).
 
 CI
 --

@@ -1168,3 +1168,29 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - first top route killed at 33 GB beside a sign-off run; second route 0 markers; routed ECO stage stopped (DPL-0033)
      - ``r22_theta_fold_and_restart.rst``
+   * - R89
+     - lane ECO, top ECO
+     - 9453d53, flow 6dced6c
+     - ``make eco``: both routed ECO stages again (lane unchanged; top 6 cells resized, 5 legalized); ``signoff run --record`` of the lane ECO and the top ECO (R89b), ``check-flat-eco``, ``check-ir-eco``, ``check-targets-eco``, ``check-kit-eco``
+     - top 43,643 (sign-off)
+     - top 4,455.4 (sign-off)
+     - top 83.0
+     - lane +13.0; top +4.2 (sign-off)
+     - 0
+     - lane +2.8 ps; top +6.9 ps at FF (sign-off)
+     - 0
+     - 0 router markers; lane ECO SIGNOFF PASS, 29 passed; top ECO first run failed ``levels`` (lane report of the earlier GDS), R89b SIGNOFF PASS, 31 passed; own checks pass but the listed ``check-targets-eco``
+     - ``r22_theta_fold_and_restart.rst``
+   * - R90
+     - all four
+     - 9453d53
+     - ``signoff run --release`` of lane, lane ECO, top, top ECO; ``make handoff handoff-record``
+     - --
+     - --
+     - --
+     - as R87, R86b, R89
+     - --
+     - --
+     - --
+     - SIGNOFF PASS with --release at all four (29, 30, 31, 32 passed); 52 hand-off files
+     - ``r22_theta_fold_and_restart.rst``

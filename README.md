@@ -11,7 +11,7 @@ tap gradients. The top (`peq_top`) closes the tracking loop, integrates the
 FIR taps, sequences the pilots that resolve phase ambiguity, and decodes
 configuration packets from a 400 MHz link.
 
-![routed frozen top level, R77 (the current RTL, commit af42225; picture by `make images`): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
+![routed frozen top level, R86 (the current RTL, commit 9453d53; picture by `make images`): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -26,9 +26,9 @@ lane's RTL is that of commit af42225, so its layouts stand: the lane R75
 byte for byte by the ECO flow of commit bea16b2 and signed off again with
 the current RTL and bench (R87, R88). The top was laid out again by make from
 synthesis on the lane's views (R86, RTL and flow of commit 9453d53) and
-signed off (R86b); its kit-update ECO (R88) is not finished, so the top's
-ECO cells of the last column are open
-(`runs/r22_theta_fold_and_restart.rst`). Release 1.0.1's figures, for the
+signed off (R86b); its kit-update ECO was built by make (R88, R89) and
+signed off (R89b), with the lane's ECO signed off again on its newly
+streamed GDS (R89) (`runs/r22_theta_fold_and_restart.rst`). Release 1.0.1's figures, for the
 RTL before DR-55 and DR-56, are in its section below and in
 `runs/r19_release_1_0_1_build.rst`.
 
@@ -44,24 +44,24 @@ is an estimate.
 
 | target | requirement | frozen design | kit-update ECO |
 |---|---|---|---|
-| throughput, latency, tracker loop | 4 symbols per cycle, at most 12 and 15 cycles | 4, 12, 15 (sign-off `bench`; R87, R86b) | lane ECO 4, 12, 15 (R88); top ECO not signed off |
-| coverage | 90% of lines and branches per level | lane 100% and 100% (R87); top 99.96% of lines, 99.95% of branches (R86b) | lane 100% (R88); top ECO not signed off |
-| mutants | 26 of 30 and 14 of 20 per level | lane 29/30, 19/20 (R87); top 29/30, 18/20 (R86b) | lane 29/30, 19/20 (R88); top ECO not signed off |
-| setup at SS, lane | 1.0 GHz, WNS >= 0 | +35.5 ps, both modes (R87, layout R75) | +13.0 ps (R88, layout R82) |
-| hold at FF, lane | no violation | +0.39 ps (R87) | +2.8 ps (R88) |
-| setup and hold, top | 1.0 GHz | +12.2 ps at SS, +4.0 ps at FF, on the lane's views (R86b) | not signed off: the ECO was still being routed (R88) |
-| flat timing, whole design | setup at SS, hold at FF, both modes | func +12.2 ps and +1.0 ps, shift +582.3 ps and +1.0 ps (`make check-flat`, R75 with R86) | not run (R88 not finished) |
-| port registers' skew, top | at most 50 ps at each corner | 29.0 ps at SS, 31.1 at TT, 31.5 at FF (R86b) | not signed off |
-| banned cells | none after the ECO | 32,058 in the lane, 19,459 in the top | lane 0 (R88); top not finished |
-| cells | about 130,000 placed in all | lane 62,782, top 42,417; 293,545 in all (R75, R86) | lane 63,736 (R82, R88); top not finished |
-| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | lane: the same, outline, pins and pin order kept (sign-off `frozen`, R88); top not finished |
+| throughput, latency, tracker loop | 4 symbols per cycle, at most 12 and 15 cycles | 4, 12, 15 (sign-off `bench`; R87, R86b) | lane ECO 4, 12, 15 (R89); top ECO 4, 12, 15 (R89b) |
+| coverage | 90% of lines and branches per level | lane 100% and 100% (R87); top 99.96% of lines, 99.95% of branches (R86b) | lane 100% (R89); top 99.96% and 99.95% (R89b) |
+| mutants | 26 of 30 and 14 of 20 per level | lane 29/30, 19/20 (R87); top 29/30, 18/20 (R86b) | lane 29/30, 19/20 (R89); top 29/30, 18/20 (R89b) |
+| setup at SS, lane | 1.0 GHz, WNS >= 0 | +35.5 ps, both modes (R87, layout R75) | +13.0 ps (R89, layout R82) |
+| hold at FF, lane | no violation | +0.39 ps (R87) | +2.8 ps (R89) |
+| setup and hold, top | 1.0 GHz | +12.2 ps at SS, +4.0 ps at FF, on the lane's views (R86b) | +4.2 ps at SS, +6.9 ps at FF, on the ECO lane's views (R89b) |
+| flat timing, whole design | setup at SS, hold at FF, both modes | func +12.2 ps and +1.0 ps, shift +582.3 ps and +1.0 ps (`make check-flat`, R75 with R86) | func +5.3 ps and +4.3 ps, shift +546.5 ps and +4.3 ps (`make check-flat-eco`, R82 with R89) |
+| port registers' skew, top | at most 50 ps at each corner | 29.0 ps at SS, 31.1 at TT, 31.5 at FF (R86b) | 35.7 ps at SS, 22.9 at TT, 21.0 at FF (R89b) |
+| banned cells | none after the ECO | 32,058 in the lane, 19,459 in the top | lane 0, top 0 (`make check-kit-eco`, R82, R89) |
+| cells | about 130,000 placed in all | lane 62,782, top 42,417; 293,545 in all (R75, R86) | lane 63,736, top 43,643; 298,587 in all (R82, R89b) |
+| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | lane: the same, outline, pins and pin order kept (sign-off `frozen`, R89); top the same, outline, pins and pin order kept (R89b) |
 | die aspect | about 2 (1.8 to 2.2) | 1.882 (`make check-targets`) | the same |
 | partition utilization | 54 +- 2% routed | 53.3% (R75) | 57.4% (R82), over the window: open |
 | channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | the same |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R75, R86) | lane 2 router markers, 0 after the mend (R82, R88); top not finished |
-| SLVT share | at most 35% | lane 7.3%, top 4.4%, total 6.8% (`make check-targets`, R75, R86) | lane 7.6% (R82); top not finished |
-| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.469% VDD, 0.418% VSS; top 2.162%, 2.158% from the bumps; sum 2.631%, 2.576% (`make check-ir`, R87, R86b) | lane 0.470%, 0.419% (R88); top not signed off |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R87); top SIGNOFF PASS, 30 passed (R86b) | lane SIGNOFF PASS, 29 passed (R88); top ECO not finished, not signed off |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R75, R86) | lane 2 router markers, 0 after the mend (R82); top 0 router markers (R88, R89); 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R89, R89b) |
+| SLVT share | at most 35% | lane 7.3%, top 4.4%, total 6.8% (`make check-targets`, R75, R86) | lane 7.6%, top 5.6%, total 7.3% (`make check-targets-eco`, R82, R89) |
+| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.469% VDD, 0.418% VSS; top 2.162%, 2.158% from the bumps; sum 2.631%, 2.576% (`make check-ir`, R87, R86b) | lane 0.470%, 0.419%; top 2.218%, 2.199%; sum 2.687%, 2.618% (`make check-ir-eco`, R89, R89b) |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R87); top SIGNOFF PASS, 30 passed (R86b) | lane SIGNOFF PASS, 29 passed (R89); top SIGNOFF PASS, 31 passed (R89b) |
 
 The lane is far above the 28,000 cells that the plan first estimated: its
 92 multipliers dominate, and one `TAPS` step is worth about 12,000 cells.
@@ -92,36 +92,48 @@ the table above; `runs/signoff.csv` holds them):
 
 - the lane (R87, SIGNOFF PASS, 28 passed) on its R75 layout, whose RTL is
   unchanged;
-- the lane's kit-update ECO (R88, SIGNOFF PASS, 29 passed), built again
-  by the current ECO flow with the same result as R82;
+- the lane's kit-update ECO (R89, SIGNOFF PASS, 29 passed), built again
+  by the current ECO flow with the same result as R82 and judged again on
+  its newly streamed GDS;
 - the frozen top, laid out again from synthesis on the lane's views
   (R86b, SIGNOFF PASS, 30 passed; setup +12.2 ps, hold +4.0 ps, port
   registers' skew 29.0 ps at SS);
-- the top's kit-update ECO (R88) is not finished: its repair, route,
-  mend and keep stages ran, and its routed ECO stage stopped on an
-  overlap of a resized cell (fixed in `flow/kit_hold.tcl`, not yet run). It
-  is not signed off for the current RTL, and the ECO design's own checks
-  (`check-flat-eco`, `check-ir-eco`, `check-targets-eco`,
-  `check-kit-eco`) were not run on it.
+- the top's kit-update ECO, built by `make eco` (R88, R89) on the ECO
+  lane's views (R89b, SIGNOFF PASS, 31 passed; setup +4.2 ps, hold
+  +6.9 ps, port registers' skew 35.7 ps at SS).
+
+Release runs (R90), `signoff run --release` at each configuration with its
+own `--out`: SIGNOFF PASS at all four (lane 29 passed, lane ECO 30, top 31, top ECO
+32), the `record` check passing on the figures in `runs/signoff.csv`.
 
 Own checks on the frozen design (R75 with R86): `make check-flat`,
 `check-ir`, `check-targets`, `check-scan-lane`, `check-scan-top`,
-`check-kit-update`, `check-kit-views` and `check-abstract` pass.
-`make check-reset` runs in `make ci`. CI (`.ci/run` on a clean clone of
-commit 9fa167b with an empty HOME): 6 passed, 0 failed.
+`check-kit-update`, `check-kit-views` and `check-abstract` pass. On the
+ECO design (R82 with R89): `check-flat-eco`, `check-ir-eco` and
+`check-kit-eco` pass, and `check-targets-eco` fails as listed (the lane's
+utilization, 57.4%, DR-44). `make check-reset` runs in `make ci`. CI
+(`.ci/run` on a clean clone of commit 9fa167b with an empty HOME): 6 passed, 0 failed.
 
 The flow changes that these layouts took: the kit-update ECO's
 legalization moves a repair cell left outside every row next to its nets
-and legalizes again (DR-64), and a mend that runs again also reruns the
-routed ECO stage after it (commit bea16b2).
+and legalizes again (DR-64), a mend that runs again also reruns the
+routed ECO stage after it (commit bea16b2), and the routed ECO stage
+legalizes the cells that its repair resized (commit 6dced6c).
+
+Hand-off (R90): `make handoff handoff-record`; `runs/handoff_manifest.txt`
+holds the 52 files' sizes and checksums (commit f766edf). Against the
+hand-off of commit 539cd86 (RTL af42225), the lanes' databases, DEF, netlists, LEF and
+Liberty are identical and their GDS (and the lane ECO's SPEF) have the
+same sizes and other checksums (streamed and extracted again; the
+earlier files were not kept for a byte comparison); the top's files differ but for its LEF and SDC, frozen and
+ECO (a new layout).
 
 Not done for the current RTL: a build of the whole design from an empty
-folder (the levels were built stage by stage in one folder), further DRC
-window draws (`make drc-draws`), `signoff run --release` runs and the
-hand-off (`make handoff`); `runs/handoff_manifest.txt` is still that of
-the previous RTL. The GDS rule compares
+folder (the levels were built stage by stage in one folder) and further
+DRC window draws (`make drc-draws`). The GDS rule compares
 dates, not content: a new checkout streams the GDS again (same geometry,
-new timestamps), which a level's sign-off must then judge again (R86).
+new timestamps), which a level's sign-off must then judge again (R86,
+R89).
 
 For the RTL before DR-55 and DR-56, release 1.0.1's frozen design and its
 kit-update ECO are signed off, both built from
@@ -180,7 +192,8 @@ Open (the first and the last in `tb/pending`):
   cells only where the global route's estimate reads under 15 ps of hold;
   release 1.0.1's top ECO read +1.7 ps at FF on a scan path of the moved
   branch that the estimate had above 15 ps (DR-54). The current top ECO
-  does not move the branch (R80 to R82, DR-59).
+  moves the branch (R88: 53.9 ps after the clock's mean at SS, 4 delay
+  cells) and its sign-off reads +6.9 ps of hold at FF (R89b).
 - The kit-update ECO's mend has no next session after a pin without an
   access point (DR-51); the mends of R78, R81 and R82 met none.
 - The sign-off DRC checks a draw of windows (about a fifth of the die, at
