@@ -281,3 +281,5 @@ CI
 
 ``.ci/run`` on a clean clone of commit 9fa167b with an empty HOME: 6
 passed, 0 failed.
+The same on a clean clone of commit a37d05d (the records of R89 and R90):
+6 passed, 0 failed.

@@ -112,13 +112,17 @@ Own checks on the frozen design (R75 with R86): `make check-flat`,
 ECO design (R82 with R89): `check-flat-eco`, `check-ir-eco` and
 `check-kit-eco` pass, and `check-targets-eco` fails as listed (the lane's
 utilization, 57.4%, DR-44). `make check-reset` runs in `make ci`. CI
-(`.ci/run` on a clean clone of commit 9fa167b with an empty HOME): 6 passed, 0 failed.
+(`.ci/run` on a clean clone of commit a37d05d with an empty HOME): 6 passed, 0 failed.
 
 The flow changes that these layouts took: the kit-update ECO's
 legalization moves a repair cell left outside every row next to its nets
 and legalizes again (DR-64), a mend that runs again also reruns the
 routed ECO stage after it (commit bea16b2), and the routed ECO stage
-legalizes the cells that its repair resized (commit 6dced6c).
+legalizes the cells that its repair resized (commit 6dced6c). The new
+layouts left no ECO script or metal patch unused: every script in `flow/`
+runs in make's build except `flow/kit_trial.tcl`, the kit update's timing
+trial, run by hand as `runs/r12_kit_update_trial.rst` gives it (commit
+7e3ddc2).
 
 Hand-off (R90): `make handoff handoff-record`; `runs/handoff_manifest.txt`
 holds the 52 files' sizes and checksums (commit f766edf). Against the
