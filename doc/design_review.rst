@@ -701,7 +701,9 @@ each covering test or run is kept in the README's results table and in
      - R80 to R82 (``runs/r21_eco_signed_off.rst``): the branch's latest
        register at +18.3 ps, no move, global route setup -2.8 ps; the top
        ECO's sign-off ``clocks`` (port registers 16.4 ps at SS) and
-       ``slack`` (R82)
+       ``slack`` (R82); on the current top's tree the branch read 53.9 ps
+       late and the hook moved the gate (R88), sign-off ``clocks`` 35.7 ps
+       at SS and ``slack`` (R89b, ``runs/r22_theta_fold_and_restart.rst``)
    * - DR-60
      - high
      - The kit-update ECO had no routed ECO stage: its repair judges hold

@@ -13,11 +13,12 @@ in the test mode. Signals route on M2 to M7, and M8 and M9 carry the supply
 mesh over the whole die, so the chip has no routing layer over the block
 below the kit's Pad layer.
 
-The current RTL (DR-55 and DR-56) is signed off at both levels, frozen
-and kit-update ECO: the lane R75, the top R77, the lane ECO R82 and the
-top ECO R82 (``runs/r21_eco_signed_off.rst``; figures in the README's
-targets table). Its lane has 62,782 cells and its top 38,910, 290,038 in
-all; the outline, pins, floorplan, clocks, constraints and supply grid are
+The current RTL (commit 9453d53: DR-25, DR-62 and DR-63 on top of DR-55
+and DR-56) is signed off at both levels, frozen and kit-update ECO: the
+lane on its R75 layout (R87), the top R86b, the lane ECO on its R82 layout
+(R89) and the top ECO R89b (``runs/r22_theta_fold_and_restart.rst``;
+figures in the README's targets table). Its lane has 62,782 cells and its
+top 42,417, 293,545 in all; the outline, pins, floorplan, clocks, constraints and supply grid are
 those of release 1.0.1. The detailed figures below (pin positions, clock
 arrivals, scan chain lengths, supply straps) were read on release
 1.0.1's layouts (R48, R49, R52, R65, R69) and name their runs; the
@@ -146,20 +147,23 @@ the arrival at each clock sink that sign-off lists):
 ===================================================  ===============  ===============  ===============
 arrival from the pin (ps)                            SS               TT               FF
 ===================================================  ===============  ===============  ===============
-``clk``, top's 2,235 sinks, mean (R77)               451.7            330.9            263.9
-``clk``, top's sinks, earliest to latest (R77)       429.3 to 472.2   316.0 to 345.0   252.1 to 274.0
-``cfg_clk``, its 329 sinks, mean (R77)               199.1            143.3            112.7
-``cfg_clk``, earliest to latest (R77)                194.6 to 206.4   139.5 to 147.8   109.4 to 115.7
+``clk``, top's 2,305 sinks, mean (R86b)              482.3            354.4            283.5
+``clk``, top's sinks, earliest to latest (R86b)      462.7 to 511.3   342.4 to 385.5   272.0 to 315.1
+``cfg_clk``, its 329 sinks, mean (R86b)              186.1            134.4            106.5
+``cfg_clk``, earliest to latest (R86b)               175.2 to 192.2   126.5 to 138.8   100.3 to 109.9
+``clk``, top ECO's 2,305 sinks, mean (R89b)          488.0            358.3            286.4
+``clk``, top ECO's sinks, earliest to latest (R89b)  452.2 to 512.3   335.4 to 377.4   270.6 to 307.4
+``cfg_clk``, top ECO's 329 sinks, mean (R89b)        194.1            140.4            111.1
 lane clock pin to its 3,063 sinks, mean (R75)        227.3            165.9            131.0
 ===================================================  ===============  ===============  ===============
 
-R77's sign-off reads the top's port registers' skew at 22.4 ps at SS,
-14.9 ps at TT and 11.8 ps at FF, and the worst clock slew at 33.4 ps at
-TT; R75's reads the lane's port registers at 18.8 ps at SS. The top ECO
-(R82) keeps the frozen tree: its hook leaves the sample clock's gate where
-it is (DR-59), and its sign-off reads the port registers' skew at
-16.4 ps at SS, 13.7 ps at TT and 12.8 ps at FF, and the worst clock slew
-at 33.3 ps at TT.
+R86b's sign-off reads the top's port registers' skew at 29.0 ps at SS,
+31.1 ps at TT and 31.5 ps at FF, and the worst clock slew at 30.4 ps at
+TT; R75's reads the lane's port registers at 18.8 ps at SS. The top ECO's
+hook moved the sample clock's gate one balancing buffer earlier (its
+branch read 53.9 ps after the clock's mean at SS, DR-59), and R89b reads
+the port registers' skew at 35.7 ps at SS, 22.9 ps at TT and 21.0 ps at
+FF, and the worst clock slew at 30.4 ps at TT.
 
 Resets
 ------
@@ -401,16 +405,15 @@ Known limits
   ``turns``, 2.97 LSB rms, and ``singular``, 3.23 LSB, no wrong symbol;
   DR-25). At 1e-4 rad per cycle ``turns`` reads 8.8 LSB rms with no wrong
   symbol, over the 6 LSB that it holds the required rate to.
-- Hold is the ECO top's thinnest margin: +1.7 ps at FF, +4.9 ps at TT
-  and +3.0 ps at SS (R69), on the scan path from ``_6961_`` into
-  ``u_tracker/u_matrix/_14412_/SI``, out of the sample clock's branch that
-  the ECO takes one balancing buffer earlier (DR-54); flat timing
-  (``make check-flat-eco``) reads +1.1 ps there.
-- The lane's utilization after the ECO is 58.2% (R53), over the 52% to
+- Hold at FF is the thinnest margin: the lane +0.39 ps at sign-off (R87,
+  layout R75), the lane ECO +2.8 ps (R89), the frozen top +4.0 ps (R86b)
+  and +1.0 ps in flat timing (``make check-flat``), the top ECO +6.9 ps
+  (R89b) and +4.3 ps in flat timing (``make check-flat-eco``). The top
+  ECO's hook moved the sample clock's branch and gave it 4 delay cells
+  where the global route's estimate read under 15 ps of hold (DR-54).
+- The lane's utilization after the ECO is 57.4% (R82), over the 52% to
   56% window, because the twins of six types are wider than the banned
-  cells and the outline is kept (``check_targets_eco``).
-- Hold at FF is the thinnest margin of the frozen top: +3.1 ps at
-  sign-off (R52) and +2.4 ps in flat timing.
+  cells and the outline is kept (``check_targets_eco``, DR-44).
 - After a core reset the bench does not pin the rise of ``cfg_in_ready`` on
   the second or third ``cfg_clk`` edge, because a full input FIFO holds it
   low on its own (``bench_core_reset_ready``).
@@ -424,10 +427,10 @@ Known limits
   (``bench_taps_range``).
 - A frequency offset leaves a steady phase error in the first-order phase
   loop and must be removed upstream (DR-16).
-- Sign-off DRC judged 133 of the top's 665 windows (R52) and 36 of the
-  lane's 136 (R48). Further draws (R57, ``make drc-draws``) reached at
-  least 129 of the lane's windows at both lane levels, 329 of the top's
-  and 330 of the top ECO's, all with 0 violations; the others were not
-  checked.
+- Sign-off DRC judges a draw of windows: 133 of the top's 665 and 36 of
+  the lane's 136 at each level, frozen and ECO (R87, R86b, R89, R89b),
+  with 0 violations. Further draws (``make drc-draws``) were run on
+  release 1.0's layouts (R57) and not on the current ones; the other
+  windows were not checked.
 
 No row of ``tb/pending`` gives a tool limitation (``tool:``) as its reason.
