@@ -193,9 +193,12 @@ At power-up the chip must:
    ``pilot`` and ``track`` set in one write, at any time once the link is
    ready, whether traffic has run since ``R`` or not. DP-QPSK is then
    acquired within 2,100 cycles of that write for any static state of
-   polarization and carrier phase (plan, Acquisition). The acquisition
-   writes the initial taps again first, so taps adapted before it do not
-   matter.
+   polarization and carrier phase, and every symbol is right from then on
+   with the other settings at their reset values (plan, Acquisition). The
+   acquisition writes the initial taps again first, so taps adapted before
+   it do not matter. The leak then hands the acquired rotation to the FIR
+   at a limited rate, so the ``ANGLE_*`` registers can take up to about
+   50,000 cycles to settle near the centre (plan, Why the leak).
 
 Later resets act on one domain. A core reset keeps both link FIFOs, and a
 link reset keeps the data path, the taps and the settings. A sender that is

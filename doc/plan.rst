@@ -241,9 +241,10 @@ with ``m <= 2^e``, ``CSC[a] = round(511 * m / 2^EXP[a])`` and
 ``COT`` are thus the cosecant and cotangent of ``2 theta`` in units of
 ``511 / 2^E``, and the step shifts take the ``2^E`` back.
 
-The leak ``L(a) = D(a) >>> LEAK_SHIFT`` pulls each SOP angle toward the
-centre, where ``D(a)`` is ``a - a_c`` as a signed 24-bit number. A
-``LEAK_SHIFT`` of 0 turns the leak off. The leak hands the rotation to the
+The leak ``L(a) = sat(D(a) >>> LEAK_SHIFT)`` pulls each SOP angle toward
+the centre, where ``D(a)`` is ``a - a_c`` as a signed 24-bit number and
+``sat`` limits the step to -128 to +127 LSB. With ``LEAK_SHIFT`` = 0,
+``L(a)`` = 0 and there is no leak. The leak hands the rotation to the
 FIR (see Why the leak), so software sets ``LEAK_SHIFT`` to 0 while
 ``CONTROL.adapt`` is 0: with the taps held it only drags the angles away
 from the channel. The carrier phase wraps and has no
@@ -305,6 +306,29 @@ angles to a singular point. The leak pulls the SOP angles back toward the
 centre with time constant ``2^LEAK_SHIFT`` updates. As they move, the
 residual rotation reaches the error, the tap gradients move it into the
 FIR, and the angles settle near the centre.
+
+The sign-error taps take the rotation over at a bounded rate, and a leak
+that turns the matrix faster leaves the output error growing until the
+decision-directed gradient balances the leak. An acquisition can end
+anywhere in the regular range, up to 90 degrees from the centre in ``psi``
+and ``chi``. The leak's step therefore saturates at 128 LSB an update
+(4.8e-5 rad). At the reset ``LEAK_SHIFT`` of 12 the leak is proportional
+within 11.25 degrees of the centre and moves each angle at that constant
+rate beyond it. Near ``theta`` = 0 only ``psi + chi`` counts, and near
+``pi/2`` only ``psi - chi``, so there the two steps add and the matrix
+turns by up to 256 LSB an update, and with ``theta`` saturated as well by
+up to ``128 * sqrt(5)`` = 286 LSB (1.1e-4 rad). The taps follow these
+rates at the reset ``TAP_SHIFT`` (``doc/interface.rst``). From 90
+degrees an angle spends at least ``(2^22 - 2^19) / 128`` = 28,672
+updates at the limit and then decays with the time constant of 4,096
+updates. It moves no faster than the taps take the rotation over.
+
+The limit is 2.4 times the tracking requirement's SOP rotation (2e-5 rad,
+53 LSB an update, see Step sizes). At the reset step shifts the leak then
+balances the gradient at an error of at most ``4.8e-5 / g`` = 0.0625 rad, which
+drives the taps. With smaller step shifts that bound shrinks (0.0039 rad at
+a step shift of 6), the taps can lag a steady rotation, and the angles then
+move with the channel as they do with the taps held.
 
 Step sizes
 ~~~~~~~~~~

@@ -668,7 +668,7 @@ package peq_model_pkg;
     local function int leak(int angle, int angle_centre);
       if (leak_shift == 0)
         return 0;
-      return sign_extend(angle - angle_centre, 24) >>> leak_shift;
+      return saturate(sign_extend(angle - angle_centre, 24) >>> leak_shift, 8);
     endfunction
 
     // An acquisition update takes the fixed step shift, no leak and no

@@ -23,12 +23,21 @@ module peq_tracker_angles (
 
   localparam logic [23:0] THETA_CENTRE = 24'h200000;  // pi/4
   localparam logic [23:0] THETA_MIRROR = 24'h400001;  // pi/2 and the carry of one negation
+  localparam logic [23:0] LEAK_STEP_MAX = 24'h00007F;
+  localparam logic [23:0] LEAK_STEP_MIN = 24'hFFFF80;
 
+  // The leak's step saturates at -128 and +127 LSB, so that an angle far
+  // from the centre moves no faster than the sign-error taps can follow.
   function automatic logic [23:0] leak(input logic [23:0] distance, input logic [4:0] shift);
+    logic [23:0] shifted;
     if (shift == 5'd0) begin
       return '0;
     end
-    return 24'(signed'(distance) >>> shift);
+    shifted = 24'(signed'(distance) >>> shift);
+    if (shifted[23:7] == {17{shifted[23]}}) begin
+      return shifted;
+    end
+    return shifted[23] ? LEAK_STEP_MIN : LEAK_STEP_MAX;
   endfunction
 
   // LEAK
