@@ -811,5 +811,6 @@ check-kit-views: $(KIT_DIR)/banned_cells.txt
 	if test $$status -eq 0; then echo "check-kit-views pass"; else echo "check-kit-views fail"; exit 1; fi
 
 # LONG BENCH RUNS
-# make bench-startup and bench-singular, kept out of the sign-off bench list.
+# make bench-startup, bench-singular, bench-handover and bench-sample, kept
+# out of the sign-off bench list.
 include tb/extra_runs.mk

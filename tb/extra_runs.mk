@@ -7,12 +7,14 @@ BENCH_TAPS := 2 3 4
 BENCH_SEEDS := 1 2 3 4
 BENCH_BUILD_THREADS := 2
 BENCH_JOBS := 6
+SAMPLE_STATES := 300
+SAMPLE_SLICE := 20
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/peq_top.json"))["files"]))')
 BENCH_SOURCES := $(wildcard sim/*.sv) model/peq_model_pkg.sv tb/peq_tb_pkg.sv tb/peq_tb.sv
 BENCH_BINARIES := $(foreach taps,$(BENCH_TAPS),$(BUILD)/bench_taps$(taps)/obj/Vpeq_tb)
 BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_BUILD_THREADS) --timescale 1ns/1ps -Wno-lint -Wno-style -Wno-fatal
 
-.PHONY: bench-startup bench-singular bench-binaries
+.PHONY: bench-startup bench-singular bench-handover bench-sample bench-binaries
 
 # Generated copy of the sizing package with TAPS set to the folder's value,
 # for the bench only; the rest of the RTL is read from rtl/.
@@ -49,3 +51,10 @@ bench-startup: bench-binaries
 
 bench-singular: bench-binaries
 	$(call bench_runs,+test=singular)
+
+bench-handover: bench-binaries
+	$(call bench_runs,$(foreach seed,$(BENCH_SEEDS),+test=handover,+seed=$(seed)))
+
+# Drawn states in slices, the same states at every TAPS value.
+bench-sample: bench-binaries
+	$(call bench_runs,$(foreach first,$(shell seq 0 $(SAMPLE_SLICE) $$(($(SAMPLE_STATES) - 1))),+test=handover,+draw_first=$(first),+draw_count=$(SAMPLE_SLICE)))
