@@ -798,3 +798,34 @@ each covering test or run is kept in the README's results table and in
      - R89 (``runs/r22_theta_fold_and_restart.rst``): the top ECO's routed
        stage resized 6 cells and legalized 5 (at most 0.1 um moved), 0
        router markers; sign-off ``placement`` and ``routing`` pass (R89b)
+   * - DR-66
+     - high
+     - After a pilot-aided acquisition that ended far from the centre,
+       the leak turned the matrix faster than the sign-error taps follow
+       at the reset ``TAP_SHIFT``, and the output error grew until the
+       decision-directed gradient balanced the leak. The state (-1.358,
+       0.811, -0.010, 2.748) rad ended at ``theta`` 1 degree with ``psi +
+       chi`` at -156 degrees, which the leak undid the long way, and gave
+       1 to 7 wrong symbols at ``TAPS`` = 2 and 78 to 125 at 3 and 4, 4,000
+       to 12,000 cycles after the ``CONTROL`` write. Of 300 drawn states,
+       6 failed at ``TAPS`` = 3.
+     - Fixed (commit e06e36a): the leak's step saturates at -128 and +127
+       LSB an update (plan, Update and Why the leak). With step shifts
+       below the reset value the leak's bound on the error that drives the
+       taps shrinks, and the angles can then move with a steady rotation
+       as they do with the taps held (plan, Why the leak).
+     - bench run ``handover``, two fixed states in three write cases, seeds
+       1 to 4, and 300 drawn states, at ``TAPS`` = 2, 3 and 4 (``make
+       bench-handover``, ``make bench-sample``), each held 40,000 cycles
+       after the write; both fail on the RTL before the fix (R91,
+       ``runs/r23_leak_step.rst``); no run turns the channel during the
+       saturated hand-over (``bench_handover_drift``)
+   * - DR-67
+     - low
+     - The leak's shift rounds toward minus infinity, so at rest an angle
+       stays up to ``2^LEAK_SHIFT - 1`` LSB above the centre: 0.088
+       degrees at the reset value 12, 1.4 degrees at 16, and from 23 on a
+       positive distance is never pulled back.
+     - None: the offset is immaterial at the reset value, and the
+       documented start-up uses it.
+     - no run; found by reasoning on the plan's formula

@@ -424,10 +424,14 @@ Known limits
   value, but the ports cannot place the write in that cycle, so the
   old-value rule for it is not shown (``bench_pilot_same_cycle``).
 - The sign-off's bench runs only the built ``TAPS`` (2, read from
-  ``IDENT``). ``make bench-startup`` and ``make bench-singular`` build the
-  bench at ``TAPS`` 2, 3 and 4; the other runs were run at 3 and 4 by hand
-  for the current RTL (R83, R85) and are not repeated by make
-  (``bench_taps_range``).
+  ``IDENT``). ``make bench-startup``, ``bench-singular``,
+  ``bench-handover`` and ``bench-sample`` build the bench at ``TAPS`` 2,
+  3 and 4; the other runs were run at 2, 3 and 4 by hand for the current
+  RTL (R91) and are not repeated by make (``bench_taps_range``).
+- The leak's hand-over after an acquisition is judged on static channels
+  with DP-QPSK, traffic in every cycle and the reset settings. No run
+  turns the channel or ramps its phase while the leak is saturated
+  (``bench_handover_drift``).
 - A frequency offset leaves a steady phase error in the first-order phase
   loop and must be removed upstream (DR-16).
 - Sign-off DRC judges a draw of windows: 133 of the top's 665 and 36 of

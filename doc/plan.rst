@@ -471,7 +471,8 @@ formula in Step sizes), and its correction first reaches the pilot two
 pilots later; that loop is stable below ``g = 1``, and 256 pilots are
 about 25 of its time constants. After the acquisition the decisions are
 right, the decision-directed loops and the taps take over, and the leak
-hands the rotation to the FIR. The restart of the taps matters where traffic
+hands the rotation to the FIR no faster than the taps follow, wherever
+the acquisition ended (see Why the leak). The restart of the taps matters where traffic
 ran before the pilots were enabled: the taps had then adapted on mostly
 wrong decisions since ``R`` into a matrix that no unitary matrix undoes.
 
@@ -479,8 +480,13 @@ The bench's ``pilots`` run acquires 15 static states in this way (the
 angle form's centre is not among them): three mixed states, three
 reflections of the identity, and nine drawn at random, with 0.6 LSB rms of
 noise, and counts no symbol error in the 6,000 cycles that follow each
-acquisition. Its claim rests on these states, on the ``acquisition`` run
-(``tb/peq_tb.sv``) and on the reasoning above.
+acquisition. The ``handover`` run holds two states whose acquisitions end
+far from the centre, and 300 states drawn with ``cos^2 theta`` uniform
+and the other angles uniform, each with its write at a random time up to
+40,000 cycles after ``R``, from 2,100 to 40,000 cycles after the write at
+``TAPS`` 2, 3 and 4 (``make bench-handover`` and ``make bench-sample``).
+The claim rests on these states, on the ``acquisition`` and ``startup``
+runs (``tb/peq_tb.sv``) and on the reasoning above.
 
 Tap adaptation
 --------------
