@@ -829,3 +829,19 @@ each covering test or run is kept in the README's results table and in
      - None: the offset is immaterial at the reset value, and the
        documented start-up uses it.
      - no run; found by reasoning on the plan's formula
+   * - DR-68
+     - medium
+     - The routed ECO stage of the top laid out for DR-66 (R92) read setup
+       -8.4 ps by its own extraction and stopped in its setup repair
+       (RSZ-0074): the global route that the repair rebuilt for the net of
+       hold buffer ``u_table_2theta/_1294_`` joined 8 of its 10 loads.
+       Without buffer removal the repair ran, but its estimate of a
+       17-load net on the worst path had no wire to three pins (EST-0026),
+       and the extraction after the route read -2.8 ps.
+     - Fixed in the top's hook of the stage (``flow/hooks/top.eco.tcl``,
+       commits 937def0 and the one that records R92): the top's routed
+       setup repair keeps every buffer, and before it every combinational
+       cell on a path under 10 ps of setup slack by the extracted timing
+       takes its SLVT twin (none beside a tap cell). The lane's stage is
+       unchanged.
+     - R92 (``runs/r23_leak_step.rst``)
