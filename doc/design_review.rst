@@ -839,7 +839,7 @@ each covering test or run is kept in the README's results table and in
        17-load net on the worst path had no wire to three pins (EST-0026),
        and the extraction after the route read -2.8 ps.
      - Fixed in the top's hook of the stage (``flow/hooks/top.eco.tcl``,
-       commits 937def0 and the one that records R92): the top's routed
+       commits 937def0 and 264e826): the top's routed
        setup repair keeps every buffer, and before it every combinational
        cell on a path under 10 ps of setup slack by the extracted timing
        takes its SLVT twin (none beside a tap cell). The lane's stage is

@@ -13,12 +13,12 @@ in the test mode. Signals route on M2 to M7, and M8 and M9 carry the supply
 mesh over the whole die, so the chip has no routing layer over the block
 below the kit's Pad layer.
 
-The current RTL (commit 9453d53: DR-25, DR-62 and DR-63 on top of DR-55
-and DR-56) is signed off at both levels, frozen and kit-update ECO: the
-lane on its R75 layout (R87), the top R86b, the lane ECO on its R82 layout
-(R89) and the top ECO R89b (``runs/r22_theta_fold_and_restart.rst``;
+The current RTL (commit e06e36a: DR-66 on top of DR-25, DR-62, DR-63,
+DR-55 and DR-56) is signed off at the lane on its R75 layout and the lane
+ECO on its R82 layout (R93), and at the top R92 (R94); the top's
+kit-update ECO of R92 is not yet signed off (``runs/r23_leak_step.rst``;
 figures in the README's targets table). Its lane has 62,782 cells and its
-top 42,417, 293,545 in all; the outline, pins, floorplan, clocks, constraints and supply grid are
+top 42,223, 293,351 in all; the outline, pins, floorplan, clocks, constraints and supply grid are
 those of release 1.0.1. The detailed figures below (pin positions, clock
 arrivals, scan chain lengths, supply straps) were read on release
 1.0.1's layouts (R48, R49, R52, R65, R69) and name their runs; the
@@ -147,23 +147,17 @@ the arrival at each clock sink that sign-off lists):
 ===================================================  ===============  ===============  ===============
 arrival from the pin (ps)                            SS               TT               FF
 ===================================================  ===============  ===============  ===============
-``clk``, top's 2,305 sinks, mean (R86b)              482.3            354.4            283.5
-``clk``, top's sinks, earliest to latest (R86b)      462.7 to 511.3   342.4 to 385.5   272.0 to 315.1
-``cfg_clk``, its 329 sinks, mean (R86b)              186.1            134.4            106.5
-``cfg_clk``, earliest to latest (R86b)               175.2 to 192.2   126.5 to 138.8   100.3 to 109.9
-``clk``, top ECO's 2,305 sinks, mean (R89b)          488.0            358.3            286.4
-``clk``, top ECO's sinks, earliest to latest (R89b)  452.2 to 512.3   335.4 to 377.4   270.6 to 307.4
-``cfg_clk``, top ECO's 329 sinks, mean (R89b)        194.1            140.4            111.1
+``clk``, top's 2,305 sinks, mean (R94)               445.1            330.0            266.4
+``clk``, top's sinks, earliest to latest (R94)       427.1 to 489.4   316.5 to 359.2   255.3 to 288.8
+``cfg_clk``, its 329 sinks, mean (R94)               190.5            137.6            108.9
+``cfg_clk``, earliest to latest (R94)                178.7 to 197.4   128.8 to 142.8   101.8 to 113.1
 lane clock pin to its 3,063 sinks, mean (R75)        227.3            165.9            131.0
 ===================================================  ===============  ===============  ===============
 
-R86b's sign-off reads the top's port registers' skew at 29.0 ps at SS,
-31.1 ps at TT and 31.5 ps at FF, and the worst clock slew at 30.4 ps at
-TT; R75's reads the lane's port registers at 18.8 ps at SS. The top ECO's
-hook moved the sample clock's gate one balancing buffer earlier (its
-branch read 53.9 ps after the clock's mean at SS, DR-59), and R89b reads
-the port registers' skew at 35.7 ps at SS, 22.9 ps at TT and 21.0 ps at
-FF, and the worst clock slew at 30.4 ps at TT.
+R94's sign-off reads the top's port registers' skew at 44.2 ps at SS,
+29.1 ps at TT and 22.4 ps at FF, and the worst clock slew at 27.5 ps;
+R75's reads the lane's port registers at 18.8 ps at SS. The top ECO's
+arrivals will be read from its sign-off when it is done.
 
 Resets
 ------
@@ -408,12 +402,12 @@ Known limits
   ``turns``, 2.97 LSB rms, and ``singular``, 3.23 LSB, no wrong symbol;
   DR-25). At 1e-4 rad per cycle ``turns`` reads 8.8 LSB rms with no wrong
   symbol, over the 6 LSB that it holds the required rate to.
-- Hold at FF is the thinnest margin: the lane +0.39 ps at sign-off (R87,
-  layout R75), the lane ECO +2.8 ps (R89), the frozen top +4.0 ps (R86b)
-  and +1.0 ps in flat timing (``make check-flat``), the top ECO +6.9 ps
-  (R89b) and +4.3 ps in flat timing (``make check-flat-eco``). The top
-  ECO's hook moved the sample clock's branch and gave it 4 delay cells
-  where the global route's estimate read under 15 ps of hold (DR-54).
+- Hold at FF is the thinnest margin: the lane +0.39 ps at sign-off (R93,
+  layout R75), the lane ECO +2.8 ps (R93), the frozen top +5.9 ps (R94).
+  Flat timing (``make check-flat``) was not run on R92, and on the
+  earlier top (R86) it read hold 3 ps below the top's own sign-off. The
+  top ECO's hook moves the sample clock's branch and gives it delay cells
+  where the global route's estimate reads under 15 ps of hold (DR-54).
 - The lane's utilization after the ECO is 57.4% (R82), over the 52% to
   56% window, because the twins of six types are wider than the banned
   cells and the outline is kept (``check_targets_eco``, DR-44).

@@ -874,15 +874,17 @@ column wide and two lanes and the 40.5 um band tall, is 345.546 x 183.600
 um, aspect 1.88.
 
 From freeze on, an RTL change needs a reason from a report, a review or a
-failing test, recorded in ``runs/``. The freeze was reopened twice for
-failing tests: for the FIR's sums at the positive corner (DR-55) and DP-QPSK
-acquisition from reset (DR-56), in commits 1188929 and af42225
-(``runs/r20_fir_and_acquisition.rst``), and for acquisitions that ended
+failing test, recorded in ``runs/``. The freeze was reopened three times
+for failing tests: for the FIR's sums at the positive corner (DR-55) and
+DP-QPSK acquisition from reset (DR-56), in commits 1188929 and af42225
+(``runs/r20_fir_and_acquisition.rst``), for acquisitions that ended
 beyond a singular point or held taps adapted before pilots were enabled
 (DR-62, DR-63) and for a turn through the angle form's singular point
 with the taps held (DR-25), in commits 17c5d5f, 7d8b782 and 9453d53
-(``runs/r22_theta_fold_and_restart.rst``), the last of which is the last
-commit that changed ``rtl/``. The figures above are those of the first
+(``runs/r22_theta_fold_and_restart.rst``), and for the leak's hand-over
+after an acquisition that ended far from the centre (DR-66), in commit
+e06e36a (``runs/r23_leak_step.rst``), the last commit that changed
+``rtl/``. The figures above are those of the first
 freeze.
 
 Clocking

@@ -1194,3 +1194,55 @@ DRC figures come only from routed runs; the lane's first detailed route
      - --
      - SIGNOFF PASS with --release at all four (29, 30, 31, 32 passed); 52 hand-off files
      - ``r22_theta_fold_and_restart.rst``
+   * - R91
+     - bench
+     - e06e36a against 2f2e964
+     - ``make bench-handover``, ``make bench-sample`` at ``TAPS`` 2, 3, 4 on the RTL and model before and after the saturated leak; the listed runs, ``startup``, ``singular``, ``turns`` after it
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - before: 11, 23 and 23 of 24 handover cases and 0, 6 and 4 of 300 drawn states fail; after: all pass, 4.41 LSB rms at worst
+     - ``r23_leak_step.rst``
+   * - R92
+     - top
+     - e06e36a, flow 264e826
+     - ``make final-top`` on the lane's R75 views; the routed ECO stage stopped twice (RSZ-0074, DPL-0033) and read -2.8 and -2.9 ps in two runs before the hook's SLVT swaps
+     - 42,223
+     - 4,040.1
+     - 82.4
+     - +7.9 (routed ECO stage)
+     - 0
+     - +4.3 ps at FF (final report)
+     - 0
+     - 0 router markers; the first route killed out of memory beside two lane sign-off runs
+     - ``r23_leak_step.rst``
+   * - R93
+     - lane, lane ECO
+     - e06e36a
+     - ``signoff run --record`` on R75 and R82 with the current RTL and bench, on newly streamed GDS
+     - as R75, R82
+     - --
+     - --
+     - lane +35.5; lane ECO +13.0 (sign-off)
+     - 0
+     - +0.39 ps; +2.8 ps at FF (sign-off)
+     - --
+     - SIGNOFF PASS, 28 and 29 passed; figures as R87 and R89
+     - ``r23_leak_step.rst``
+   * - R94
+     - top
+     - e06e36a, R92
+     - ``signoff run --record``; ``make check-ir``, ``check-targets``
+     - 42,223
+     - 4,040.1 (sign-off)
+     - 82.4
+     - +7.9 (sign-off)
+     - 0
+     - +5.9 ps at FF (sign-off)
+     - 0
+     - SIGNOFF PASS, 30 passed; port registers' skew 44.2 ps at SS
+     - ``r23_leak_step.rst``

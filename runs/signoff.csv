@@ -32,19 +32,19 @@ peq_lane_eco,wire_length_um,249204
 peq_top,bench_latency_cycles,12
 peq_top,bench_symbols_per_cycle,4
 peq_top,bench_tracker_loop_cycles,15
-peq_top,cell_area_um2,4064.96
+peq_top,cell_area_um2,4040.12
 peq_top,core_area_um2,63255.7
 peq_top,die_area_um2,63442.2
 peq_top,excepted_endpoints,336
 peq_top,exceptions,14
-peq_top,hold_slack_ns,0.004001
+peq_top,hold_slack_ns,0.005912
 peq_top,max_delays_ns,1
 peq_top,period_ns,1
-peq_top,power_mw,173.027
-peq_top,setup_slack_ns,0.012246
-peq_top,synth_cells,38603
+peq_top,power_mw,172.992
+peq_top,setup_slack_ns,0.007878
+peq_top,synth_cells,38525
 peq_top,timed_endpoints,12738
-peq_top,wire_length_um,316266
+peq_top,wire_length_um,314838
 peq_top_eco,bench_latency_cycles,12
 peq_top_eco,bench_symbols_per_cycle,4
 peq_top_eco,bench_tracker_loop_cycles,15

@@ -11,7 +11,7 @@ tap gradients. The top (`peq_top`) closes the tracking loop, integrates the
 FIR taps, sequences the pilots that resolve phase ambiguity, and decodes
 configuration packets from a 400 MHz link.
 
-![routed frozen top level, R86 (the current RTL, commit 9453d53; picture by `make images`): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
+![routed frozen top level, R92 (the current RTL, commit e06e36a; picture by `make images`): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -19,18 +19,18 @@ with the tests that cover them in [doc/design_review.rst](doc/design_review.rst)
 
 ## Targets and results
 
-The table gives the figures of the current RTL (commit 9453d53: DR-25,
-DR-62 and DR-63 on top of DR-55 and DR-56) laid out and signed off. The
+The table gives the figures of the current RTL (commit e06e36a: DR-66 on
+top of DR-25, DR-62, DR-63, DR-55 and DR-56) laid out and signed off. The
 lane's RTL is that of commit af42225, so its layouts stand: the lane R75
-(flow 148a8f6) and its kit-update ECO R82 (flow aa6d18c), built again
-byte for byte by the ECO flow of commit bea16b2 and signed off again with
-the current RTL and bench (R87, R88). The top was laid out again by make from
-synthesis on the lane's views (R86, RTL and flow of commit 9453d53) and
-signed off (R86b); its kit-update ECO was built by make (R88, R89) and
-signed off (R89b), with the lane's ECO signed off again on its newly
-streamed GDS (R89) (`runs/r22_theta_fold_and_restart.rst`). Release 1.0.1's figures, for the
-RTL before DR-55 and DR-56, are in its section below and in
-`runs/r19_release_1_0_1_build.rst`.
+(flow 148a8f6) and its kit-update ECO R82 (flow aa6d18c), signed off again
+with the current RTL and bench on newly streamed GDS (R93). The top was
+laid out again by make from synthesis on the lane's views (R92, flow
+264e826) and signed off (R94) (`runs/r23_leak_step.rst`). Its kit-update
+ECO is being built (R95): until it is signed off, the last column's top
+figures are those of the earlier top's ECO (R89b, RTL 9453d53,
+`runs/r22_theta_fold_and_restart.rst`), and they are marked so. Release
+1.0.1's figures, for the RTL before DR-55 and DR-56, are in its section
+below and in `runs/r19_release_1_0_1_build.rst`.
 
 Figures are from the run named beside each; `runs/runs.rst` lists the runs.
 Sign-off figures come from whole `signoff run`s with `--record` on the
@@ -44,24 +44,24 @@ is an estimate.
 
 | target | requirement | frozen design | kit-update ECO |
 |---|---|---|---|
-| throughput, latency, tracker loop | 4 symbols per cycle, at most 12 and 15 cycles | 4, 12, 15 (sign-off `bench`; R87, R86b) | lane ECO 4, 12, 15 (R89); top ECO 4, 12, 15 (R89b) |
-| coverage | 90% of lines and branches per level | lane 100% and 100% (R87); top 99.96% of lines, 99.95% of branches (R86b) | lane 100% (R89); top 99.96% and 99.95% (R89b) |
-| mutants | 26 of 30 and 14 of 20 per level | lane 29/30, 19/20 (R87); top 29/30, 18/20 (R86b) | lane 29/30, 19/20 (R89); top 29/30, 18/20 (R89b) |
-| setup at SS, lane | 1.0 GHz, WNS >= 0 | +35.5 ps, both modes (R87, layout R75) | +13.0 ps (R89, layout R82) |
-| hold at FF, lane | no violation | +0.39 ps (R87) | +2.8 ps (R89) |
-| setup and hold, top | 1.0 GHz | +12.2 ps at SS, +4.0 ps at FF, on the lane's views (R86b) | +4.2 ps at SS, +6.9 ps at FF, on the ECO lane's views (R89b) |
-| flat timing, whole design | setup at SS, hold at FF, both modes | func +12.2 ps and +1.0 ps, shift +582.3 ps and +1.0 ps (`make check-flat`, R75 with R86) | func +5.3 ps and +4.3 ps, shift +546.5 ps and +4.3 ps (`make check-flat-eco`, R82 with R89) |
-| port registers' skew, top | at most 50 ps at each corner | 29.0 ps at SS, 31.1 at TT, 31.5 at FF (R86b) | 35.7 ps at SS, 22.9 at TT, 21.0 at FF (R89b) |
-| banned cells | none after the ECO | 32,058 in the lane, 19,459 in the top | lane 0, top 0 (`make check-kit-eco`, R82, R89) |
-| cells | about 130,000 placed in all | lane 62,782, top 42,417; 293,545 in all (R75, R86) | lane 63,736, top 43,643; 298,587 in all (R82, R89b) |
-| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | lane: the same, outline, pins and pin order kept (sign-off `frozen`, R89); top the same, outline, pins and pin order kept (R89b) |
+| throughput, latency, tracker loop | 4 symbols per cycle, at most 12 and 15 cycles | 4, 12, 15 (sign-off `bench`; R93, R94) | lane ECO 4, 12, 15 (R93); earlier top ECO 4, 12, 15 (R89b) |
+| coverage | 90% of lines and branches per level | lane 100% and 100% (R93); top 99.96% of lines, 99.95% of branches (R94) | lane 100% (R93); earlier top ECO 99.96% and 99.95% (R89b) |
+| mutants | 26 of 30 and 14 of 20 per level | lane 29/30, 19/20 (R93); top 29/30, 18/20 (R94) | lane 29/30, 19/20 (R93); earlier top ECO 29/30, 18/20 (R89b) |
+| setup at SS, lane | 1.0 GHz, WNS >= 0 | +35.5 ps, both modes (R93, layout R75) | +13.0 ps (R93, layout R82) |
+| hold at FF, lane | no violation | +0.39 ps (R93) | +2.8 ps (R93) |
+| setup and hold, top | 1.0 GHz | +7.9 ps at SS, +5.9 ps at FF, on the lane's views (R94) | earlier top ECO +4.2 ps at SS, +6.9 ps at FF, on the ECO lane's views (R89b) |
+| flat timing, whole design | setup at SS, hold at FF, both modes | not yet run on R92 (R75 with R86: func +12.2 ps and +1.0 ps, shift +582.3 ps and +1.0 ps) | earlier top ECO: func +5.3 ps and +4.3 ps, shift +546.5 ps and +4.3 ps (`make check-flat-eco`, R82 with R89) |
+| port registers' skew, top | at most 50 ps at each corner | 44.2 ps at SS, 29.1 at TT, 22.4 at FF (R94) | earlier top ECO 35.7 ps at SS, 22.9 at TT, 21.0 at FF (R89b) |
+| banned cells | none after the ECO | 32,058 in the lane, 19,815 in the top (R95's kit-update repair) | lane 0 (R82); earlier top ECO 0 (`make check-kit-eco`, R89) |
+| cells | about 130,000 placed in all | lane 62,782, top 42,223; 293,351 in all (R75, R92) | lane 63,736 (R82); earlier top ECO 43,643 (R89b) |
+| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | lane: the same, outline, pins and pin order kept (sign-off `frozen`, R93); earlier top ECO the same (R89b) |
 | die aspect | about 2 (1.8 to 2.2) | 1.882 (`make check-targets`) | the same |
 | partition utilization | 54 +- 2% routed | 53.3% (R75) | 57.4% (R82), over the window: open |
 | channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | the same |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R75, R86) | lane 2 router markers, 0 after the mend (R82); top 0 router markers (R88, R89); 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R89, R89b) |
-| SLVT share | at most 35% | lane 7.3%, top 4.4%, total 6.8% (`make check-targets`, R75, R86) | lane 7.6%, top 5.6%, total 7.3% (`make check-targets-eco`, R82, R89) |
-| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.469% VDD, 0.418% VSS; top 2.162%, 2.158% from the bumps; sum 2.631%, 2.576% (`make check-ir`, R87, R86b) | lane 0.470%, 0.419%; top 2.218%, 2.199%; sum 2.687%, 2.618% (`make check-ir-eco`, R89, R89b) |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R87); top SIGNOFF PASS, 30 passed (R86b) | lane SIGNOFF PASS, 29 passed (R89); top SIGNOFF PASS, 31 passed (R89b) |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R75, R92, R93, R94) | lane 2 router markers, 0 after the mend (R82); 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R93); earlier top ECO the same (R89b) |
+| SLVT share | at most 35% | lane 7.3%, top 6.8%, total 7.2% (`make check-targets`, R75, R92) | lane 7.6% (R82); earlier top ECO 5.6%, total 7.3% (`make check-targets-eco`, R89) |
+| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.469% VDD, 0.418% VSS; top 2.158%, 2.157% from the bumps; sum 2.627%, 2.575% (`make check-ir`, R93, R94) | lane 0.470%, 0.419% (R93); earlier top ECO 2.218%, 2.199%, sum 2.687%, 2.618% (`make check-ir-eco`, R89, R89b) |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R93); top SIGNOFF PASS, 30 passed (R94) | lane SIGNOFF PASS, 29 passed (R93); current top ECO open (R95); earlier top ECO SIGNOFF PASS, 31 passed (R89b) |
 
 The lane is far above the 28,000 cells that the plan first estimated: its
 92 multipliers dominate, and one `TAPS` step is worth about 12,000 cells.
@@ -70,49 +70,52 @@ planned size is corrected to the measured one.
 
 ## Status
 
-The current RTL (commit 9453d53) acquires DP-QPSK from reset for any
-static state of polarization and carrier phase with the `CONTROL` write
-at any time once the link is ready, traffic from edge `R` or not: each
-update folds `theta` into the regular range (DR-62), and an acquisition
-starts from the initial taps (DR-63). It follows a turn through the angle
-form's singular point at the required 2e-5 rad per cycle with the taps
-held (DR-25), since `psi` and `chi` step by the inverse of their part of
-the Jacobian. It keeps the FIR's corner sizing (DR-55) and the pilot-aided
-acquisition (DR-56; `doc/plan.rst`, Acquisition). Its function checks
-pass at both levels: all twelve listed bench runs at `TAPS` 2, 3 and 4,
-coverage, and mutants with the listed survivors. The runs `startup`
-(`make bench-startup`, no wrong symbol from 2,100 to 40,100 cycles after
-the write, four states, seeds 1 to 4, `TAPS` 2 to 4), `singular` (`make
-bench-singular`, 3.23 LSB rms at worst) and `turns` (2.97 LSB) are kept
-out of the sign-off's list and pass; each fails on the RTL before its fix
-(R83, R85, `runs/r22_theta_fold_and_restart.rst`).
+The current RTL (commit e06e36a) acquires DP-QPSK from reset for any
+static state of polarization and carrier phase within 2,100 cycles of the
+`CONTROL` write, at any time once the link is ready, traffic from edge `R`
+or not, and every symbol is right from then on with the other settings at
+their reset values: each update folds `theta` into the regular range
+(DR-62), an acquisition starts from the initial taps (DR-63), and the
+leak's step saturates at 128 LSB an update, so that it hands the acquired
+rotation to the FIR no faster than the taps follow (DR-66). It follows a
+turn through the angle form's singular point at the required 2e-5 rad per
+cycle with the taps held (DR-25), since `psi` and `chi` step by the
+inverse of their part of the Jacobian. It keeps the FIR's corner sizing
+(DR-55) and the pilot-aided acquisition (DR-56; `doc/plan.rst`,
+Acquisition). Its function checks pass at both levels: all twelve listed
+bench runs at `TAPS` 2, 3 and 4, coverage, and mutants with the listed
+survivors. The runs `handover` (`make bench-handover`, two states that
+end their acquisition far from the centre, three write cases, seeds 1 to
+4; `make bench-sample`, 300 drawn states with random write times; no
+wrong symbol from 2,100 to 40,000 cycles after the write at `TAPS` 2 to
+4, 4.41 LSB rms at worst), `startup` (`make bench-startup`, four states,
+seeds 1 to 4), `singular` (`make bench-singular`, 3.23 LSB rms at worst)
+and `turns` (2.97 LSB) are kept out of the sign-off's list and pass. Each
+fails on the RTL before its fix (R83, R85, R91;
+`runs/r22_theta_fold_and_restart.rst`, `runs/r23_leak_step.rst`).
 
 Layout and sign-off, each by a whole `signoff run --record` (figures in
 the table above; `runs/signoff.csv` holds them):
 
-- the lane (R87, SIGNOFF PASS, 28 passed) on its R75 layout, whose RTL is
-  unchanged;
-- the lane's kit-update ECO (R89, SIGNOFF PASS, 29 passed), built again
-  by the current ECO flow with the same result as R82 and judged again on
-  its newly streamed GDS;
+- the lane (R93, SIGNOFF PASS, 28 passed) on its R75 layout, whose RTL is
+  unchanged, and the lane's kit-update ECO (R93, SIGNOFF PASS, 29 passed)
+  on its R82 layout, both judged again on newly streamed GDS;
 - the frozen top, laid out again from synthesis on the lane's views
-  (R86b, SIGNOFF PASS, 30 passed; setup +12.2 ps, hold +4.0 ps, port
-  registers' skew 29.0 ps at SS);
-- the top's kit-update ECO, built by `make eco` (R88, R89) on the ECO
-  lane's views (R89b, SIGNOFF PASS, 31 passed; setup +4.2 ps, hold
-  +6.9 ps, port registers' skew 35.7 ps at SS).
+  (R92, R94: SIGNOFF PASS, 30 passed; setup +7.9 ps, hold +5.9 ps, port
+  registers' skew 44.2 ps at SS);
+- the top's kit-update ECO of the current top (R95): `make eco` is
+  running, not yet signed off.
 
-Release runs (R90), `signoff run --release` at each configuration with its
-own `--out`: SIGNOFF PASS at all four (lane 29 passed, lane ECO 30, top 31, top ECO
-32), the `record` check passing on the figures in `runs/signoff.csv`.
+Own checks on the frozen design (R75 with R92): `make check-ir` and
+`check-targets` pass; `check-flat`, `check-scan-top`, `check-kit-update`,
+`check-kit-views` and `check-abstract` were not yet run on R92. The
+release runs (`--release`) and the hand-off manifest are those of the
+earlier top (R90, commit f766edf) and were not run again.
 
-Own checks on the frozen design (R75 with R86): `make check-flat`,
-`check-ir`, `check-targets`, `check-scan-lane`, `check-scan-top`,
-`check-kit-update`, `check-kit-views` and `check-abstract` pass. On the
-ECO design (R82 with R89): `check-flat-eco`, `check-ir-eco` and
-`check-kit-eco` pass, and `check-targets-eco` fails as listed (the lane's
-utilization, 57.4%, DR-44). `make check-reset` runs in `make ci`. CI
-(`.ci/run` on a clean clone of commit a37d05d with an empty HOME): 6 passed, 0 failed.
+The top's routed ECO stage took two changes on R92 (DR-68, commit
+937def0 and 264e826): its setup repair keeps every buffer, and before
+the repair the combinational cells on paths under 10 ps of setup slack by
+the extracted timing take their SLVT twins.
 
 The flow changes that these layouts took: the kit-update ECO's
 legalization moves a repair cell left outside every row next to its nets
@@ -211,16 +214,17 @@ Open (the first and the last in `tb/pending`):
   an acquisition with `CONTROL.track` = 0 (`tb/pending`).
 
 RTL freeze: declared at commit 8f4964b (doc/plan.rst, "RTL freeze"); the
-last commit that changed `rtl/` is 9453d53. At freeze the routed lane has
+last commit that changed `rtl/` is e06e36a. At freeze the routed lane has
 5,808.8 um2 of cells in its 166.752 x 71.280 um outline, 53.6%
 utilization; at exactly 54% its core would be 11,709 um2, and the outline
 is held at about 53% for the kit-update ECO (DR-09). The die is 345.546 x
 183.600 um, aspect 1.88. From now on an RTL change needs a reason from a
 report, a review or a failing test, recorded in `runs/`. The freeze was
-reopened twice, for DR-55 and DR-56 (commits 1188929 and af42225,
-`runs/r20_fir_and_acquisition.rst`) and for DR-25, DR-62 and DR-63
+reopened three times, for DR-55 and DR-56 (commits 1188929 and af42225,
+`runs/r20_fir_and_acquisition.rst`), for DR-25, DR-62 and DR-63
 (commits 17c5d5f, 7d8b782 and 9453d53,
-`runs/r22_theta_fold_and_restart.rst`).
+`runs/r22_theta_fold_and_restart.rst`) and for DR-66 (commit e06e36a,
+`runs/r23_leak_step.rst`).
 
 ## Release 1.0
 
