@@ -162,6 +162,7 @@ and +4.0), port registers' skew 44.2 ps at SS, 29.1 at TT and 22.4 at FF
 drop 2.158% VDD and 2.157% VSS, 4,040.1 um2 of cells, 82.4% utilization,
 173.0 mW with the lanes, coverage 99.96% of lines and 99.95% of branches,
 mutants 29 of 30 and 18 of 20. Own checks on R75 with R92: ``make
-check-ir`` (sums 2.627% and 2.575%) and ``check-targets`` pass.
-``check-flat``, ``check-scan-top``, ``check-kit-update``,
-``check-kit-views`` and ``check-abstract`` were not run on R92.
+check-ir`` (sums 2.627% and 2.575%), ``check-targets``,
+``check-scan-top`` (17 chains, 1,956 shifts), ``check-abstract``,
+``check-kit-views`` and ``check-kit-update`` pass. ``check-flat`` was not
+run on R92.

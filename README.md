@@ -106,9 +106,9 @@ the table above; `runs/signoff.csv` holds them):
 - the top's kit-update ECO of the current top (R95): `make eco` is
   running, not yet signed off.
 
-Own checks on the frozen design (R75 with R92): `make check-ir` and
-`check-targets` pass; `check-flat`, `check-scan-top`, `check-kit-update`,
-`check-kit-views` and `check-abstract` were not yet run on R92. The
+Own checks on the frozen design (R75 with R92): `make check-ir`,
+`check-targets`, `check-scan-top`, `check-kit-update`, `check-kit-views`
+and `check-abstract` pass; `check-flat` was not yet run on R92. The
 release runs (`--release`) and the hand-off manifest are those of the
 earlier top (R90, commit f766edf) and were not run again.
 
