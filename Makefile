@@ -516,7 +516,7 @@ $(BUILD)/$(1)_kit/kit_keep.odb $(BUILD)/$(1)_kit/kit_keep.def $(BUILD)/$(1)_kit/
 # The routed ECO of the kit update (flow/kit_hold.tcl): its last setup and
 # hold misses under the scaled rules, or the database as it is.
 $(BUILD)/$(1)_kit/kit_hold.hash: $(BUILD)/$(1)_kit/kit_keep.odb $(BUILD)/$(1)_kit/kit_keep.def $(BUILD)/$(1)_kit/kit_keep.v \
-  flow/kit_hold.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1)) FORCE
+  flow/kit_hold.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1),kit_hold) $(wildcard flow/hooks/$(1).eco.tcl) FORCE
 	$$(stamp)
 $(BUILD)/$(1)_kit/9_final.odb $(BUILD)/$(1)_kit/9_final.def $(BUILD)/$(1)_kit/9_final.v &: $(BUILD)/$(1)_kit/kit_hold.hash
 	@echo "kit hold $(1)"

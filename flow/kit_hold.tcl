@@ -27,6 +27,7 @@ foreach file [list $build/kit_keep.odb $build/kit_keep.def $build/kit_keep.v $ki
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 14}]
 set rc_file $kit/setRC.tcl
 load_corners $build/kit_keep.odb
+run_hooks kit_hold
 set block [ord::get_db_block]
 set banned {}
 set channel [open $kit/banned_cells.txt]
