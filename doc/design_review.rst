@@ -845,3 +845,17 @@ each covering test or run is kept in the README's results table and in
        takes its SLVT twin (none beside a tap cell). The lane's stage is
        unchanged.
      - R92 (``runs/r23_leak_step.rst``)
+   * - DR-69
+     - high
+     - The kit update's routed ECO of the top laid out for DR-66 (R95)
+       read setup -47.0 ps at SS by its extraction under the scaled rules
+       and stopped in its setup repair (RSZ-0074 on
+       ``u_tracker/_02145_``). With the frozen stage's hook (DR-68) the
+       repair ran, and its detailed route stopped on a pin without an
+       access point (DRT-1231, ``_7456_/SE``), for which this stage, like
+       the mend of DR-51, has no next session.
+     - Open: the top's kit-update ECO of the current RTL is not built.
+       The stage runs the level's ``kit_hold`` hook (commit 4159b9f); a
+       next session after DRT-1231, as the frozen stage has, is not
+       written.
+     - R95 (``runs/r23_leak_step.rst``); no passing run

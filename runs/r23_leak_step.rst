@@ -166,3 +166,39 @@ check-ir`` (sums 2.627% and 2.575%), ``check-targets``,
 ``check-scan-top`` (17 chains, 1,956 shifts), ``check-abstract``,
 ``check-kit-views`` and ``check-kit-update`` pass. ``check-flat`` was not
 run on R92.
+
+R95: the top's kit-update ECO
+-----------------------------
+
+``make eco`` on R92 and the ECO lane of R82 (unchanged; its routed ECO
+passed the database through, and its GDS was streamed again). The top's
+repair swapped or rebuilt 19,815 banned instances (18,825 to their twins,
+135 sequential, 855 decomposed) and read setup -16.0 ps and hold +1.3 ps
+at global route (R88: -19.7 and -1.8), 0 overflow. Its detailed route
+(14 threads) took 39 minutes, peak 32.3 GB, and ended with 0 markers; the
+mend found no short. The kit update's routed ECO (``flow/kit_hold.tcl``)
+read setup -47.0 ps at SS and hold +1.2 ps at FF by its extraction under
+the scaled rules, and stopped in its setup repair on the same error as
+R92's frozen stage:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_tracker/_06814_/Y' and net 'u_tracker/_02145_' at grid (192945,
+   86355): found route to 1 pins, expected 3
+
+The stage now runs the level's ``kit_hold`` hook (commit 4159b9f). With
+the frozen stage's two changes (38 paths under 10 ps, 245 cells to SLVT;
+the repair then resized 8 cells and inserted a hold buffer), its detailed
+route stopped on a scan flip-flop's pin (``[ERROR DRT-1231] Pin
+_7456_/SE does not have access point``), the case of DR-51, for which
+the kit update's routed ECO has no next session. A trial of the repair
+without buffer removal alone (the hook changed in the working tree only)
+stopped on RSZ-0074 at ``u_tracker/_02145_`` again, so the committed hook
+keeps both changes.
+
+The top's kit-update ECO of R92 is therefore not built, and it is not
+signed off. What it needs next: a next session of the kit update's routed
+ECO after a pin without an access point, as the frozen stage has
+(``flow/eco.tcl``, ``8_eco.access.txt``), that destroys the wires of the
+named pins' nets and routes them again.

@@ -1246,3 +1246,16 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - SIGNOFF PASS, 30 passed; port registers' skew 44.2 ps at SS
      - ``r23_leak_step.rst``
+   * - R95
+     - lane ECO, top ECO
+     - e06e36a, flow 4159b9f
+     - ``make eco`` on R92: lane ECO unchanged (GDS streamed again, signed off again); the top's repair, route and mend; the kit update's routed ECO stopped (RSZ-0074, then DRT-1231)
+     - --
+     - --
+     - top 83.0 (global route)
+     - top -16.0 at global route; -47.0 after the route (stage's extraction)
+     - -0.171 (global route)
+     - top +1.3 ps at FF (global route)
+     - 0
+     - 0 router markers after the route; top ECO not built, not signed off
+     - ``r23_leak_step.rst``

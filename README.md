@@ -26,8 +26,9 @@ lane's RTL is that of commit af42225, so its layouts stand: the lane R75
 with the current RTL and bench on newly streamed GDS (R93). The top was
 laid out again by make from synthesis on the lane's views (R92, flow
 264e826) and signed off (R94) (`runs/r23_leak_step.rst`). Its kit-update
-ECO is being built (R95): until it is signed off, the last column's top
-figures are those of the earlier top's ECO (R89b, RTL 9453d53,
+ECO is not built: the kit update's routed ECO stops on a pin without an
+access point (R95, DR-69). The last column's top figures are therefore
+those of the earlier top's ECO (R89b, RTL 9453d53,
 `runs/r22_theta_fold_and_restart.rst`), and they are marked so. Release
 1.0.1's figures, for the RTL before DR-55 and DR-56, are in its section
 below and in `runs/r19_release_1_0_1_build.rst`.
@@ -103,8 +104,11 @@ the table above; `runs/signoff.csv` holds them):
 - the frozen top, laid out again from synthesis on the lane's views
   (R92, R94: SIGNOFF PASS, 30 passed; setup +7.9 ps, hold +5.9 ps, port
   registers' skew 44.2 ps at SS);
-- the top's kit-update ECO of the current top (R95): `make eco` is
-  running, not yet signed off.
+- the top's kit-update ECO of the current top (R95) is open: the repair
+  and route ran (0 markers), and the kit update's routed ECO read setup
+  -47.0 ps by its extraction and stopped, first in its setup repair
+  (RSZ-0074, as the frozen stage on R92), then, with the frozen stage's
+  hook, in its detailed route on a pin without an access point (DR-69).
 
 Own checks on the frozen design (R75 with R92): `make check-ir`,
 `check-targets`, `check-scan-top`, `check-kit-update`, `check-kit-views`
@@ -189,7 +193,10 @@ Closed:
   (R68, R69: 39.7 ps at SS, 33.9 at TT, 34.2 at FF;
   `runs/r19_release_1_0_1_build.rst`).
 
-Open (the first and the last in `tb/pending`):
+Open (the second and the last in `tb/pending`):
+- The top's kit-update ECO of the current RTL is not built: the kit
+  update's routed ECO stops on R95 (DR-69), and the ECO column's top
+  figures are the earlier top's (R89b).
 - The lane's utilization after the ECO, 57.4% against 52% to 56%
   (R82; release 1.0.1: 58.2%). The twins of six types are wider than the
   banned cells, and with every cell at its narrowest allowed size the lane
