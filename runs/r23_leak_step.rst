@@ -191,8 +191,8 @@ The stage now runs the level's ``kit_hold`` hook (commit 4159b9f). With
 the frozen stage's two changes (38 paths under 10 ps, 245 cells to SLVT;
 the repair then resized 8 cells and inserted a hold buffer), its detailed
 route stopped on a scan flip-flop's pin (``[ERROR DRT-1231] Pin
-_7456_/SE does not have access point``), the case of DR-51, for which
-the kit update's routed ECO has no next session. A trial of the repair
+_7456_/SE does not have access point``), for which the kit update's
+routed ECO, like the mend of DR-51, has no next session (DR-69). A trial of the repair
 without buffer removal alone (the hook changed in the working tree only)
 stopped on RSZ-0074 at ``u_tracker/_02145_`` again, so the committed hook
 keeps both changes.
