@@ -520,10 +520,16 @@ $(BUILD)/$(1)_kit/kit_hold.hash: $(BUILD)/$(1)_kit/kit_keep.odb $(BUILD)/$(1)_ki
 	$$(stamp)
 $(BUILD)/$(1)_kit/9_final.odb $(BUILD)/$(1)_kit/9_final.def $(BUILD)/$(1)_kit/9_final.v &: $(BUILD)/$(1)_kit/kit_hold.hash
 	@echo "kit hold $(1)"
-	@for step in measure repair; do \
-	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)_kit PARTITION_DIR=$(KIT_PARTITION_$(1)) KIT_DIR=$(KIT_DIR) HOLD_STEP=$$$$step \
-	    ROUTE_THREADS=$(KIT_THREADS_$(1)) $(OPENROAD) flow/kit_hold.tcl > $(BUILD)/$(1)_kit/logs/kit_hold_$$$$step.log 2>&1 \
-	    || { tail -40 $(BUILD)/$(1)_kit/logs/kit_hold_$$$$step.log; exit 1; }; \
+	@rm -f $(BUILD)/$(1)_kit/reports/kit_hold.access.txt
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)_kit PARTITION_DIR=$(KIT_PARTITION_$(1)) KIT_DIR=$(KIT_DIR) HOLD_STEP=measure \
+	  ROUTE_THREADS=$(KIT_THREADS_$(1)) $(OPENROAD) flow/kit_hold.tcl > $(BUILD)/$(1)_kit/logs/kit_hold_measure.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)_kit/logs/kit_hold_measure.log; exit 1; }
+	@for session in 1 2 3; do \
+	  log=$(BUILD)/$(1)_kit/logs/kit_hold_repair_$$$$session.log; \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1)_kit PARTITION_DIR=$(KIT_PARTITION_$(1)) KIT_DIR=$(KIT_DIR) HOLD_STEP=repair \
+	    ROUTE_THREADS=$(KIT_THREADS_$(1)) $(OPENROAD) flow/kit_hold.tcl > $$$$log 2>&1 && break; \
+	  if test $$$$session -eq 3 || ! grep -q "listed for the next session" $$$$log; then tail -40 $$$$log; exit 1; fi; \
+	  grep "listed for the next session" $$$$log; \
 	done
 	@cat $(BUILD)/$(1)_kit/reports/kit_hold.txt
 

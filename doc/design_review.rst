@@ -855,7 +855,8 @@ each covering test or run is kept in the README's results table and in
        access point (DRT-1231, ``_7456_/SE``), for which this stage, like
        the mend of DR-51, has no next session.
      - Open: the top's kit-update ECO of the current RTL is not built.
-       The stage runs the level's ``kit_hold`` hook (commit 4159b9f); a
-       next session after DRT-1231, as the frozen stage has, is not
-       written.
+       The stage runs the level's ``kit_hold`` hook (commit 4159b9f) and
+       lists the nets of pins without an access point for a next
+       session, as the frozen stage does; the second session of R95
+       found access to every pin and had not ended.
      - R95 (``runs/r23_leak_step.rst``); no passing run

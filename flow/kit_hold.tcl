@@ -153,6 +153,18 @@ foreach inst [$block getInsts] {
     dict set nets [$net getName] $net
   }
 }
+# Nets named by an earlier session's stop for a pin without an access point
+set access_file $build/reports/kit_hold.access.txt
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  foreach name [split [read $channel] \n] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "kit hold: no net $name from $access_file" }
+    dict set nets $name $net
+  }
+  close $channel
+}
 foreach name $changed {
   set master [[[$block findInst $name] getMaster] getName]
   if {[dict exists $banned $master]} { error "kit hold: banned master $master on $name" }
@@ -166,9 +178,35 @@ note "eco_cells [llength $changed]"
 note "eco_nets [dict size $nets]"
 global_route -end_incremental -congestion_report_file $build/reports/kit_hold.congestion.rpt
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
-tee -file $build/logs/kit_hold_route.log [list detailed_route -output_drc $build/reports/kit_hold.drc.rpt \
-  -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1 \
-  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]
+# A pin without an access point (DRT-1231) stops the router, also on a
+# net that the repair did not touch (R95: _7456_/SE). As in flow/eco.tcl,
+# the pins' nets are listed for the next session, which routes them again
+# from the database as routed (the Makefile runs up to three).
+if {[catch {tee -file $build/logs/kit_hold_route.log [list detailed_route -output_drc $build/reports/kit_hold.drc.rpt \
+    -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]} message]} {
+  set pins {}
+  set channel [open $build/logs/kit_hold_route.log]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  if {![llength $pins]} {
+    error "kit hold route: $message"
+  }
+  set channel [open $access_file a]
+  foreach pin [lsort -unique $pins] {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} { error "kit hold route: no instance for pin $pin" }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    if {$net ne "NULL"} { puts $channel [$net getName] }
+  }
+  close $channel
+  error "kit hold route: [llength [lsort -unique $pins]] pins without an access point, listed for the next session"
+}
 set markers 0
 set channel [open $build/reports/kit_hold.drc.rpt]
 foreach line [split [read $channel] \n] {

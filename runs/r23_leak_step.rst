@@ -197,8 +197,18 @@ without buffer removal alone (the hook changed in the working tree only)
 stopped on RSZ-0074 at ``u_tracker/_02145_`` again, so the committed hook
 keeps both changes.
 
-The top's kit-update ECO of R92 is therefore not built, and it is not
-signed off. What it needs next: a next session of the kit update's routed
-ECO after a pin without an access point, as the frozen stage has
-(``flow/eco.tcl``, ``8_eco.access.txt``), that destroys the wires of the
-named pins' nets and routes them again.
+The kit update's routed ECO now lists the nets of such pins for a next
+session, as the frozen stage does (``flow/kit_hold.tcl``,
+``kit_hold.access.txt``, up to three sessions). In the second session the
+router found access to every pin and was still in its optimization
+iterations (173 markers after the second) when this record was written;
+the top's kit-update ECO of R92 is not yet built and not signed off.
+
+The change to ``flow/kit_hold.tcl`` also ran the lane's kit update's
+routed ECO again. It passed the database through (0 cells, the
+database, DEF and netlist byte for byte as before), but the GDS rule,
+which compares dates, streamed the lane ECO's GDS again. The lane ECO had
+just been signed off again on the GDS streamed at the start of R95
+(``signoff run --record``, SIGNOFF PASS, 29 passed, figures as R93), so
+that file was copied back over the new stream, which differs only in its
+timestamps.

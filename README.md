@@ -26,8 +26,9 @@ lane's RTL is that of commit af42225, so its layouts stand: the lane R75
 with the current RTL and bench on newly streamed GDS (R93). The top was
 laid out again by make from synthesis on the lane's views (R92, flow
 264e826) and signed off (R94) (`runs/r23_leak_step.rst`). Its kit-update
-ECO is not built: the kit update's routed ECO stops on a pin without an
-access point (R95, DR-69). The last column's top figures are therefore
+ECO is not yet built: the kit update's routed ECO stopped on a pin
+without an access point and now runs a next session, which had not ended
+when this was written (R95, DR-69). The last column's top figures are therefore
 those of the earlier top's ECO (R89b, RTL 9453d53,
 `runs/r22_theta_fold_and_restart.rst`), and they are marked so. Release
 1.0.1's figures, for the RTL before DR-55 and DR-56, are in its section
@@ -108,7 +109,9 @@ the table above; `runs/signoff.csv` holds them):
   and route ran (0 markers), and the kit update's routed ECO read setup
   -47.0 ps by its extraction and stopped, first in its setup repair
   (RSZ-0074, as the frozen stage on R92), then, with the frozen stage's
-  hook, in its detailed route on a pin without an access point (DR-69).
+  hook, in its detailed route on a pin without an access point; its next
+  session had not ended (DR-69). The lane ECO was signed off again on its
+  newly streamed GDS (R95, SIGNOFF PASS, 29 passed, figures as R93).
 
 Own checks on the frozen design (R75 with R92): `make check-ir`,
 `check-targets`, `check-scan-top`, `check-kit-update`, `check-kit-views`
