@@ -854,9 +854,10 @@ each covering test or run is kept in the README's results table and in
        repair ran, and its detailed route stopped on a pin without an
        access point (DRT-1231, ``_7456_/SE``), for which this stage, like
        the mend of DR-51, has no next session.
-     - Open: the top's kit-update ECO of the current RTL is not built.
-       The stage runs the level's ``kit_hold`` hook (commit 4159b9f) and
-       lists the nets of pins without an access point for a next
-       session, as the frozen stage does; the second session of R95
-       found access to every pin and had not ended.
+     - Open. The stage runs the level's ``kit_hold`` hook (commit
+       4159b9f) and lists the nets of pins without an access point for a
+       next session, as the frozen stage does (commit 195114b), and the
+       top's kit-update ECO was built with 0 markers. Its sign-off (R95b)
+       fails ``electrical``: 4 pins 0.6 ps over the slew limit at SS,
+       which this stage, unlike the frozen one, does not repair.
      - R95 (``runs/r23_leak_step.rst``); no passing run

@@ -192,17 +192,33 @@ the frozen stage's two changes (38 paths under 10 ps, 245 cells to SLVT;
 the repair then resized 8 cells and inserted a hold buffer), its detailed
 route stopped on a scan flip-flop's pin (``[ERROR DRT-1231] Pin
 _7456_/SE does not have access point``), for which the kit update's
-routed ECO, like the mend of DR-51, has no next session (DR-69). A trial of the repair
+routed ECO, like the mend of DR-51, had no next session (DR-69). A trial of the repair
 without buffer removal alone (the hook changed in the working tree only)
 stopped on RSZ-0074 at ``u_tracker/_02145_`` again, so the committed hook
 keeps both changes.
 
 The kit update's routed ECO now lists the nets of such pins for a next
 session, as the frozen stage does (``flow/kit_hold.tcl``,
-``kit_hold.access.txt``, up to three sessions). In the second session the
-router found access to every pin and was still in its optimization
-iterations (173 markers after the second) when this record was written;
-the top's kit-update ECO of R92 is not yet built and not signed off.
+``kit_hold.access.txt``, up to three sessions, commit 195114b). In the
+second session the router found access to every pin and ended with 0
+markers. The stage had changed 253 cells (245 SLVT twins, 8 resized) and
+routed 580 nets again, and its extraction read setup +8.2 ps at SS and
+hold +5.0 ps at FF; the top ECO has 43,423 cells, 83.0% utilization.
+
+``signoff run signoff/peq_top_eco.toml --record`` (R95b) fails
+``electrical``: 4 pins over the slew limit at SS by 0.6 ps, the worst
+
+::
+
+   fail slew/func/SS: 4 pins over; worst
+   u_tracker/u_matrix/g_sum[0].u_table_sum/_1080_/A2 0.3206 ns (at most 0.32)
+
+since the kit update's routed ECO repairs setup and hold but not slew,
+which the frozen stage does (``repair_design`` on a slew or capacitance
+miss). The other checks that had ended when this record was written
+passed, ``slack`` among them. The top's kit-update ECO of the current RTL
+is therefore not signed off (DR-69), and ``runs/signoff.csv`` keeps the
+earlier top ECO's figures.
 
 The change to ``flow/kit_hold.tcl`` also ran the lane's kit update's
 routed ECO again. It passed the database through (0 cells, the

@@ -1249,7 +1249,7 @@ DRC figures come only from routed runs; the lane's first detailed route
    * - R95
      - lane ECO, top ECO
      - e06e36a, flow 4159b9f
-     - ``make eco`` on R92: lane ECO unchanged (GDS streamed again, signed off again); the top's repair, route and mend; the kit update's routed ECO stopped (RSZ-0074, then DRT-1231)
+     - ``make eco`` on R92: lane ECO unchanged (GDS streamed again, signed off again); the top's repair, route and mend; the kit update's routed ECO stopped (RSZ-0074, then DRT-1231), then built with a next session (flow 195114b); sign-off R95b
      - --
      - --
      - top 83.0 (global route)
@@ -1257,5 +1257,5 @@ DRC figures come only from routed runs; the lane's first detailed route
      - -0.171 (global route)
      - top +1.3 ps at FF (global route)
      - 0
-     - 0 router markers after the route; top ECO not built, not signed off
+     - 0 router markers; the routed ECO's second session 0 markers (+8.2 ps, +5.0 ps by its extraction); R95b ``signoff run --record`` fails ``electrical`` (4 pins 0.6 ps over slew at SS)
      - ``r23_leak_step.rst``

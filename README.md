@@ -26,9 +26,9 @@ lane's RTL is that of commit af42225, so its layouts stand: the lane R75
 with the current RTL and bench on newly streamed GDS (R93). The top was
 laid out again by make from synthesis on the lane's views (R92, flow
 264e826) and signed off (R94) (`runs/r23_leak_step.rst`). Its kit-update
-ECO is not yet built: the kit update's routed ECO stopped on a pin
-without an access point and now runs a next session, which had not ended
-when this was written (R95, DR-69). The last column's top figures are therefore
+ECO was built by make (R95, 0 router markers) but is not signed off: its
+sign-off fails `electrical`, 4 pins 0.6 ps over the slew limit at SS,
+which the kit update's routed ECO does not repair (R95b, DR-69). The last column's top figures are therefore
 those of the earlier top's ECO (R89b, RTL 9453d53,
 `runs/r22_theta_fold_and_restart.rst`), and they are marked so. Release
 1.0.1's figures, for the RTL before DR-55 and DR-56, are in its section
@@ -109,8 +109,10 @@ the table above; `runs/signoff.csv` holds them):
   and route ran (0 markers), and the kit update's routed ECO read setup
   -47.0 ps by its extraction and stopped, first in its setup repair
   (RSZ-0074, as the frozen stage on R92), then, with the frozen stage's
-  hook, in its detailed route on a pin without an access point; its next
-  session had not ended (DR-69). The lane ECO was signed off again on its
+  hook, in its detailed route on a pin without an access point. With a
+  next session for such pins it was built (0 markers, setup +8.2 ps and
+  hold +5.0 ps by its extraction), and its sign-off (R95b) fails
+  `electrical` by 0.6 ps of slew at 4 pins (DR-69). The lane ECO was signed off again on its
   newly streamed GDS (R95, SIGNOFF PASS, 29 passed, figures as R93).
 
 Own checks on the frozen design (R75 with R92): `make check-ir`,
@@ -197,9 +199,10 @@ Closed:
   `runs/r19_release_1_0_1_build.rst`).
 
 Open (the second and the last in `tb/pending`):
-- The top's kit-update ECO of the current RTL is not built: the kit
-  update's routed ECO stops on R95 (DR-69), and the ECO column's top
-  figures are the earlier top's (R89b).
+- The top's kit-update ECO of the current RTL is not signed off: its
+  sign-off fails `electrical`, 4 pins 0.6 ps over the slew limit at SS,
+  since the kit update's routed ECO does not repair slew (R95b, DR-69).
+  The ECO column's top figures are the earlier top's (R89b).
 - The lane's utilization after the ECO, 57.4% against 52% to 56%
   (R82; release 1.0.1: 58.2%). The twins of six types are wider than the
   banned cells, and with every cell at its narrowest allowed size the lane
