@@ -215,10 +215,13 @@ hold +5.0 ps at FF; the top ECO has 43,423 cells, 83.0% utilization.
 
 since the kit update's routed ECO repairs setup and hold but not slew,
 which the frozen stage does (``repair_design`` on a slew or capacitance
-miss). The other checks that had ended when this record was written
-passed, ``slack`` among them. The top's kit-update ECO of the current RTL
-is therefore not signed off (DR-69), and ``runs/signoff.csv`` keeps the
-earlier top ECO's figures.
+miss). It ends SIGNOFF FAIL with 30 passed and only ``electrical``
+failed: setup +8.2 ps at SS, hold +5.0 ps at FF, port registers' skew
+46.5 ps at SS, 30.6 at TT and 21.4 at FF, static IR drop 2.214% VDD and
+2.199% VSS, 4,439.4 um2 of cells, 184.9 mW. The top's kit-update ECO of
+the current RTL is therefore not signed off (DR-69). ``--record`` wrote
+its figures to ``runs/signoff.csv``, and that change was not kept, so the
+file holds the earlier top ECO's figures (R89b).
 
 The change to ``flow/kit_hold.tcl`` also ran the lane's kit update's
 routed ECO again. It passed the database through (0 cells, the

@@ -111,8 +111,10 @@ the table above; `runs/signoff.csv` holds them):
   (RSZ-0074, as the frozen stage on R92), then, with the frozen stage's
   hook, in its detailed route on a pin without an access point. With a
   next session for such pins it was built (0 markers, setup +8.2 ps and
-  hold +5.0 ps by its extraction), and its sign-off (R95b) fails
-  `electrical` by 0.6 ps of slew at 4 pins (DR-69). The lane ECO was signed off again on its
+  hold +5.0 ps by its extraction), and its sign-off (R95b) ends SIGNOFF
+  FAIL with 30 passed and only `electrical` failed, by 0.6 ps of slew at
+  4 pins (setup +8.2 ps, hold +5.0 ps, port registers' skew 46.5 ps at
+  SS; DR-69). The lane ECO was signed off again on its
   newly streamed GDS (R95, SIGNOFF PASS, 29 passed, figures as R93).
 
 Own checks on the frozen design (R75 with R92): `make check-ir`,
