@@ -119,7 +119,9 @@ the table above; `runs/signoff.csv` holds them):
 
 Own checks on the frozen design (R75 with R92): `make check-ir`,
 `check-targets`, `check-scan-top`, `check-kit-update`, `check-kit-views`
-and `check-abstract` pass; `check-flat` was not yet run on R92. The
+and `check-abstract` pass; `check-flat` was not yet run on R92. CI
+(`.ci/run` on a clean clone of commit dd3a35a with an empty HOME): 6
+passed, 0 failed. The
 release runs (`--release`) and the hand-off manifest are those of the
 earlier top (R90, commit f766edf) and were not run again.
 
