@@ -439,10 +439,10 @@ check-kit-update:
 # level's: kit_repair.odb after the swaps and the repair at global route,
 # kit_route.odb after the detailed route, kit_mend.odb, .def and .v after
 # the mend of the route's shorts and the fill, then 9_final.odb, .def and .v
-# after the routed ECO of the last setup and hold misses (flow/kit_hold.tcl),
-# then
-# 9_final.spef from the scaled extraction rules. The lane's ECO views, written
-# as the frozen lane's by flow/abstract.tcl, are the top ECO's partition.
+# after the routed ECO of the last slew, capacitance, setup and hold misses
+# (flow/kit_hold.tcl), then 9_final.spef from the scaled extraction rules.
+# The lane's ECO views, written as the frozen lane's by flow/abstract.tcl,
+# are the top ECO's partition.
 # Nothing here changes a frozen stage: make still rebuilds the signed-off
 # databases, and the ECO starts from them.
 LANE_KIT := $(BUILD)/lane_kit
@@ -513,8 +513,9 @@ $(BUILD)/$(1)_kit/kit_keep.odb $(BUILD)/$(1)_kit/kit_keep.def $(BUILD)/$(1)_kit/
 	  || { tail -40 $(BUILD)/$(1)_kit/logs/kit_keep.log; exit 1; }
 	@cat $(BUILD)/$(1)_kit/reports/kit_keep.txt
 
-# The routed ECO of the kit update (flow/kit_hold.tcl): its last setup and
-# hold misses under the scaled rules, or the database as it is.
+# The routed ECO of the kit update (flow/kit_hold.tcl): its last slew,
+# capacitance, setup and hold misses under the scaled rules, or the database
+# as it is.
 $(BUILD)/$(1)_kit/kit_hold.hash: $(BUILD)/$(1)_kit/kit_keep.odb $(BUILD)/$(1)_kit/kit_keep.def $(BUILD)/$(1)_kit/kit_keep.v \
   flow/kit_hold.tcl flow/corners.tcl $(KIT_OUTPUTS) $(call KIT_SETTINGS,$(1),kit_hold) $(wildcard flow/hooks/$(1).eco.tcl) FORCE
 	$$(stamp)

@@ -3,14 +3,14 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 
 # ROUTED ECO OF THE KIT UPDATE
-# The kit-update ECO's last setup and hold misses, mended on its routed and
-# mended database (kit_keep.odb, with its DEF and netlist, from
-# flow/kit_keep.tcl) against its own extraction under the kit's scaled
-# rules, as the frozen levels' routed ECO does (flow/eco.tcl). The repair
-# at global route judges hold on the estimate with a margin of 5 ps, and
-# the top ECO of R80 read hold -1.0 ps at FF after its route, at the pilot
-# RAM's addr_in[5] (+5.2 ps at global route). A database without a miss
-# passes on unchanged: its three files are copied.
+# The kit-update ECO's last slew, capacitance, setup and hold misses,
+# mended on its routed and mended database (kit_keep.odb, with its DEF and
+# netlist, from flow/kit_keep.tcl) against its own extraction under the
+# kit's scaled rules, as the frozen levels' routed ECO does (flow/eco.tcl).
+# The repair at global route judges hold on the estimate with a margin of
+# 5 ps, and the top ECO of R80 read hold -1.0 ps at FF after its route, at
+# the pilot RAM's addr_in[5] (+5.2 ps at global route). A database without
+# a miss passes on unchanged: its three files are copied.
 #
 # Two sessions (HOLD_STEP), since the extraction drops the router's
 # patches: "measure" extracts and writes the figures before, and "repair"
@@ -38,6 +38,18 @@ foreach line [split [read $channel] \n] {
 close $channel
 set_dont_use [get_lib_cells -quiet [dict keys $banned]]
 set before_file $build/reports/kit_hold.before.txt
+
+# Slew and capacitance misses at any corner, as flow/eco.tcl counts them
+proc drv_misses {} {
+  set count 0
+  foreach kind {-max_slew -max_capacitance} {
+    sta::redirect_string_begin
+    report_check_types $kind -violators
+    set text [sta::redirect_string_end]
+    incr count [regexp -all {VIOLATED} $text]
+  }
+  return $count
+}
 set report $build/reports/kit_hold.txt
 
 if {$step eq "measure"} {
@@ -47,6 +59,7 @@ if {$step eq "measure"} {
     read_spef -corner $corner $build/kit_hold.spef
   }
   set channel [open $before_file w]
+  puts $channel "drv [drv_misses]"
   puts $channel "setup [slack_ps SS max]"
   puts $channel "hold [slack_ps FF min]"
   puts $channel "hold_ss [slack_ps SS min]"
@@ -62,13 +75,13 @@ set before {}
 set channel [open $before_file]
 foreach line [split [read $channel] \n] {
   if {$line eq ""} continue
-  if {![regexp {^(setup|hold|hold_ss) (-?[0-9.]+)$} $line -> key value]} {
+  if {![regexp {^(drv|setup|hold|hold_ss) (-?[0-9.]+)$} $line -> key value]} {
     error "kit_hold.before.txt: unread line '$line'"
   }
   dict set before $key $value
 }
 close $channel
-foreach key {setup hold hold_ss} {
+foreach key {drv setup hold hold_ss} {
   if {![dict exists $before $key]} { error "kit_hold.before.txt: no $key" }
 }
 close [open $report w]
@@ -77,6 +90,7 @@ proc note {line} {
   puts $channel $line
   close $channel
 }
+note "before_drv [dict get $before drv]"
 note "before_setup_wns_ps.SS [dict get $before setup]"
 note "before_hold_wns_ps.FF [dict get $before hold]"
 note "before_hold_wns_ps.SS [dict get $before hold_ss]"
@@ -85,7 +99,7 @@ set fillers {}
 foreach flavour {L R SL} {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before hold_ss] >= 0} {
+if {[dict get $before drv] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before hold_ss] >= 0} {
   foreach suffix {odb def v} {
     file copy -force $build/kit_keep.$suffix $build/9_final.$suffix
     file mtime $build/9_final.$suffix [clock seconds]
@@ -115,10 +129,17 @@ foreach {layer adjustment} {M2 0.65 M3 0.50 M4 0.15 M5 0.15 M6 0.15 M7 0.15} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-if {[dict get $before setup] < 0} {
+# Slew and capacitance are repaired with the frozen stage's margins, before
+# the setup repair and again after it, since its changes (and a level's
+# hook, such as the top's SLVT twins, flow/hooks/top.eco.tcl) load nets
+# anew. Hold is repaired last, since both repairs move it.
+repair_design -slew_margin 10 -cap_margin 10
+if {[dict get $before setup] < 0 || [dict get $before drv] > 0} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
 }
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5
+note "drv_estimated_after [drv_misses]"
 
 # New and resized cells are legalized; the others are locked meanwhile.
 # A resized cell keeps its name, so its master is compared too: locked, an

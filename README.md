@@ -400,7 +400,7 @@ Other targets:
 | `make kit-update` | the kit update's banned and allowed cells, twins, and layer RC and extraction rules with 12% more capacitance on M1 to M5, derived from the installed kit into `build/kit/` |
 | `make check-kit-update` | runs the kit-update script on the kit and on five bad inputs in `tests/cases/kit_update`, each of which must stop it |
 | `make kit-views`, `make check-kit-views` | the kit's cell LEF, GDS and Liberty without the banned masters, for the ECO sign-off; the check runs the script on five bad inputs in `tests/cases/kit_views` |
-| `make eco-lane`, `make eco-abstract-lane`, `make eco-top`, `make eco` | the kit-update ECO of each signed-off level into `build/lane_kit` and `build/top_kit`: swaps, rebuilds, repair under the scaled RC, route, mend of shorts to supply stacks and inside macros, the lane's wires kept within its frozen abstract (`flow/kit_keep.tcl`), a routed ECO of the last setup and hold misses (`flow/kit_hold.tcl`), fill, scaled extraction, GDS, and the ECO lane's views for the top, whose LEF is the frozen lane's where the ECO stays within it |
+| `make eco-lane`, `make eco-abstract-lane`, `make eco-top`, `make eco` | the kit-update ECO of each signed-off level into `build/lane_kit` and `build/top_kit`: swaps, rebuilds, repair under the scaled RC, route, mend of shorts to supply stacks and inside macros, the lane's wires kept within its frozen abstract (`flow/kit_keep.tcl`), a routed ECO of the last slew, capacitance, setup and hold misses (`flow/kit_hold.tcl`), fill, scaled extraction, GDS, and the ECO lane's views for the top, whose LEF is the frozen lane's where the ECO stays within it |
 | `make check-kit-eco` | no banned instance in either ECO database or netlist, and every macro, lane, pin and the outline as in the signed-off database (`KIT_ECO_FAULT=moved_macro` moves a macro and must fail it) |
 | `make check-flat-eco`, `make check-targets-eco`, `make check-ir-eco` | the flat timing, targets and IR sum of the ECO design |
 | `make check-abstract` | the ECO lane's abstract comparison (`flow/abstract_compare.tcl`) on three changed copies of the frozen lane's LEF, two of which must stop it |
