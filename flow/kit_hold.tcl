@@ -160,13 +160,43 @@ foreach {inst status} $locked {
 }
 check_placement -verbose
 
-# The wires of every net on a new, resized or moved cell are routed again.
+# A master's size and pin shapes, by pin and layer
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
+# The wires of every net on a new or moved cell, or on one that took a
+# master of other pin shapes, are routed again. A cell that took its Vt
+# twin in place (the kit's flavours share size and pin shapes and differ
+# in their Vt layers) keeps its wires, so that its nets keep the
+# parasitics of the extraction that the stage judged them on.
 set changed {}
 set nets {}
+set twins_in_place 0
+set db [ord::get_db]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $old $name] && [dict get $old $name] eq \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  set master [$inst getMaster]
+  if {[dict exists $old $name]} {
+    lassign [dict get $old $name] old_master location orient
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      if {$old_master eq [$master getName]} continue
+      if {[pin_shapes [$db findMaster $old_master]] eq [pin_shapes $master]} {
+        lappend changed $name
+        incr twins_in_place
+        continue
+      }
+    }
+  }
   lappend changed $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -196,6 +226,7 @@ dict for {name net} $nets {
   }
 }
 note "eco_cells [llength $changed]"
+note "eco_twins_in_place $twins_in_place"
 note "eco_nets [dict size $nets]"
 global_route -end_incremental -congestion_report_file $build/reports/kit_hold.congestion.rpt
 set_routing_layers -signal $bottom_layer-$top_layer -clock M4-$top_layer
