@@ -117,9 +117,19 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
+# A cell's pins and the nets on them
+proc connections {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
 set old {}
 foreach inst [$block getInsts] {
-  dict set old [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set old [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+    [connections $inst]]
 }
 
 # Repair on the stored guides, as in flow/eco.tcl
@@ -135,7 +145,10 @@ global_route -start_incremental
 # anew. Hold is repaired last, since both repairs move it.
 repair_design -slew_margin 10 -cap_margin 10
 if {[dict get $before setup] < 0 || [dict get $before drv] > 0} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  # No pin swaps: the repair judges the extracted parasitics, whose
+  # networks end on the pins as routed, so a swapped pin is timed on a
+  # network that no longer matches it.
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5
@@ -174,9 +187,9 @@ proc pin_shapes {master} {
   return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
 }
 
-# The wires of every net on a new or moved cell, or on one that took a
-# master of other pin shapes, are routed again. A cell that took its Vt
-# twin in place (the kit's flavours share size and pin shapes and differ
+# The wires of every net on a new or moved cell, on one whose pins changed
+# nets, or on one that took a master of other pin shapes, are routed
+# again. A cell that took its Vt twin in place (the kit's flavours share size and pin shapes and differ
 # in their Vt layers) keeps its wires, so that its nets keep the
 # parasitics of the extraction that the stage judged them on.
 set changed {}
@@ -187,8 +200,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   if {[dict exists $old $name]} {
-    lassign [dict get $old $name] old_master location orient
-    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+    lassign [dict get $old $name] old_master location orient pins
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient] && $pins eq [connections $inst]} {
       if {$old_master eq [$master getName]} continue
       if {[pin_shapes [$db findMaster $old_master]] eq [pin_shapes $master]} {
         lappend changed $name
