@@ -854,10 +854,30 @@ each covering test or run is kept in the README's results table and in
        repair ran, and its detailed route stopped on a pin without an
        access point (DRT-1231, ``_7456_/SE``), for which this stage, like
        the mend of DR-51, has no next session.
-     - Open. The stage runs the level's ``kit_hold`` hook (commit
+     - Fixed. The stage runs the level's ``kit_hold`` hook (commit
        4159b9f) and lists the nets of pins without an access point for a
-       next session, as the frozen stage does (commit 195114b), and the
-       top's kit-update ECO was built with 0 markers. Its sign-off (R95b)
-       fails ``electrical``: 4 pins 0.6 ps over the slew limit at SS,
-       which this stage, unlike the frozen one, does not repair.
-     - R95 (``runs/r23_leak_step.rst``); no passing run
+       next session, as the frozen stage does (commit 195114b). It counts
+       slew and capacitance misses in its measure and repairs them with
+       the frozen stage's margins before and after its setup repair, then
+       hold (commit 2b4e92e); without that, the top ECO's sign-off R95b
+       failed ``electrical`` on 4 pins 0.6 ps over the slew limit at SS.
+       Its setup repair swaps no pins, and it routes again the nets of a
+       cell whose pins changed nets, while a cell that took its Vt twin in
+       place keeps its wires (commits 451d0c8 and 8785072, DR-70).
+     - R95b fails before the fix; R96c and R97 after it
+       (``runs/r24_kit_hold_slew.rst``)
+   * - DR-70
+     - high
+     - The routed ECO stages took a cell whose master and place were
+       unchanged as unchanged, so a cell whose inputs the setup repair
+       swapped kept its wires on the pins as they were routed: the kit
+       update's routed ECO of R96a and R96b swapped the inputs of
+       ``u_tracker/_05721_`` and one other cell, and its extraction read
+       that path 6 ps slower than the repair had judged (setup -0.4 ps).
+     - Fixed in the kit update's routed ECO (``flow/kit_hold.tcl``,
+       commit 8785072): no pin swaps in its setup repair, and the nets of
+       a cell whose pins changed nets are routed again. Not changed in the
+       frozen levels' routed ECO (``flow/eco.tcl``), whose runs in R96
+       swapped no pins; listed.
+     - R96a and R96b fail (setup -0.4 ps by the final extraction, no
+       sign-off run); R96c after it (``runs/r24_kit_hold_slew.rst``)

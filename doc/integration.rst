@@ -14,10 +14,11 @@ mesh over the whole die, so the chip has no routing layer over the block
 below the kit's Pad layer.
 
 The current RTL (commit e06e36a: DR-66 on top of DR-25, DR-62, DR-63,
-DR-55 and DR-56) is signed off at the lane on its R75 layout and the lane
-ECO on its R82 layout (R93), and at the top R92 (R94); the top's
-kit-update ECO of R92 is not yet signed off (``runs/r23_leak_step.rst``;
-figures in the README's targets table). Its lane has 62,782 cells and its
+DR-55 and DR-56) is built by make from an empty folder (R96) and signed
+off at all four levels, the lane, the top and their kit-update ECOs (R97,
+``runs/r24_kit_hold_slew.rst``; figures in the README's targets table).
+The lane's databases are byte for byte those of R75 and R82, and the
+frozen top has every flow figure of R92. Its lane has 62,782 cells and its
 top 42,223, 293,351 in all; the outline, pins, floorplan, clocks, constraints and supply grid are
 those of release 1.0.1. The detailed figures below (pin positions, clock
 arrivals, scan chain lengths, supply straps) were read on release
@@ -147,17 +148,21 @@ the arrival at each clock sink that sign-off lists):
 ===================================================  ===============  ===============  ===============
 arrival from the pin (ps)                            SS               TT               FF
 ===================================================  ===============  ===============  ===============
-``clk``, top's 2,305 sinks, mean (R94)               445.1            330.0            266.4
-``clk``, top's sinks, earliest to latest (R94)       427.1 to 489.4   316.5 to 359.2   255.3 to 288.8
-``cfg_clk``, its 329 sinks, mean (R94)               190.5            137.6            108.9
-``cfg_clk``, earliest to latest (R94)                178.7 to 197.4   128.8 to 142.8   101.8 to 113.1
-lane clock pin to its 3,063 sinks, mean (R75)        227.3            165.9            131.0
+``clk``, top's 2,305 sinks, mean (R97)               445.1            330.0            266.4
+``clk``, top's sinks, earliest to latest (R97)       427.1 to 489.4   316.5 to 359.2   255.3 to 288.8
+``cfg_clk``, its 329 sinks, mean (R97)               190.5            137.6            108.9
+``cfg_clk``, earliest to latest (R97)                178.7 to 197.4   128.8 to 142.8   101.8 to 113.1
+``clk``, top ECO's 2,305 sinks, mean (R97)           452.2            335.1            270.3
+``clk``, top ECO's, earliest to latest (R97)         428.3 to 498.7   317.9 to 365.7   256.4 to 291.6
+``cfg_clk``, top ECO's 329 sinks, mean (R97)         195.3            141.2            111.7
+``cfg_clk``, top ECO's, earliest to latest (R97)     181.2 to 203.2   130.2 to 147.1   102.7 to 116.7
+lane clock pin to its 3,063 sinks, mean (R97)        227.3            165.9            131.0
 ===================================================  ===============  ===============  ===============
 
-R94's sign-off reads the top's port registers' skew at 44.2 ps at SS,
+R97's sign-off reads the top's port registers' skew at 44.2 ps at SS,
 29.1 ps at TT and 22.4 ps at FF, and the worst clock slew at 27.5 ps;
-R75's reads the lane's port registers at 18.8 ps at SS. The top ECO's
-arrivals will be read from its sign-off when it is done.
+at the top ECO 46.5 ps, 30.6 ps and 21.3 ps, worst clock slew 29.9 ps;
+the lane's port registers at 18.8 ps at SS.
 
 Resets
 ------
@@ -402,13 +407,14 @@ Known limits
   ``turns``, 2.97 LSB rms, and ``singular``, 3.23 LSB, no wrong symbol;
   DR-25). At 1e-4 rad per cycle ``turns`` reads 8.8 LSB rms with no wrong
   symbol, over the 6 LSB that it holds the required rate to.
-- Hold at FF is the thinnest margin: the lane +0.39 ps at sign-off (R93,
-  layout R75), the lane ECO +2.8 ps (R93), the frozen top +5.9 ps (R94).
-  Flat timing (``make check-flat``) was not run on R92, and on the
-  earlier top (R86) it read hold 3 ps below the top's own sign-off. The
+- Hold at FF is the thinnest margin: the lane +0.39 ps at sign-off, the
+  lane ECO +2.8 ps, the frozen top +5.9 ps and the top ECO +5.0 ps (R97).
+  Flat timing reads +4.8 ps at FF for the frozen design (``make
+  check-flat``) and +5.0 ps for the ECO (``make check-flat-eco``), and
+  +3.4 ps and +4.7 ps in the shift mode (R96). The
   top ECO's hook moves the sample clock's branch and gives it delay cells
   where the global route's estimate reads under 15 ps of hold (DR-54).
-- The lane's utilization after the ECO is 57.4% (R82), over the 52% to
+- The lane's utilization after the ECO is 57.4% (R96, as R82), over the 52% to
   56% window, because the twins of six types are wider than the banned
   cells and the outline is kept (``check_targets_eco``, DR-44).
 - After a core reset the bench does not pin the rise of ``cfg_in_ready`` on

@@ -1259,3 +1259,42 @@ DRC figures come only from routed runs; the lane's first detailed route
      - 0
      - 0 router markers; the routed ECO's second session 0 markers (+8.2 ps, +5.0 ps by its extraction); R95b ``signoff run --record`` fails ``electrical`` (4 pins 0.6 ps over slew at SS)
      - ``r23_leak_step.rst``
+   * - R96
+     - lane, top, lane ECO, top ECO
+     - e06e36a, flow 2b4e92e to 8785072
+     - from an empty build folder: ``make final-lane abstract-lane``, ``make final-top``, ``make eco-lane eco-abstract-lane``, ``make eco`` (R96a at 2b4e92e, R96b at 451d0c8, R96c at 8785072: the kit update's routed ECO of the top)
+     - lane 62,782; top 42,223; lane ECO 63,736; top ECO 43,424
+     - lane 5,779.5; top 4,040.1; top ECO 4,439.5
+     - lane 53.3; top 82.4; lane ECO 57.4; top ECO 83.0
+     - top +7.9; top ECO -0.4 (R96a, R96b), +7.8 (R96c), by the final extraction
+     - 0
+     - top +4.3 ps, top ECO +5.0 ps at FF (final report)
+     - 0
+     - 0 router markers at every level; lane and lane ECO databases byte for byte R75's and R82's
+     - ``r24_kit_hold_slew.rst``
+   * - R97
+     - lane, lane ECO, top, top ECO
+     - e06e36a, R96 (R96c)
+     - ``signoff run --record`` at all four
+     - as R96
+     - top ECO 4,439.5 (sign-off)
+     - --
+     - lane +35.5; lane ECO +13.0; top +7.9; top ECO +7.8 (sign-off)
+     - 0
+     - +0.39, +2.8, +5.9 and +5.0 ps at FF (sign-off)
+     - 0
+     - SIGNOFF PASS, 28, 29, 30 and 31 passed; top ECO port registers' skew 46.5 ps at SS, slew 0.30 ns at most
+     - ``r24_kit_hold_slew.rst``
+   * - R98
+     - all
+     - e06e36a, R96 (R96c)
+     - own checks; ``signoff run --release`` at all four; ``make handoff handoff-record``
+     - --
+     - --
+     - --
+     - flat func +7.9 (frozen), +7.8 (ECO)
+     - 0
+     - flat +4.8 ps and +5.0 ps at FF
+     - --
+     - own checks pass but ``check-targets-eco`` (listed); release runs and hand-off in the record
+     - ``r24_kit_hold_slew.rst``

@@ -48,16 +48,16 @@ peq_top,wire_length_um,314838
 peq_top_eco,bench_latency_cycles,12
 peq_top_eco,bench_symbols_per_cycle,4
 peq_top_eco,bench_tracker_loop_cycles,15
-peq_top_eco,cell_area_um2,4455.39
+peq_top_eco,cell_area_um2,4439.54
 peq_top_eco,core_area_um2,63255.7
 peq_top_eco,die_area_um2,63442.2
 peq_top_eco,excepted_endpoints,336
 peq_top_eco,exceptions,14
-peq_top_eco,hold_slack_ns,0.006922
+peq_top_eco,hold_slack_ns,0.004995
 peq_top_eco,max_delays_ns,1
 peq_top_eco,period_ns,1
-peq_top_eco,power_mw,184.883
-peq_top_eco,setup_slack_ns,0.004231
-peq_top_eco,synth_cells,38603
+peq_top_eco,power_mw,184.861
+peq_top_eco,setup_slack_ns,0.007788
+peq_top_eco,synth_cells,38525
 peq_top_eco,timed_endpoints,12738
-peq_top_eco,wire_length_um,320722
+peq_top_eco,wire_length_um,320238

@@ -11,7 +11,7 @@ tap gradients. The top (`peq_top`) closes the tracking loop, integrates the
 FIR taps, sequences the pilots that resolve phase ambiguity, and decodes
 configuration packets from a 400 MHz link.
 
-![routed frozen top level, R92 (the current RTL, commit e06e36a; picture by `make images`): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
+![routed frozen top level, R96 (the current RTL, commit e06e36a, built from an empty folder; picture by `make images`, byte for byte R92's): four lanes, the 40.5 um band with the tracker, the 12 um column with the two top-level memories, and the M7 supply straps](runs/peq_top.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and the review findings
@@ -21,49 +21,42 @@ with the tests that cover them in [doc/design_review.rst](doc/design_review.rst)
 
 The table gives the figures of the current RTL (commit e06e36a: DR-66 on
 top of DR-25, DR-62, DR-63, DR-55 and DR-56) laid out and signed off. The
-lane's RTL is that of commit af42225, so its layouts stand: the lane R75
-(flow 148a8f6) and its kit-update ECO R82 (flow aa6d18c), signed off again
-with the current RTL and bench on newly streamed GDS (R93). The top was
-laid out again by make from synthesis on the lane's views (R92, flow
-264e826) and signed off (R94) (`runs/r23_leak_step.rst`). Its kit-update
-ECO was built by make (R95, 0 router markers) but is not signed off: its
-sign-off fails `electrical`, 4 pins 0.6 ps over the slew limit at SS,
-which the kit update's routed ECO does not repair (R95b, DR-69). The last column's top figures are therefore
-those of the earlier top's ECO (R89b, RTL 9453d53,
-`runs/r22_theta_fold_and_restart.rst`), and they are marked so. Release
-1.0.1's figures, for the RTL before DR-55 and DR-56, are in its section
-below and in `runs/r19_release_1_0_1_build.rst`.
+whole design was built by make from an empty build folder (R96, flow of
+commit 8785072; `runs/r24_kit_hold_slew.rst`): the lane, the frozen top
+and the lane's kit-update ECO at commit 2b4e92e, whose stages for them are
+those of 8785072, and the top's kit-update ECO at 8785072. The lane's
+databases, frozen and ECO, are byte for byte those of R75 and R82, and
+the frozen top has every flow figure of R92. All four were signed off by
+whole `signoff run`s with `--record` (R97), and the figures below are
+theirs. Release 1.0.1's figures, for the RTL before DR-55 and DR-56, are
+in its section below and in `runs/r19_release_1_0_1_build.rst`.
 
 Figures are from the run named beside each; `runs/runs.rst` lists the runs.
-Sign-off figures come from whole `signoff run`s with `--record` on the
-routed databases that make built in one build folder (the lane from its
-floorplan, the top from its floorplan on the lane's views, each ECO from
-its signed-off level); that folder's synthesis is commit af42225's, and
-these databases were not built again from an empty folder. The ECO of the
-top is in the last column. Flow figures come from the flow's own reports.
+The ECO of the top is in the last column. Flow figures come from the
+flow's own reports.
 Timing that touches the SRAM models rests on their typical-only views and
 is an estimate.
 
 | target | requirement | frozen design | kit-update ECO |
 |---|---|---|---|
-| throughput, latency, tracker loop | 4 symbols per cycle, at most 12 and 15 cycles | 4, 12, 15 (sign-off `bench`; R93, R94) | lane ECO 4, 12, 15 (R93); earlier top ECO 4, 12, 15 (R89b) |
-| coverage | 90% of lines and branches per level | lane 100% and 100% (R93); top 99.96% of lines, 99.95% of branches (R94) | lane 100% (R93); earlier top ECO 99.96% and 99.95% (R89b) |
-| mutants | 26 of 30 and 14 of 20 per level | lane 29/30, 19/20 (R93); top 29/30, 18/20 (R94) | lane 29/30, 19/20 (R93); earlier top ECO 29/30, 18/20 (R89b) |
-| setup at SS, lane | 1.0 GHz, WNS >= 0 | +35.5 ps, both modes (R93, layout R75) | +13.0 ps (R93, layout R82) |
-| hold at FF, lane | no violation | +0.39 ps (R93) | +2.8 ps (R93) |
-| setup and hold, top | 1.0 GHz | +7.9 ps at SS, +5.9 ps at FF, on the lane's views (R94) | earlier top ECO +4.2 ps at SS, +6.9 ps at FF, on the ECO lane's views (R89b) |
-| flat timing, whole design | setup at SS, hold at FF, both modes | not yet run on R92 (R75 with R86: func +12.2 ps and +1.0 ps, shift +582.3 ps and +1.0 ps) | earlier top ECO: func +5.3 ps and +4.3 ps, shift +546.5 ps and +4.3 ps (`make check-flat-eco`, R82 with R89) |
-| port registers' skew, top | at most 50 ps at each corner | 44.2 ps at SS, 29.1 at TT, 22.4 at FF (R94) | earlier top ECO 35.7 ps at SS, 22.9 at TT, 21.0 at FF (R89b) |
-| banned cells | none after the ECO | 32,058 in the lane, 19,815 in the top (R95's kit-update repair) | lane 0 (R82); earlier top ECO 0 (`make check-kit-eco`, R89) |
-| cells | about 130,000 placed in all | lane 62,782, top 42,223; 293,351 in all (R75, R92) | lane 63,736 (R82); earlier top ECO 43,643 (R89b) |
-| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | lane: the same, outline, pins and pin order kept (sign-off `frozen`, R93); earlier top ECO the same (R89b) |
+| throughput, latency, tracker loop | 4 symbols per cycle, at most 12 and 15 cycles | 4, 12, 15 (sign-off `bench`; R97) | lane ECO and top ECO 4, 12, 15 (R97) |
+| coverage | 90% of lines and branches per level | lane 100% and 100%; top 99.96% of lines, 99.95% of branches (R97) | lane 100% and 100%; top 99.96% and 99.95% (R97) |
+| mutants | 26 of 30 and 14 of 20 per level | lane 29/30, 19/20; top 29/30, 18/20 (R97) | lane 29/30, 19/20; top 29/30, 18/20 (R97) |
+| setup at SS, lane | 1.0 GHz, WNS >= 0 | +35.5 ps, both modes (R97) | +13.0 ps (R97) |
+| hold at FF, lane | no violation | +0.39 ps (R97) | +2.8 ps (R97) |
+| setup and hold, top | 1.0 GHz | +7.9 ps at SS, +5.9 ps at FF, on the lane's views (R97) | +7.8 ps at SS, +5.0 ps at FF, on the ECO lane's views (R97) |
+| flat timing, whole design | setup at SS, hold at FF, both modes | func +7.9 ps and +4.8 ps, shift +630.9 ps and +3.4 ps (`make check-flat`, R96) | func +7.8 ps and +5.0 ps, shift +604.2 ps and +4.7 ps (`make check-flat-eco`, R96) |
+| port registers' skew, top | at most 50 ps at each corner | 44.2 ps at SS, 29.1 at TT, 22.4 at FF (R97) | 46.5 ps at SS, 30.6 at TT, 21.3 at FF (R97) |
+| banned cells | none after the ECO | 32,058 in the lane, 19,815 in the top (R96's kit-update repair) | lane 0, top 0 (`make check-kit-eco`, R96) |
+| cells | about 130,000 placed in all | lane 62,782, top 42,223; 293,351 in all (R96) | lane 63,736, top 43,424; 298,368 in all (R96) |
+| die area | lane at most 11,900 um2, top at most 64,000 um2 | lane 11,886 um2 (166.752 x 71.280 um), top 63,442 um2 (345.546 x 183.600 um) | the same at both levels, outline, pins and pin order kept (sign-off `frozen`, R97) |
 | die aspect | about 2 (1.8 to 2.2) | 1.882 (`make check-targets`) | the same |
-| partition utilization | 54 +- 2% routed | 53.3% (R75) | 57.4% (R82), over the window: open |
+| partition utilization | 54 +- 2% routed | 53.3% (R96) | 57.4% (R96), over the window: open |
 | channels between partitions | at most 12 um | 12.0 um column; the 40.5 um band holds logic | the same |
-| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers, 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R75, R92, R93, R94) | lane 2 router markers, 0 after the mend (R82); 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R93); earlier top ECO the same (R89b) |
-| SLVT share | at most 35% | lane 7.3%, top 6.8%, total 7.2% (`make check-targets`, R75, R92) | lane 7.6% (R82); earlier top ECO 5.6%, total 7.3% (`make check-targets-eco`, R89) |
-| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.469% VDD, 0.418% VSS; top 2.158%, 2.157% from the bumps; sum 2.627%, 2.575% (`make check-ir`, R93, R94) | lane 0.470%, 0.419% (R93); earlier top ECO 2.218%, 2.199%, sum 2.687%, 2.618% (`make check-ir-eco`, R89, R89b) |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed (R93); top SIGNOFF PASS, 30 passed (R94) | lane SIGNOFF PASS, 29 passed (R93); current top ECO open (R95); earlier top ECO SIGNOFF PASS, 31 passed (R89b) |
+| routing layers | lane M1-M6, top M1-M7, M8-M9 supply | lane signals M2-M5, M6 supply; top M2-M7, M8-M9 supply mesh; 0 router markers (R96), 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R97) | lane 2 router markers, 0 after the mend; top 0 (R96); 0 routing and DRC markers at sign-off (DRC on the drawn windows) (R97) |
+| SLVT share | at most 35% | lane 7.3%, top 6.8%, total 7.2% (`make check-targets`, R96) | lane 7.6%, top 8.2%, total 7.7% (`make check-targets-eco`, R96) |
+| static IR drop | 3% per rail (lane 0.5%, top 2.5%) | lane 0.469% VDD, 0.418% VSS; top 2.158%, 2.157% from the bumps; sum 2.627%, 2.575% (`make check-ir`, R97) | lane 0.470%, 0.419%; top 2.214%, 2.199%; sum 2.684%, 2.617% (`make check-ir-eco`, R97) |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS, 28 passed; top SIGNOFF PASS, 30 passed (R97) | lane SIGNOFF PASS, 29 passed; top SIGNOFF PASS, 31 passed (R97) |
 
 The lane is far above the 28,000 cells that the plan first estimated: its
 92 multipliers dominate, and one `TAPS` step is worth about 12,000 cells.
@@ -96,64 +89,55 @@ and `turns` (2.97 LSB) are kept out of the sign-off's list and pass. Each
 fails on the RTL before its fix (R83, R85, R91;
 `runs/r22_theta_fold_and_restart.rst`, `runs/r23_leak_step.rst`).
 
-Layout and sign-off, each by a whole `signoff run --record` (figures in
-the table above; `runs/signoff.csv` holds them):
+Layout and sign-off (`runs/r24_kit_hold_slew.rst`): the whole design was
+built by make from an empty build folder (R96) and each level signed off by
+a whole `signoff run --record` (R97; figures in the table above,
+`runs/signoff.csv` holds them):
 
-- the lane (R93, SIGNOFF PASS, 28 passed) on its R75 layout, whose RTL is
-  unchanged, and the lane's kit-update ECO (R93, SIGNOFF PASS, 29 passed)
-  on its R82 layout, both judged again on newly streamed GDS;
-- the frozen top, laid out again from synthesis on the lane's views
-  (R92, R94: SIGNOFF PASS, 30 passed; setup +7.9 ps, hold +5.9 ps, port
-  registers' skew 44.2 ps at SS);
-- the top's kit-update ECO of the current top (R95) is open: the repair
-  and route ran (0 markers), and the kit update's routed ECO read setup
-  -47.0 ps by its extraction and stopped, first in its setup repair
-  (RSZ-0074, as the frozen stage on R92), then, with the frozen stage's
-  hook, in its detailed route on a pin without an access point. With a
-  next session for such pins it was built (0 markers, setup +8.2 ps and
-  hold +5.0 ps by its extraction), and its sign-off (R95b) ends SIGNOFF
-  FAIL with 30 passed and only `electrical` failed, by 0.6 ps of slew at
-  4 pins (setup +8.2 ps, hold +5.0 ps, port registers' skew 46.5 ps at
-  SS; DR-69). The lane ECO was signed off again on its
-  newly streamed GDS (R95, SIGNOFF PASS, 29 passed, figures as R93).
+- the lane, SIGNOFF PASS, 28 passed, and its kit-update ECO, SIGNOFF
+  PASS, 29 passed, on databases byte for byte those of R75 and R82;
+- the frozen top, SIGNOFF PASS, 30 passed (setup +7.9 ps, hold +5.9 ps,
+  port registers' skew 44.2 ps at SS), with every flow figure of R92;
+- the top's kit-update ECO, SIGNOFF PASS, 31 passed (setup +7.8 ps at SS,
+  hold +5.0 ps at FF, port registers' skew 46.5 ps at SS, worst slew at
+  SS 0.30 ns against 0.32 ns, IR 2.214%, no banned instance).
 
-Own checks on the frozen design (R75 with R92): `make check-ir`,
-`check-targets`, `check-scan-top`, `check-kit-update`, `check-kit-views`
-and `check-abstract` pass; `check-flat` was not yet run on R92. CI
-(`.ci/run` on a clean clone of commit dd3a35a with an empty HOME): 6
-passed, 0 failed. The
-release runs (`--release`) and the hand-off manifest are those of the
-earlier top (R90, commit f766edf) and were not run again.
+The kit update's routed ECO (`flow/kit_hold.tcl`) counts and repairs slew
+and capacitance misses with the frozen stage's margins, before its setup
+repair and after it, then hold (DR-69); its setup repair swaps no pins,
+it routes again the nets of a cell whose pins changed nets, and a cell
+that took its Vt twin in place keeps its wires (DR-70). The top's routed ECO
+stages run the top's hook (DR-68, commits 937def0 and 264e826): the setup
+repair keeps every buffer, and before it the combinational cells on paths
+under 10 ps of setup slack by the extracted timing take their SLVT twins.
 
-The top's routed ECO stage took two changes on R92 (DR-68, commit
-937def0 and 264e826): its setup repair keeps every buffer, and before
-the repair the combinational cells on paths under 10 ps of setup slack by
-the extracted timing take their SLVT twins.
+Own checks (R96, R97): `make check-flat`, `check-ir`, `check-targets`,
+`check-scan-lane`, `check-scan-top`, `check-abstract`,
+`check-kit-update`, `check-kit-views`, `check-flat-eco`, `check-ir-eco`
+and `check-kit-eco` pass; `check-targets-eco` fails as listed (the lane's
+utilization after the ECO, 57.4%). Release runs (R98), each `signoff run
+--release` with its own `--out`: SIGNOFF PASS at the lane (29 passed), the
+lane ECO (30), the frozen top (31) and the top ECO (32), each `record`
+check comparing its figures with `runs/signoff.csv`. Hand-off (R98):
+`make handoff handoff-record` wrote `runs/handoff_manifest.txt` (52 files,
+commit 8785072). Against R90's record (commit f766edf), the lane's files,
+frozen and ECO, are identical but for their GDS and SPEF, which differ in
+date fields; the top's LEF and SDC files are identical, and its other
+files, frozen and ECO, differ (new layouts).
 
-The flow changes that these layouts took: the kit-update ECO's
-legalization moves a repair cell left outside every row next to its nets
-and legalizes again (DR-64), a mend that runs again also reruns the
-routed ECO stage after it (commit bea16b2), and the routed ECO stage
-legalizes the cells that its repair resized (commit 6dced6c). The new
-layouts left no ECO script or metal patch unused: every script in `flow/`
-runs in make's build except `flow/kit_trial.tcl`, the kit update's timing
-trial, run by hand as `runs/r12_kit_update_trial.rst` gives it (commit
-7e3ddc2).
+CI (`.ci/run` on a clean clone of commit 8785072 with an empty HOME): 6
+passed, 0 failed.
 
-Hand-off (R90): `make handoff handoff-record`; `runs/handoff_manifest.txt`
-holds the 52 files' sizes and checksums (commit f766edf). Against the
-hand-off of commit 539cd86 (RTL af42225), the lanes' databases, DEF, netlists, LEF and
-Liberty are identical and their GDS (and the lane ECO's SPEF) have the
-same sizes and other checksums (streamed and extracted again; the
-earlier files were not kept for a byte comparison); the top's files differ but for its LEF and SDC, frozen and
-ECO (a new layout).
+Every script in `flow/` runs in make's build except `flow/kit_trial.tcl`,
+the kit update's timing trial, run by hand as
+`runs/r12_kit_update_trial.rst` gives it (commit 7e3ddc2).
 
-Not done for the current RTL: a build of the whole design from an empty
-folder (the levels were built stage by stage in one folder) and further
-DRC window draws (`make drc-draws`). The GDS rule compares
-dates, not content: a new checkout streams the GDS again (same geometry,
-new timestamps), which a level's sign-off must then judge again (R86,
-R89).
+Not done for the current RTL: further DRC window draws (`make
+drc-draws`). The GDS rule compares dates, not content: a stage that
+writes its database again, unchanged, streams the GDS again (same
+geometry, new timestamps), which the level's sign-off must then judge
+again; in R96 the lane ECO's signed-off GDS was copied back over two such
+streams (`runs/r24_kit_hold_slew.rst`).
 
 For the RTL before DR-55 and DR-56, release 1.0.1's frozen design and its
 kit-update ECO are signed off, both built from
@@ -203,12 +187,8 @@ Closed:
   `runs/r19_release_1_0_1_build.rst`).
 
 Open (the second and the last in `tb/pending`):
-- The top's kit-update ECO of the current RTL is not signed off: its
-  sign-off fails `electrical`, 4 pins 0.6 ps over the slew limit at SS,
-  since the kit update's routed ECO does not repair slew (R95b, DR-69).
-  The ECO column's top figures are the earlier top's (R89b).
 - The lane's utilization after the ECO, 57.4% against 52% to 56%
-  (R82; release 1.0.1: 58.2%). The twins of six types are wider than the
+  (R96, as R82; release 1.0.1: 58.2%). The twins of six types are wider than the
   banned cells, and with every cell at its narrowest allowed size the lane
   of release 1.0.1 would still have stood at 56.8% in the kept outline
   (DR-44).
@@ -216,10 +196,15 @@ Open (the second and the last in `tb/pending`):
   cells only where the global route's estimate reads under 15 ps of hold;
   release 1.0.1's top ECO read +1.7 ps at FF on a scan path of the moved
   branch that the estimate had above 15 ps (DR-54). The current top ECO
-  moves the branch (R88: 53.9 ps after the clock's mean at SS, 4 delay
-  cells) and its sign-off reads +6.9 ps of hold at FF (R89b).
+  moves the branch (56.9 ps after the clock's mean at SS, 7 delay
+  cells; R96), and its sign-off reads +5.0 ps of hold
+  at FF, on a path outside the branch (R97).
 - The kit-update ECO's mend has no next session after a pin without an
-  access point (DR-51); the mends of R78, R81 and R82 met none.
+  access point (DR-51); the mends of R78, R81, R82 and R96 met none.
+- The frozen levels' routed ECO stage (`flow/eco.tcl`) takes a cell whose
+  master and place are unchanged as unchanged, so a pin swap by its setup
+  repair would keep wires on the pins as routed (DR-70); its runs in R96
+  swapped no pins. The kit update's routed ECO has the fix.
 - The sign-off DRC checks a draw of windows (about a fifth of the die, at
   least 36). Further draws (`make drc-draws`) were run on release 1.0's
   layouts (R57: at least 129 of the lane's 136 windows and 329 of the
