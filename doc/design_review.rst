@@ -611,8 +611,8 @@ each covering test or run is kept in the README's results table and in
        sign-off run.
      - R68 and R69 (``runs/r19_release_1_0_1_build.rst``): sign-off
        ``slack``, hold/func/FF; for the current top ECO, whose hook moved
-       the branch with 4 delay cells, R89b (+6.9 ps at FF,
-       ``runs/r22_theta_fold_and_restart.rst``)
+       the branch with 7 delay cells, R97 (+5.0 ps at FF, on a path
+       outside the branch, ``runs/r24_kit_hold_slew.rst``)
    * - DR-55
      - high
      - The FIR's registers were sized from a complex product component of

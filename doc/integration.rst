@@ -435,7 +435,7 @@ Known limits
 - A frequency offset leaves a steady phase error in the first-order phase
   loop and must be removed upstream (DR-16).
 - Sign-off DRC judges a draw of windows: 133 of the top's 665 and 36 of
-  the lane's 136 at each level, frozen and ECO (R87, R86b, R89, R89b),
+  the lane's 136 at each level, frozen and ECO (R97),
   with 0 violations. Further draws (``make drc-draws``) were run on
   release 1.0's layouts (R57) and not on the current ones; the other
   windows were not checked.
